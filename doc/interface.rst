@@ -1,0 +1,123 @@
+Motion-occlusion classifier: interface
+======================================
+
+These notes give what is seen at the ports and registers of ``occ_top``,
+fully enough to verify the block from. The function itself (pixel vectors,
+targets, hit counts, round trip, class and error) is in the specification,
+section Function.
+
+Ports
+-----
+
+=================  =====  ======  =====================================================
+port               dir    width   use
+=================  =====  ======  =====================================================
+``clk``            in     1       core clock, 8.695 ns
+``rst_n``          in     1       core reset, active low, asynchronous assertion
+``hclk``           in     1       AHB clock, 20 ns, asynchronous to ``clk``
+``hresetn``        in     1       AHB reset, active low, released in step with ``hclk``
+``fwd_valid``      in     1       forward field stream (``clk``)
+``fwd_ready``      out    1
+``fwd_data``       in     32      two vectors, block ``2k`` in [15:0]
+``bwd_valid``      in     1       backward field stream (``clk``)
+``bwd_ready``      out    1
+``bwd_data``       in     32
+``occ_valid``      out    1       class stream to the interpolator (``clk``)
+``occ_ready``      in     1
+``occ_data``       out    32      four pixels, leftmost in [7:0]
+``hsel`` ...       in             AHB-Lite slave inputs (``hclk``): ``hsel``, ``haddr[11:0]``,
+                                  ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``,
+                                  ``hprot[3:0]``, ``hmastlock``, ``hready``, ``hwdata[31:0]``
+``hrdata``         out    32      read data
+``hreadyout``      out    1       always 1: no wait states
+``hresp``          out    1       always 0: OKAY
+``irq``            out    1       ``IRQ.DONE`` and ``CTRL.IRQ_EN``, on ``hclk``
+``test_mode``      in     1       0 in function; 1 bypasses the core reset synchronizer
+``scan_en``        in     1       0 in function; scan shift, and clock gates' test enable
+``scan_in``        in     8       scan chain inputs
+``scan_out``       out    8       scan chain outputs, 0 in the RTL
+=================  =====  ======  =====================================================
+
+Streams
+-------
+
+The three streams use valid and ready on ``clk``. A beat moves in a cycle
+where both are high. The sender keeps valid and data unchanged until the
+beat moves, and valid never waits for ready. The block drives ``occ_data``
+to 0 whenever ``occ_valid`` is low.
+
+A frame pair takes ``BH * BW/2`` beats on each field stream and gives
+``W * H / 4`` beats on ``occ_data``, in raster order. The block takes field
+beats only while the window has room (specification, Row sequencing), so
+``fwd_ready`` and ``bwd_ready`` fall for long stretches, and the two field
+streams are independent of each other. Results depend only on the fields,
+the frame size and the registers, never on when beats are offered or taken.
+
+``fwd_ready``, ``bwd_ready`` and ``occ_valid`` are low while ``rst_n`` is
+low. After ``rst_n`` rises the ready outputs stay low until the hit maps are
+cleared and a configuration transfer has completed (specification, Reset),
+about 340 cycles plus a few ``hclk`` cycles, and then until a frame pair
+starts with ``CTRL.EN`` set.
+
+Registers
+---------
+
+Registers are 32 bits at word addresses of ``haddr[11:0]``. Every transfer
+has zero wait states and an OKAY response. Reads of unused addresses and
+unused bits return 0, and writes to them are ignored. A write of a byte or
+halfword (``hsize`` 0 or 1) changes only the addressed byte lanes; larger
+sizes act as a word. ``hburst``, ``hprot`` and ``hmastlock`` are ignored.
+
+=======  ============  ======  ===========  ==============================================
+offset   name          access  reset        fields
+=======  ============  ======  ===========  ==============================================
+0x00     CTRL          RW      0            [0] EN: start frame pairs; [1] IRQ_EN
+0x04     FRAME_SIZE    RW      0x0087_00F0  [7:0] BW, block columns; [23:16] BH, block rows
+0x08     THRESH        RW      0x0008_0008  [9:0] THR_FWD; [25:16] THR_BWD, in half pixels
+0x0C     HIT_MIN       RW      1            [7:0] fewest hits for a block to count as hit
+0x10     BUDGET        RW      0x0960_0960  [15:0] CHK, [31:16] PRJ: conflict cycles a row
+0x14     STATUS        RO      0            [0] BUSY: a frame pair is running; [1] CFG_PENDING:
+                                            a configuration transfer is due or running
+0x18     IRQ           RW1C    0            [0] DONE: a frame pair has ended
+0x1C     FRAMES        RO      0            [31:0] frame pairs ended since ``hresetn``
+0x20     CYCLES        RO      0            [23:0] cycles of the last frame pair
+0x24     DEGRADED      RO      0            [21:0] degraded pixels of the last frame pair
+0x28     DROPPED       RO      0            [21:0] hits dropped in the last frame pair
+=======  ============  ======  ===========  ==============================================
+
+A write to FRAME_SIZE stores ``BW`` rounded down to a multiple of 4 and
+limited to 8 to 240, and ``BH`` limited to 8 to 135. Reads return the stored
+values. ``irq`` is ``IRQ.DONE and CTRL.IRQ_EN``, registered.
+
+The core sends a status transfer when a frame pair starts and another when
+it ends. ``BUSY`` follows them, so it can lag the core by a few ``hclk``
+cycles. Only the transfer at the end updates CYCLES, DEGRADED and DROPPED,
+counts in FRAMES and sets ``IRQ.DONE``.
+
+Where requests meet
+-------------------
+
+=====================================================  ============================================================
+case                                                   outcome
+=====================================================  ============================================================
+Read of a register in the cycle after a write to it    The read returns the written value.
+(back-to-back transfers)
+Write to a configuration register during a frame pair  Stored at once; reaches the core by a new transfer; used from
+                                                       the next frame pair that starts.
+Write during a configuration transfer                  Another transfer follows, so the core ends with the last value.
+``CTRL.EN`` cleared during a frame pair                The frame pair finishes; no new one starts.
+Frame end and a write of 1 to ``IRQ.DONE`` in the      ``IRQ.DONE`` stays set: the new event wins.
+same cycle
+``rst_n`` during a configuration transfer              The transfer completes after the core leaves reset, and the core
+                                                       then asks for another.
+``hresetn`` during a configuration transfer            The core keeps its shadow; a new transfer brings the reset values.
+``rst_n`` during a status transfer                     The status of that frame pair may be lost; ``FRAMES`` counts only
+                                                       what arrived.
+``hresetn`` during a status transfer                   The status is lost; later ones arrive normally.
+Two requesters of one field bank in one cycle          Served in the order writer, projector upconverter, checker
+                                                       upconverter, opposite checker; the others wait.
+Lanes of one checker or projector cycle that need      A conflict: served in lane order, one extra cycle each, within the
+different words of one bank                            row budget; beyond it, degraded pixels or dropped hits.
+One hit-map word read and written in one cycle         The merge sees the written value (specification, Hit-map merge).
+Classifier and projector reading one hit-map bank      The classifier first; the projector waits.
+=====================================================  ============================================================

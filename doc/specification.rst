@@ -1,0 +1,457 @@
+Motion-occlusion classifier: specification
+==========================================
+
+The motion-occlusion classifier (``occ_top``, sign-off level ``occ``) labels every
+pixel of a frame pair of a 1080p frame-rate converter as visible in both frames,
+covered, uncovered or unreliable. It reads the forward and the backward block
+vector fields of the motion estimator and sends a 2-bit class and a 6-bit error
+per pixel to the interpolator. It is one flat hardened block in IHP SG13G2 with
+eight SRAM macros, clocked at 115 MHz (``clk``, 8.695 ns), with an AHB-Lite
+register port on a 50 MHz fabric clock (``hclk``) that is asynchronous to
+``clk``.
+
+The ports and registers, as seen from outside, are in the interface notes
+(doc/interface.rst). This document gives the function, the memories and the
+sequencing that the reference model and the RTL both follow, and derives the
+main sizes and margins.
+
+Frames and vectors
+------------------
+
+A frame is ``W x H`` pixels, cut into blocks of 8 x 8 pixels, so it has
+``BW = W/8`` block columns and ``BH = H/8`` block rows. The default is 1920 x
+1080 (``BW`` = 240, ``BH`` = 135). ``BW`` is a multiple of 4 from 8 to 240 and
+``BH`` runs from 8 to 135. Frame A is the earlier frame and frame B the later
+one.
+
+The forward field holds one vector per block of A, pointing to where that
+content lies in B. The backward field holds one vector per block of B,
+pointing back into A. A vector is 16 bits:
+
+=========  =====  ==========================================================
+bits       name   meaning
+=========  =====  ==========================================================
+[8:0]      vx     horizontal motion in half pixels, two's complement (-256 to 255)
+[15:9]     vy     vertical motion in half pixels, two's complement (-64 to 63)
+=========  =====  ==========================================================
+
+Each field arrives on its own stream in block rows, top row first, left block
+first. A beat carries two vectors, block ``2k`` in bits [15:0] and block
+``2k+1`` in bits [31:16], so a block row is ``BW/2`` beats and a frame pair
+is ``BH * BW/2`` beats on each stream. Frame pairs follow each other on the
+streams without any marker: the block counts beats.
+
+Function
+--------
+
+All arithmetic below is exact integer arithmetic. ``>>`` is an arithmetic
+shift (floor division by a power of two), and ``clamp(v, lo, hi)`` limits
+``v`` to the range.
+
+Pixel vector
+~~~~~~~~~~~~
+
+Every pixel gets a vector by bilinear interpolation between the four nearest
+block centres. For pixel ``(x, y)`` with ``x = 8*bx + ox`` and
+``y = 8*by + oy``:
+
+- ``cx = bx - 1`` if ``ox < 4``, else ``cx = bx``, and ``wx = (2*ox + 9) mod 16``
+- ``L = clamp(cx, 0, BW-1)``, ``R = clamp(cx+1, 0, BW-1)``
+- ``cy``, ``wy``, ``T`` and ``Bo`` likewise from ``by``, ``oy`` and ``BH``
+
+For each component ``c`` (vx, then vy separately), with ``F`` the field:
+
+- ``top = (16-wx)*F[T][L].c + wx*F[T][R].c``
+- ``bot = (16-wx)*F[Bo][L].c + wx*F[Bo][R].c``
+- ``v.c = ((16-wy)*top + wy*bot + 128) >> 8``
+
+The weights are in sixteenths, so ``wx`` is 9, 11, 13, 15, 1, 3, 5, 7 for ox =
+0 to 7. The result is a convex combination rounded to the nearest integer,
+so it stays within the range of its four inputs and keeps the vector format.
+The forward pixel vector ``vf(x, y)`` comes from the forward field and the
+backward pixel vector ``vb(x, y)`` from the backward field.
+
+Target block
+~~~~~~~~~~~~
+
+A pixel's centre lies at ``2x+1`` half pixels. Moving it by ``v`` gives
+
+- ``TX = 2*x + 1 + v.x``, ``TY = 2*y + 1 + v.y``
+- target block ``tbx = TX >> 4``, ``tby = TY >> 4``
+
+The target is inside the frame when ``0 <= tbx < BW`` and
+``0 <= tby < BH``. Because ``|v.y|`` is at most 32 pixels, a pixel of block
+row ``r`` targets rows ``r-4`` to ``r+4`` only.
+
+Hit maps
+~~~~~~~~
+
+The forward projector moves every pixel of A by ``vf`` and counts, for every
+block of B, how many pixels land in it: ``HF[tby][tbx]``. The backward
+projector moves every pixel of B by ``vb`` and counts into ``HB``, over the
+blocks of A. Counts are 8 bits and saturate at 255. Targets outside the frame
+are not counted. A block of B with few forward hits is content that no part of
+A moves to, which is how uncovered content shows. A block of A with few
+backward hits is content that disappears.
+
+Round trip
+~~~~~~~~~~
+
+For every pixel ``(x, y)`` the forward check takes the target block of
+``vf(x, y)`` in B and the backward field's block vector ``w`` there, not
+interpolated, and computes
+
+- ``ef = |vf.x + w.x| + |vf.y + w.y|`` (half pixels, 0 to 640)
+- ``okf = ef <= THR_FWD``
+
+The backward check does the same with ``vb(x, y)`` and the forward field's
+block vector at its target in A, giving ``eb`` and ``okb`` against
+``THR_BWD``. A target outside the frame fails its check, with an error of
+63 or more.
+
+Class and error
+~~~~~~~~~~~~~~~
+
+For every pixel, with ``hf = HF[by][bx]`` and ``hb = HB[by][bx]`` (the
+pixel's own block in both hit maps) and ``HIT_MIN`` from the registers:
+
+- ``cov = not okf and hb < HIT_MIN``
+- ``unc = not okb and hf < HIT_MIN``
+
+=======  =============  =====================================================
+class    name           condition, tried in order
+=======  =============  =====================================================
+0        visible        ``okf and okb``
+1        covered        ``cov and not unc``
+2        uncovered      ``unc and not cov``
+3        unreliable     any other case, and degraded pixels (below)
+=======  =============  =====================================================
+
+The error is ``min(63, max(ef, eb))``, with a target outside the frame
+counting as 63. A degraded pixel has class 3 and error 63.
+
+The result of a pixel is one byte, class in bits [1:0] and error in bits
+[7:2]. The output stream sends four pixels a beat in raster order of the
+whole frame, the leftmost pixel in bits [7:0], so a frame pair is ``W*H/4``
+beats.
+
+Memories
+--------
+
+Every macro sits behind a wrapper (``sram_sp_512x64``, ``sram_tp_512x32``)
+whose macro instance is ``u_macro``. BIST inputs are tied off, and
+``A_DLY`` and ``B_DLY`` are tied to 1 as the kit's datasheet requires.
+
+===============================  ===============================  ============================================
+instance                         macro                            contents
+===============================  ===============================  ============================================
+``u_fwd_field.u_bank0``, ``1``   RM_IHPSG13_1P_512x64_c2_bm_bist  forward field, 12 block rows
+``u_bwd_field.u_bank0``, ``1``   RM_IHPSG13_1P_512x64_c2_bm_bist  backward field, 12 block rows
+``u_fwd_hitmap.u_bank0``, ``1``  RM_IHPSG13_2P_512x32_c2_bm_bist  ``HF``, 11 block rows; port A reads, port B writes
+``u_bwd_hitmap.u_bank0``, ``1``  RM_IHPSG13_2P_512x32_c2_bm_bist  ``HB``, 11 block rows; port A reads, port B writes
+===============================  ===============================  ============================================
+
+Address maps
+~~~~~~~~~~~~
+
+A column group is four adjacent blocks, ``g = bx >> 2``, which is one word:
+four vectors of 16 bits in a field word, four counts of 8 bits in a hit-map
+word, block ``4g+i`` in bits ``[16i+15:16i]`` or ``[8i+7:8i]``. For block row
+``by`` of the frame:
+
+- bank = ``(g + by) mod 2``
+- field word address = ``(by mod 12) * 30 + (g >> 1)``
+- hit-map word address = ``(by mod 11) * 30 + (g >> 1)``
+
+Horizontally and vertically adjacent words therefore always lie in different
+banks. A field bank uses 360 of its 512 words, and a hit-map bank 330. The
+ring slots restart at 0 with every frame pair.
+
+Field bank access
+~~~~~~~~~~~~~~~~~
+
+Each field bank serves one access a cycle. Its requesters, in fixed priority:
+
+1. the field's writer (one write every second beat, at most 30 a bank a row)
+2. the field's projector upconverter (reads, two words per column group)
+3. the field's checker upconverter (reads, two words per column group)
+4. the opposite direction's round-trip checker (reads)
+
+A refused request waits and its stream stalls. A stall of this kind never
+changes a result. The writer and the upconverters together take at most
+990 cycles a bank a block row from the checker, so they cannot starve it.
+
+Hit-map access
+~~~~~~~~~~~~~~
+
+Port A of a hit-map bank reads for the classifier (first) and the projector
+(second). Port B writes only the projector's merged words and clears. The
+classifier reads one word for every 16 cycles at two lanes and fetches it
+one column group ahead.
+
+Lanes, conflicts and the row budgets
+------------------------------------
+
+The block handles ``LANES`` pixels a cycle in each direction (``occ_pkg``,
+planned 2, accepted 2 to 4; only 2 is built and tested). The pixels of one
+cycle, a pixel group, are ``x = LANES*k`` to ``LANES*k + LANES - 1`` of one
+line, so they always share one block and one half of it, and lane ``l`` is
+pixel ``x + l``.
+
+The round-trip checker of each direction reads the opposite field at its
+lanes' targets. Lanes that need the same word share one read. A conflict is
+a pixel group in which lanes need different words in the same bank. Its
+lanes are served in lane order, one word a bank a cycle, so a conflict costs
+one extra cycle at two lanes. The projector has the same rule for its
+hit-map words.
+
+A legal but adversarial field can make every pixel group conflict, which
+would take a frame pair to about 2.1M cycles. Each block row therefore has a
+conflict budget, counted in extra cycles:
+
+- The checker's budget (``BUDGET.CHK``, default 2,400) is shared by both
+  directions of one checker row. A pixel group that conflicts in either
+  direction takes one extra cycle and uses one unit while any is left. Once
+  the row's budget is spent, the lanes of a conflicting direction that would
+  need the extra cycle are not served, and their pixels are degraded (class 3,
+  error 63), whatever the other direction found.
+- Each projector has its own budget (``BUDGET.PRJ``, default 2,400) for each
+  of its rows. Once it is spent, the hits that would need the extra cycle are
+  dropped, counted in ``DROPPED``, and the target block row is marked in its
+  hit map. Every pixel of a marked row is degraded when it is classified, in
+  both directions' output, because its hit counts are incomplete.
+
+Only conflicts use the budgets. Cycles lost to stream stalls, bank refusals
+by higher-priority requesters, hit-map reads by the classifier and waits at
+row starts are never counted, so the results depend only on the fields, the
+frame size and the registers, never on stream timing. For two lanes the rule
+is exact: in raster order within the row, the ``n``-th conflicting pixel
+group is served normally when ``n <= budget``, and lane 1 of each
+conflicting direction is degraded (checker) or dropped (projector) after
+that.
+
+Budget size
+~~~~~~~~~~~
+
+A frame pair must finish within 1.6M cycles. A checker row takes 8 lines of
+``W/LANES`` = 960 cycles at 1080p and two lanes, or 7,680 cycles. The
+pipeline keeps the projector five rows ahead, so a frame pair spans 140 row
+slots and takes about 140 x 7,680 = 1,075,200 cycles without contention.
+1,600,000 / 140 leaves 11,428 cycles a slot. Bank refusals by the writer and
+the upconverters cost the checker at most 990 cycles a row and line starts
+about 40, which leaves 2,718. The default budgets of 2,400 keep about 300
+cycles a row of margin. The projector's row has the same shape (hit-map
+reads by the classifier cost it at most 480 cycles, and the clear 30).
+
+Row sequencing
+--------------
+
+Each unit counts the block rows that it has finished in the current frame
+pair, and ``frame_ctrl`` holds them apart. A row is released at the tail of
+the pipeline, never at its head, because an output stall can hold the last
+pixels of a row for any length of time. The checker has finished row ``r``
+when the last beat of that row has been accepted at ``occ_data``.
+
+========================  ===================================================================
+unit                      may start block row ``k`` when
+========================  ===================================================================
+writer (each field)       ``k < 12``, or the checker has finished row ``k - 8``
+projector (each)          its writer has finished row ``min(k+1, BH-1)``, and the checker
+                          has finished row ``k - 7``
+checker                   both projectors have finished row ``min(k+4, BH-1)``
+========================  ===================================================================
+
+These follow from the reads:
+
+- A projector of row ``s`` writes target rows ``s-4`` to ``s+4``, whose
+  hit-map slot held row ``s-7``. The checker of row ``r`` reads hit-map row
+  ``r``, which is complete once projector rows ``r-4`` to ``r+4`` of both
+  directions are done. Both projectors are awaited, so a pause on one field
+  stream can never let the other direction's checker read an unwritten
+  row.
+- Field row ``q`` is read by the opposite checker at rows ``q-4`` to
+  ``q+4``, by its own checker at ``q-1`` to ``q+1`` and by its projector at
+  ``q-1`` to ``q+1``. The projector is never more than six rows ahead of the
+  checker, so row ``q`` is free once the checker has finished row ``q+4``,
+  and writing row ``k`` into the slot of row ``k-12`` waits for checker row
+  ``k-8``.
+- The first row of a frame pair starts in any unit only once the checker has
+  finished every row of the previous frame pair. The old frame's last rows
+  share slots with the new frame's first ones, so this prevents the new
+  projector from writing, or clearing, a slot whose old row is still to be
+  classified.
+
+Before a projector starts row ``s`` it writes zero to the 60 words of the
+slot of row ``s+4`` (rows 0 to 4 before row 0), skipping rows past
+``BH-1``. The row mark of that slot is cleared with it. By the rule above,
+the slot's previous row has been classified by then.
+
+Hit-map merge
+-------------
+
+Neighbouring pixels nearly always hit the same hit-map word, so the
+projector reads a word, adds its lanes' increments and writes it back in a
+pipeline that can touch the same word every cycle. The merge uses the
+newest value of the word:
+
+- The read is captured in a register at the macro, with no logic between.
+- From the cycle its read is issued until its merge, the read compares its
+  address with every port B write, and takes the written word on a match.
+  This includes a write in the same cycle as the read, which the two-port
+  macro does not resolve.
+- The merge also takes its own result of the previous cycle when the
+  address matches.
+
+The patterns that a forward from the merge and write registers alone would
+miss are A, -, -, A (a write lands in the cycle the second read is issued)
+and A, B, A. Both arise where targets fold back across a column group at a
+moving edge.
+
+Reset
+-----
+
+``rst_n`` resets the core (``clk``) domain. It is asserted asynchronously and
+released through a two-stage synchronizer, which ``test_mode`` bypasses.
+``hresetn`` resets the fabric (``hclk``) domain. AHB releases it in step with
+``hclk``, so ``ahb_regs`` uses it directly, and a transfer in the first cycle
+after its release is served.
+
+A core reset alone:
+
+- ends the frame pair in progress. Pixels in flight are lost, and the output
+  stream starts again with the first beat of a new frame pair.
+- drops ``fwd_ready``, ``bwd_ready`` and ``occ_valid`` at once and keeps the
+  ready outputs low until both hit maps are cleared (330 words a bank, 330
+  cycles) and a configuration transfer has completed.
+- makes the core ask the fabric side for the configuration again. The AHB
+  registers keep their values, and status updates that were in flight may be
+  lost.
+
+A fabric reset alone:
+
+- returns the AHB registers to their reset values and clears the interrupt.
+- sends the reset values to the core in a new configuration transfer. A
+  frame pair in progress finishes with the configuration it started with,
+  and the next one uses the reset values (enable 0, so none starts).
+
+No stream transfers data while the core is in reset, and the AHB port
+answers only once ``hresetn`` is high.
+
+Configuration and status crossings
+----------------------------------
+
+The configuration (``CTRL.EN``, frame size, thresholds, ``HIT_MIN``, budgets)
+crosses to ``clk`` as one word of 77 bits, by a four-phase request and
+acknowledge handshake with held data:
+
+1. On the fabric side a transfer is due after any write to a configuration
+   register, after ``hresetn``, and while the core reports that it has no
+   configuration (after ``rst_n``).
+2. When it is due, the request is low and the synchronized acknowledge is
+   low, the fabric side copies the registers into the held data and raises
+   the request.
+3. The core side, seeing the synchronized request high and its acknowledge
+   low, copies the held data into its shadow and raises the acknowledge. The
+   fabric side then lowers the request, and the core lowers the acknowledge.
+
+A write during a transfer makes another one due, so the shadow always ends
+up equal to the registers. Held data and shadow registers have no reset.
+The acknowledge synchronizer on the fabric side resets to 1, so after
+``hresetn`` the fabric side waits until it has seen the acknowledge low.
+Handshake levels rather than edges are used on both sides, so a reset of
+either side in mid-handshake neither loses nor repeats a copy.
+
+A frame pair uses the shadow as it was when it started. A write during a
+frame pair therefore applies from the next frame pair on.
+
+Status crosses the other way with the same handshake, when a frame pair
+starts and when it ends. It carries a busy flag, an end flag, and the frame
+pair's cycle count, degraded pixels and dropped hits. On an end transfer the
+fabric side stores the figures, counts the frame pair in ``FRAMES`` and sets
+``IRQ.DONE``. A start transfer that has not left when the frame pair ends is
+replaced by the end transfer. Synchronizers, both handshakes, the status
+registers and ``irq`` run on the ungated ``hclk``, so a frame's end reaches an
+idle bus.
+
+Frame pair
+----------
+
+A frame pair starts when the core is idle, its hit maps are cleared, it
+holds a configuration and the shadow's ``CTRL.EN`` is 1. It copies the
+shadow, raises the ready outputs, and counts cycles from then until the last
+output beat is accepted. It ends when the checker has finished row ``BH-1``,
+and the next one may start in the following cycle.
+
+Pipeline and latency
+--------------------
+
+The checker path is one lockstep pipeline for both directions, from the two
+checker upconverters to the output packer. Its stages, one cycle each:
+
+=====  ==========================================================================
+stage  work
+=====  ==========================================================================
+U1     select the four block vectors of the pixel group from the word registers
+U2     horizontal products for each lane
+U3     vertical products, sum and rounding: pixel vectors
+C1     target block, bank, word address, vector select; conflict detection
+C2     opposite field read request, arbitration, macro samples the address
+C3     read data lands in the register at the macro
+C4     bank and vector select beside the banks, carried across to the checker
+C5     sum and L1 norm
+C6     compare, join both directions and hit counts, class and error
+C7     output register, packing into 32-bit beats
+=====  ==========================================================================
+
+The upconverters fetch the next column group's two words as soon as the
+stream enters a group, 16 cycles ahead at two lanes. During the last group
+of a line, which needs no next group, they fetch the first group of the next
+line. Only the first line of a row waits for its words. Stages U1 to C2
+stall together on a conflict or a refused read. Stages after C2 never stall:
+the output packer keeps a buffer for every pixel that can be in flight, and
+the upconverters issue a pixel group only when there is room for it.
+
+A pixel group reads its own block vectors in U1. From that cycle to the
+cycle its output beat is first presented takes 11 cycles without contention
+(10 stages, and the wait for the beat's other two pixels at two lanes),
+against the 12 that the interpolator's line delay allows. An assertion in
+the RTL checks this on every pixel group that met no stall.
+
+Clocks, gating and scan
+-----------------------
+
+- ``clk`` (8.695 ns) clocks the core and ``hclk`` (20 ns) the AHB
+  registers. They are asynchronous.
+- Clock gates (``clock_gate``, on sg13g2_slgcp_1) stop each direction's
+  writer, projector and hit-map merge when no frame pair is in progress and
+  no clear runs, and the AHB configuration registers except when they are
+  written. The gates' test enable is ``scan_en``.
+- Full scan with eight chains: chains 0 to 6 on ``clk`` and chain 7 on
+  ``hclk``, so no chain changes clock, and no chain ends on a
+  synchronizer's first stage. In scan shift both clocks run at 40 ns.
+- ``test_mode`` bypasses the core reset synchronizer, so both resets come
+  straight from their ports during test.
+
+Units
+-----
+
+==================  ==========================  ================================================
+module              instances                   job
+==================  ==========================  ================================================
+``occ_pkg``         package                     ``LANES``, vector and configuration types
+``occ_top``         top                         wiring, reset synchronizer, clock gates
+``field_writer``    ``u_fwd_writer``, ``u_bwd``  packs two beats into a word, writes the ring
+``field_mem``       ``u_fwd_field``, ``u_bwd``   two field banks, arbiter, select for the opposite read
+``vec_upconv``      four                        word registers, prefetch, U1 to U3
+``projector``       ``u_fwd_projector``, bwd     clears, targets, conflicts, hit increments
+``hitmap``          ``u_fwd_hitmap``, ``u_bwd``  two hit-map banks, port A arbiter, merge with forwarding
+``rt_checker``      ``u_fwd_checker``, bwd       C1 to C5 for one direction
+``classifier``      ``u_classifier``            C6, hit-word fetch, row marks
+``occ_out``         ``u_out``                   C7, output buffer and credits
+``frame_ctrl``      ``u_frame_ctrl``            row limits, frame start and end, cycle count
+``ahb_regs``        ``u_ahb_regs``              registers, both crossings, interrupt
+``sync_2ff``        many                        two-stage synchronizer wrapper
+``clock_gate``      three                       clock gate wrapper
+``sram_sp_512x64``  four                        single-port macro wrapper
+``sram_tp_512x32``  four                        two-port macro wrapper
+==================  ==========================  ================================================
