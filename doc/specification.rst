@@ -106,8 +106,8 @@ interpolated, and computes
 
 The backward check does the same with ``vb(x, y)`` and the forward field's
 block vector at its target in A, giving ``eb`` and ``okb`` against
-``THR_BWD``. A target outside the frame fails its check, with an error of
-63 or more.
+``THR_BWD``. A target outside the frame fails its check, and its error
+counts as 63.
 
 Class and error
 ~~~~~~~~~~~~~~~
@@ -134,6 +134,10 @@ The result of a pixel is one byte, class in bits [1:0] and error in bits
 [7:2]. The output stream sends four pixels a beat in raster order of the
 whole frame, the leftmost pixel in bits [7:0], so a frame pair is ``W*H/4``
 beats.
+
+A frame pair's ``DEGRADED`` figure counts every degraded pixel once, whether
+one check, both, or a row mark degraded it. ``DROPPED`` counts the hits that
+both projectors dropped, including hits on a block already at 255.
 
 Memories
 --------
@@ -199,7 +203,8 @@ line, so they always share one block and one half of it, and lane ``l`` is
 pixel ``x + l``.
 
 The round-trip checker of each direction reads the opposite field at its
-lanes' targets. Lanes that need the same word share one read. A conflict is
+lanes' targets. Lanes that need the same word share one read, and a lane
+whose target is outside the frame needs no word. A conflict is
 a pixel group in which lanes need different words in the same bank. Its
 lanes are served in lane order, one word a bank a cycle, so a conflict costs
 one extra cycle at two lanes. The projector has the same rule for its
@@ -218,8 +223,13 @@ conflict budget, counted in extra cycles:
 - Each projector has its own budget (``BUDGET.PRJ``, default 2,400) for each
   of its rows. Once it is spent, the hits that would need the extra cycle are
   dropped, counted in ``DROPPED``, and the target block row is marked in its
-  hit map. Every pixel of a marked row is degraded when it is classified, in
-  both directions' output, because its hit counts are incomplete.
+  hit map. The budget belongs to the projector's own (source) row. Every
+  pixel of a block row that is marked in either hit map is degraded when it
+  is classified, because its hit counts are incomplete.
+
+The forward checker and the forward projector compute the same targets in
+the same ring layout, so they meet the same conflicts, and so do the two
+backward units; only the budgets and what happens beyond them differ.
 
 Only conflicts use the budgets. Cycles lost to stream stalls, bank refusals
 by higher-priority requesters, hit-map reads by the classifier and waits at
