@@ -1,0 +1,151 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before any
+design work, by reading and arithmetic only, and the plan was then fixed. A
+second review of the fixed plan added five more cases. Each row gives the
+failing case, its severity, what was done, and the test or run that covers
+it. Bench runs are named by their plusargs (tb/README.rst lists them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - An object moves +40 px over a static background. Targets fold back
+       across a column group at its edge, so one hit-map bank sees word A,
+       two idle cycles, then A again (also A, B, A). The second read is
+       taken before the first write lands, and a forward from the merge and
+       write registers alone misses it, so an increment is lost.
+     - serious
+     - The read compares its address with every port B write from issue to
+       merge and takes the written word on a match, including a write in the
+       cycle of the read (specification, Hit-map merge).
+     - Bench run ``test=object`` (classes against the model at the moving
+       edge); the hit-map unit's directed sequences.
+   * - R2
+     - After power-up, a mid-frame ``rst_n`` or scan, the hit maps hold old
+       counts, and the first frame adds onto them.
+     - serious
+     - After every core reset both hit maps are cleared (330 words a bank)
+       before the ready outputs rise, and every slot is cleared again before
+       each reuse.
+     - Bench run ``test=core_reset``; gate-level runs from random memory
+       contents.
+   * - R3
+     - The checker path took 13 cycles at two lanes: a beat holds four
+       pixels, and with the bank chosen by column group alone both rows of
+       the interpolation sat in one single-port bank.
+     - serious
+     - Bank = (column group + block row) mod 2; prefetch of the next group
+       and of the next line's first group; 10 stages and the packing wait
+       make 11 cycles.
+     - Latency assertion in the RTL, active in every bench run.
+   * - R4
+     - ``occ_ready`` held low for 2,000 cycles after the checker starts row
+       40; rows released at the pipeline's head let the projector write row
+       50 into row 39's hit-map slot.
+     - serious
+     - Rows are released at the tail: the checker has finished a row when
+       its last beat is accepted (specification, Row sequencing).
+     - Bench run ``test=output_stall``.
+   * - R5
+     - With the whole AHB register file gated, an interrupt-driven host that
+       leaves the bus idle never sees ``irq``.
+     - serious
+     - Only the configuration registers are gated; synchronizers, handshakes,
+       status and ``irq`` run on the ungated ``hclk``.
+     - Bench run ``test=irq_idle``, on RTL and netlists.
+   * - R6
+     - A synchronized ``hresetn`` drops a transfer in the first cycle after
+       its release; a mid-handshake reset let the core take half-reset data.
+     - serious
+     - ``ahb_regs`` uses ``hresetn`` directly (timed as an ``hclk`` input);
+       held data has no reset; level-based handshakes.
+     - Bench run ``test=fabric_reset``.
+   * - R7
+     - A legal field with vertical vectors alternating -32 and +31.5 px puts
+       both checker lanes in one bank every cycle, about 2.1M cycles a frame
+       pair.
+     - serious
+     - A conflict budget per row; beyond it the pixel is degraded (see case
+       S1 for how the budget is counted).
+     - Bench run ``test=contention``.
+   * - M1
+     - Opposite-field read data crosses up to 1.4 mm; 64 bits a bank would
+       miss the 0.8 ns transition of the ECO revision.
+     - minor
+     - Bank and vector select beside the banks, so 16 bits a lane cross.
+     - Placed timing and transition report of the first full pass.
+   * - M2
+     - Reading on demand stalls every group crossing, about 1.3 to 1.5M
+       cycles a frame pair.
+     - minor
+     - Prefetch (with R3).
+     - Bench run ``test=workload``, figure ``frame_cycles``.
+   * - M3
+     - Rows, channels and band summed to 1,552 of 1,554 um, leaving no room
+       for halos.
+     - minor
+     - Channels give up what the halos need; the outline is set from the
+       measured netlist at RTL freeze.
+     - Floorplan check script in CI.
+   * - M4
+     - SRAM input setup (up to 0.97 ns) and hold (up to 1.38 ns) were
+       understated.
+     - minor
+     - Figures corrected; the SRAM clock offset is chosen from them.
+     - Slow- and fast-corner timing of the first full pass.
+   * - IR
+     - Proposed: tighten the block's drop limit to 2% to leave 1% to the
+       chip.
+     - none
+     - Not changed. The requirements give the block 3% per rail, measured
+       from the chip's TopMetal2 crossings; the chip's drop above them is
+       the chip's budget (integration notes).
+     - Static IR-drop check of the sign-off run.
+   * - S1
+     - A budget of all lost cycles either misses 1.6M (B = 11,428 gives
+       1.88M) or, below 7,500, marks good pixels unreliable after ordinary
+       refusals and output stalls, so results depend on the interpolator's
+       timing.
+     - serious
+     - Only lane conflicts use the budget (2,400 a row by default); stalls,
+       refusals and waits never do, so results depend on the data alone.
+     - Bench runs ``test=contention`` (with and without output stalls) and
+       ``test=stalls``.
+   * - S2
+     - The backward stream pauses after row 2; the forward checker starts
+       row 0 on its own projector alone and reads unwritten backward rows.
+     - serious
+     - A checker row waits for both projectors (row ``r+4``).
+     - Bench run ``test=stream_pause``.
+   * - S3
+     - Blocks alternating (-128, -32) and (+127.5, +31.5) px make the
+       projector's lanes meet in one hit-map bank, about 1.9M cycles, and
+       dropping hits silently corrupts counts.
+     - serious
+     - A projector budget per row; beyond it hits are dropped, counted, and
+       the target row is marked so that its pixels are degraded.
+     - Bench run ``test=contention`` (DROPPED against the model).
+   * - S4
+     - A long output stall at a frame pair's end lets the next pair's
+       projector count into slot 2, still owned by old row 134, which is
+       later cleared.
+     - serious
+     - Row 0 of a frame pair starts only when every row of the previous one
+       has been classified.
+     - Bench run ``test=output_stall`` (stall at the last rows).
+   * - S5
+     - After ``hresetn`` alone the registers show defaults while the core
+       keeps 1280 x 720; resetting the core's copy moves the fault to
+       ``rst_n``.
+     - serious
+     - The full configuration is sent again after either reset, and the core
+       starts no frame until it has one.
+     - Bench runs ``test=fabric_reset`` and ``test=core_reset``.
