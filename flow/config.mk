@@ -1,0 +1,74 @@
+# DESIGN
+export DESIGN_NAME = occ_top
+export DESIGN_NICKNAME = occ
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# CONSTRAINTS
+# The flow copies the SDC into its results folder, so the shared constraints are found through CONSTRAINTS_DIR.
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+export SDC_FILE = $(CONSTRAINTS_DIR)/occ_func.sdc
+# The flow drops SDC_FILE before the clock tree stage, whose hook reads the SDC again from here.
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# LIBRARIES AND CORNERS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# RUN
+export NUM_CORES = 8
+export OR_SEED = 1
+
+# FLOORPLAN
+# outline.tcl turns these into DIE_AREA and CORE_AREA, counting the utilization over the core less the keep-out.
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.714286 # height over width, a 1.4:1 outline
+export CORE_MARGIN = 10
+export KEEPOUT_SIZE = 200
+# The rows end MACRO_HALO (x, y in um) short of every macro. The macro step gets no halo, because it
+# would otherwise fill the channels between macro rows with soft blockages.
+export MACRO_HALO = 4 8
+export MACRO_PLACE_HALO = 0 0
+
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# SCAN, POWER GRID AND READ REGISTERS
+export PRE_PDN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/capture.tcl
+
+# PLACEMENT
+# The placer runs without timing, the setting that scan on this kit is known to work with.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/release.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,468 @@
+# TARGETS
+set target_utilization 54.0
+set utilization_tolerance 1.0
+set target_aspect 1.4
+set aspect_tolerance 0.01
+set target_keepout 200.0
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set supply_pin_layer TopMetal1
+set core_chains 7
+set max_fanout 8
+
+set passed 0
+set failed 0
+proc result {ok name detail} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $name: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+proc finish {} {
+  puts "check_floorplan: $::passed passed, $::failed failed"
+  exit [expr {$::failed > 0 ? 1 : 0}]
+}
+
+proc stop {message} {
+  result 0 input $message
+  finish
+}
+
+proc um {dbu} {
+  ord::dbu_to_microns $dbu
+}
+
+proc overlaps {box left bottom right top} {
+  expr {[um [$box xMax]] > $left && [um [$box xMin]] < $right && [um [$box yMax]] > $bottom && [um [$box yMin]] < $top}
+}
+
+foreach name {DEF_FILE LEF_FILES CONFIG NETLIST} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set"
+  }
+}
+
+# SETTINGS
+# Every line of the flow's settings must be read, so that a setting the check cannot see is a miss.
+set config_file [open $::env(CONFIG)]
+set settings {}
+set line_number 0
+while {[gets $config_file line] >= 0} {
+  incr line_number
+  set text [string trim [regsub {#.*$} $line {}]]
+  if {$text eq ""} continue
+  if {[regexp {^(export\s+)?([A-Z_][A-Z0-9_]*)\s*(\?|:|\+)?=\s*(.*)$} $text -> export name kind value]} {
+    dict set settings $name [string trim $value]
+  } else {
+    stop "$::env(CONFIG):$line_number cannot be read: $line"
+  }
+}
+close $config_file
+
+proc setting {name} {
+  if {![dict exists $::settings $name]} {
+    stop "$::env(CONFIG) does not set $name"
+  }
+  dict get $::settings $name
+}
+
+result [expr {[setting CORE_UTILIZATION] == $target_utilization}] "utilization setting" \
+  "CORE_UTILIZATION [setting CORE_UTILIZATION], target $target_utilization"
+set set_aspect [expr {1.0 / [setting CORE_ASPECT_RATIO]}]
+result [expr {abs($set_aspect / $target_aspect - 1) <= $aspect_tolerance}] "aspect setting" \
+  [format "CORE_ASPECT_RATIO gives %.4f:1, target %.1f:1" $set_aspect $target_aspect]
+result [expr {[setting KEEPOUT_SIZE] == $target_keepout}] "keep-out setting" \
+  "KEEPOUT_SIZE [setting KEEPOUT_SIZE] um, target $target_keepout um"
+result [expr {[setting MAX_ROUTING_LAYER] eq [lindex $signal_layers end]}] "routing layer setting" \
+  "MAX_ROUTING_LAYER [setting MAX_ROUTING_LAYER], target [lindex $signal_layers end]"
+
+# LAYOUT
+if {[catch {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_def $::env(DEF_FILE)
+} message]} {
+  stop "the layout cannot be read: $message"
+}
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set rows [$block getRows]
+if {[llength $rows] == 0} {
+  stop "the layout has no rows"
+}
+set core_left Inf
+set core_bottom Inf
+set core_right -Inf
+set core_top -Inf
+foreach row $rows {
+  set box [$row getBBox]
+  set core_left [expr {min($core_left, [um [$box xMin]])}]
+  set core_bottom [expr {min($core_bottom, [um [$box yMin]])}]
+  set core_right [expr {max($core_right, [um [$box xMax]])}]
+  set core_top [expr {max($core_top, [um [$box yMax]])}]
+}
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+
+# OUTLINE
+set aspect [expr {$die_width / $die_height}]
+result [expr {abs($aspect / $target_aspect - 1) <= $aspect_tolerance}] outline \
+  [format "die %.2f x %.2f um, %.4f:1" $die_width $die_height $aspect]
+
+# UTILIZATION
+# Counted as the plan does: the synthesized netlist's cells and the macros over the core less the keep-out.
+set netlist [open $::env(NETLIST)]
+set cell_area 0.0
+set macro_area 0.0
+set macros 0
+set keywords {module endmodule input output inout wire reg assign supply0 supply1}
+while {[gets $netlist line] >= 0} {
+  if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $line -> master_name instance]} continue
+  if {$master_name in $keywords} continue
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    stop "$::env(NETLIST): $instance is of $master_name, which no LEF defines"
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    incr macros
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+close $netlist
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $target_keepout * $target_keepout)}]
+result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
+  [format "cells %.0f um2 and %d macros %.0f um2 over a core of %.0f um2 less the keep-out: %.2f%%" \
+    $cell_area $macros $macro_area $core_area $utilization]
+
+# KEEP-OUT
+set keepout_left [expr {$core_right - $target_keepout}]
+set keepout_bottom [expr {$core_top - $target_keepout}]
+set keepout_box [list $keepout_left $keepout_bottom $core_right $core_top]
+
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] {*}$keepout_box]} { lappend intruders [$inst getName] }
+}
+foreach row $rows {
+  if {[overlaps [$row getBBox] {*}$keepout_box]} { lappend intruders "row [$row getName]" }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] in $signal_layers && [overlaps $box {*}$keepout_box]} {
+        lappend intruders "pin [$bterm getName]"
+      }
+    }
+  }
+}
+result [expr {[llength $intruders] == 0}] "keep-out cells" \
+  [expr {[llength $intruders] ? "[llength $intruders] inside, such as [lindex $intruders 0]" : "no instance, row or pin inside"}]
+
+set shapes {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [[$box getTechLayer] getName]
+      }
+      foreach layer $layers {
+        if {$layer in $signal_layers && [overlaps $box {*}$keepout_box]} {
+          lappend shapes "[$net getName] on $layer"
+        }
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set box [$wire getBBox]
+    if {$box ne "" && [overlaps $box {*}$keepout_box]} { lappend shapes "[$net getName] routed" }
+  }
+}
+result [expr {[llength $shapes] == 0}] "keep-out metal" \
+  [expr {[llength $shapes] ? "[llength $shapes] shapes inside, such as [lindex $shapes 0]" : "no shape on [join $signal_layers {, }]"}]
+
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[um [$box xMin]] <= $keepout_left && [um [$box yMin]] <= $keepout_bottom
+      && [um [$box xMax]] >= $core_right && [um [$box yMax]] >= $core_top} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0 && [um [$box xMin]] <= $keepout_left
+      && [um [$box yMin]] <= $keepout_bottom && [um [$box xMax]] >= $core_right && [um [$box yMax]] >= $core_top} {
+    set placement_blocked 1
+  }
+}
+set missing {}
+foreach layer $signal_layers {
+  if {$layer ni $blocked} { lappend missing $layer }
+}
+result [expr {$placement_blocked && [llength $missing] == 0}] "keep-out blockages" \
+  [expr {$placement_blocked ? ([llength $missing] ? "no routing blockage on [join $missing {, }]" : "placement and routing blockages cover it") : "no placement blockage covers it"}]
+
+# PINS
+# Field streams on the west, classes on the east, everything else on the south; supplies on TopMetal1.
+set wrong {}
+set pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  switch -glob -- $name {
+    fwd_* - bwd_* { set side west }
+    occ_* { set side east }
+    default { set side south }
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0} {
+    lappend wrong "$name unplaced"
+    continue
+  }
+  foreach pin $bpins {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$supply} {
+        if {$layer ne $supply_pin_layer} { lappend wrong "$name on $layer" }
+        continue
+      }
+      incr pins
+      if {$layer ni $signal_layers} { lappend wrong "$name on $layer" }
+      set found {}
+      if {[$box xMin] == [$die xMin]} { lappend found west }
+      if {[$box xMax] == [$die xMax]} { lappend found east }
+      if {[$box yMin] == [$die yMin]} { lappend found south }
+      if {[$box yMax] == [$die yMax]} { lappend found north }
+      if {$found ne $side} { lappend wrong "$name on [expr {$found eq {} ? {no edge} : $found}], not $side" }
+    }
+  }
+}
+result [expr {[llength $wrong] == 0 && $pins > 0}] "pin sides" \
+  [expr {[llength $wrong] ? "[llength $wrong] misplaced, such as [lindex $wrong 0]" : "$pins signal pins on their edges"}]
+
+# MACROS
+# North rows R0 (forward hit map outside, forward field inside), south rows MX, flush with the core's
+# west and east edges; the forward hit map's east bank ends at the keep-out.
+set misplaced {}
+set found_macros 0
+set tolerance 0.01
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  incr found_macros
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set left [um [$box xMin]]
+  set right [um [$box xMax]]
+  set orient [$inst getOrient]
+  if {[string match *fwd_* $name]} {
+    set want R0
+  } elseif {[string match *bwd_* $name]} {
+    set want MX
+  } else {
+    lappend misplaced "$name belongs to no direction"
+    continue
+  }
+  if {$orient ne $want} { lappend misplaced "$name has orientation $orient, not $want" }
+  if {[string match *bank0* $name]} {
+    set edge $core_left
+    set at $left
+  } elseif {[string match *fwd_hitmap*bank1* $name]} {
+    set edge $keepout_left
+    set at $right
+  } else {
+    set edge $core_right
+    set at $right
+  }
+  if {abs($at - $edge) > $tolerance} { lappend misplaced [format "%s is %.2f um off its edge" $name [expr {abs($at - $edge)}]] }
+  if {[string match *hitmap* $name]} {
+    set row [expr {$want eq "R0" ? "north outer" : "south outer"}]
+    set flush [expr {$want eq "R0" ? abs([um [$box yMax]] - $core_top) : abs([um [$box yMin]] - $core_bottom)}]
+    if {$flush > $tolerance} { lappend misplaced "$name is not in the $row row" }
+  }
+  dict lappend levels [expr {[string match *hitmap* $name] ? ($want eq "R0" ? 3 : 0) : ($want eq "R0" ? 2 : 1)}] [um [$box yMin]]
+}
+foreach {lower upper} {0 1 1 2 2 3} {
+  if {[dict exists $levels $lower] && [dict exists $levels $upper]
+      && [tcl::mathfunc::max {*}[dict get $levels $lower]] >= [tcl::mathfunc::min {*}[dict get $levels $upper]]} {
+    lappend misplaced "the macro rows are out of order"
+  }
+}
+result [expr {$found_macros == 8 && [llength $misplaced] == 0}] macros \
+  [expr {[llength $misplaced] ? "[llength $misplaced] misses, such as [lindex $misplaced 0]" : "$found_macros macros in their rows and orientations"}]
+
+# SCAN CHAINS
+# Each scan flop's SCD is traced back through buffers to the flop or port that feeds it, and each
+# chain is walked from scan_in[i] to scan_out[i].
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { lappend inputs $iterm }
+  }
+  return $inputs
+}
+
+proc is_buffer {inst} {
+  set inputs [signal_inputs $inst]
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { incr outputs }
+  }
+  if {[llength $inputs] != 1 || $outputs != 1} { return {} }
+  return [lindex $inputs 0]
+}
+
+proc source_of {iterm_or_net} {
+  set net $iterm_or_net
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { return [list flop $inst] }
+    set input [is_buffer $inst]
+    if {$input eq ""} { return [list cell $inst] }
+    set net [$input getNet]
+  }
+  return {}
+}
+
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set cell [$driver getInst]
+    set gate_clock [$cell findITerm CLK]
+    if {$gate_clock ne "NULL" && [[$cell getMaster] findMTerm SCD] eq "NULL"} {
+      set net [$gate_clock getNet]
+      continue
+    }
+    set inputs [signal_inputs $cell]
+    if {[llength $inputs] != 1} { return "" }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+set scan_flops {}
+set next {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  lappend scan_flops $inst
+  set source [source_of [[$inst findITerm SCD] getNet]]
+  dict set next $source $inst
+}
+
+set chain_misses {}
+set chained 0
+set chain_count 0
+for {set chain 0} {$chain < $core_chains + 1} {incr chain} {
+  set want [expr {$chain < $core_chains ? "clk" : "hclk"}]
+  set key [list port "scan_in\[$chain\]"]
+  set length 0
+  set clocks {}
+  set last ""
+  while {[dict exists $next $key] && $length <= [llength $scan_flops]} {
+    set last [dict get $next $key]
+    incr length
+    dict set clocks [clock_of $last] 1
+    set key [list flop $last]
+  }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_out eq "NULL" || $last eq ""} {
+    lappend chain_misses "chain $chain is missing"
+    continue
+  }
+  incr chain_count
+  incr chained $length
+  if {[source_of [$scan_out getNet]] ne [list flop $last]} {
+    lappend chain_misses "chain $chain does not reach scan_out\[$chain\]"
+  }
+  if {[dict keys $clocks] ne [list $want]} {
+    lappend chain_misses "chain $chain shifts on [join [dict keys $clocks] {, }], not $want"
+  }
+  set feeder [source_of [[$last findITerm D] getNet]]
+  if {[lindex $feeder 0] eq "flop" && [clock_of [lindex $feeder 1]] ne $want} {
+    lappend chain_misses "chain $chain ends on a synchronizer's first stage, [$last getName]"
+  }
+  if {[lindex $feeder 0] eq "cell" && [llength [signal_inputs [lindex $feeder 1]]] == 0} {
+    lappend chain_misses "chain $chain ends on a synchronizer's first stage, [$last getName]"
+  }
+  puts [format "  chain %d: %d flops on %s" $chain $length [join [dict keys $clocks] {, }]]
+}
+if {$chained != [llength $scan_flops]} {
+  lappend chain_misses "[expr {[llength $scan_flops] - $chained}] of [llength $scan_flops] scan flops are in no chain"
+}
+result [expr {$chain_count == $core_chains + 1 && [llength $chain_misses] == 0}] "scan chains" \
+  [expr {[llength $chain_misses] ? "[llength $chain_misses] misses, such as [lindex $chain_misses 0]" : "$chain_count chains hold all [llength $scan_flops] scan flops"}]
+
+# SCAN ENABLE
+set scan_enable [$block findBTerm scan_en]
+set nets [list [$scan_enable getNet]]
+set widest 0
+set sinks 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] ne ""} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    } else {
+      incr sinks
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+result [expr {$widest <= $max_fanout && $sinks > 0}] "scan enable tree" \
+  "$sinks sinks, at most $widest loads on a net of the tree"
+
+# ROUTING LAYERS
+# Signal routes are read from the DEF's text: no layer or via above Metal5 may appear in NETS.
+set high {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} { lappend high "[$net getName] on TopMetal2" }
+    }
+  }
+}
+set def [open $::env(DEF_FILE)]
+set in_nets 0
+while {[gets $def line] >= 0} {
+  if {[regexp {^NETS\s} $line]} { set in_nets 1 }
+  if {[regexp {^END NETS} $line]} { set in_nets 0 }
+  if {$in_nets && [regexp {\m(TopMetal\d|TopVia\d\w*)\M} $line -> layer]} {
+    lappend high "a signal route on $layer"
+  }
+}
+close $def
+result [expr {[llength $high] == 0}] "routing layers" \
+  [expr {[llength $high] ? "[llength $high] shapes too high, such as [lindex $high 0]" : "signals up to [lindex $signal_layers end], TopMetal2 left free"}]
+
+finish
