@@ -1,0 +1,21 @@
+// Reset synchronizer with asynchronous assertion and synchronized release.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_n_sync
+);
+
+  logic released;
+
+  sync_2ff #(.RESET_VALUE(1'b0)) u_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(1'b1),
+    .q(released)
+  );
+
+  // Scan test drives the core reset straight from its port
+  assign rst_n_sync = test_mode ? rst_n : released;
+
+endmodule
