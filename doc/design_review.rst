@@ -115,7 +115,7 @@ it. Bench runs are named by their plusargs (tb/README.rst lists them).
        refusals and output stalls, so results depend on the interpolator's
        timing.
      - serious
-     - Only lane conflicts use the budget (2,400 a row by default); stalls,
+     - Only lane conflicts use the budget (2,048 a row by default); stalls,
        refusals and waits never do, so results depend on the data alone.
      - Bench runs ``test=contention`` (with and without output stalls) and
        ``test=stalls``.

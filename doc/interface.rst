@@ -75,7 +75,7 @@ offset   name          access  reset        fields
 0x04     FRAME_SIZE    RW      0x0087_00F0  [7:0] BW, block columns; [23:16] BH, block rows
 0x08     THRESH        RW      0x0008_0008  [9:0] THR_FWD; [25:16] THR_BWD, in half pixels
 0x0C     HIT_MIN       RW      1            [7:0] fewest hits for a block to count as hit
-0x10     BUDGET        RW      0x0960_0960  [15:0] CHK, [31:16] PRJ: conflict cycles a row
+0x10     BUDGET        RW      0x0800_0800  [15:0] CHK, [31:16] PRJ: conflict cycles a row
 0x14     STATUS        RO      0            [0] BUSY: a frame pair is running; [1] CFG_PENDING:
                                             a configuration transfer is due or running
 0x18     IRQ           RW1C    0            [0] DONE: a frame pair has ended

@@ -214,13 +214,13 @@ A legal but adversarial field can make every pixel group conflict, which
 would take a frame pair to about 2.1M cycles. Each block row therefore has a
 conflict budget, counted in extra cycles:
 
-- The checker's budget (``BUDGET.CHK``, default 2,400) is shared by both
+- The checker's budget (``BUDGET.CHK``, default 2,048) is shared by both
   directions of one checker row. A pixel group that conflicts in either
   direction takes one extra cycle and uses one unit while any is left. Once
   the row's budget is spent, the lanes of a conflicting direction that would
   need the extra cycle are not served, and their pixels are degraded (class 3,
   error 63), whatever the other direction found.
-- Each projector has its own budget (``BUDGET.PRJ``, default 2,400) for each
+- Each projector has its own budget (``BUDGET.PRJ``, default 2,048) for each
   of its rows. Once it is spent, the hits that would need the extra cycle are
   dropped, counted in ``DROPPED``, and the target block row is marked in its
   hit map. The budget belongs to the projector's own (source) row. Every
@@ -248,10 +248,13 @@ A frame pair must finish within 1.6M cycles. A checker row takes 8 lines of
 pipeline keeps the projector five rows ahead, so a frame pair spans 140 row
 slots and takes about 140 x 7,680 = 1,075,200 cycles without contention.
 1,600,000 / 140 leaves 11,428 cycles a slot. Bank refusals by the writer and
-the upconverters cost the checker at most 990 cycles a row and line starts
-about 40, which leaves 2,718. The default budgets of 2,400 keep about 300
-cycles a row of margin. The projector's row has the same shape (hit-map
-reads by the classifier cost it at most 480 cycles, and the clear 30).
+the upconverters cost the checker at most 990 cycles a row, line starts
+about 40, and the projector's row has the same shape with the classifier's
+hit-map reads (at most 480 cycles) and its clear (30) in their place. With
+a budget of 2,400 the bench's projector contention field took 11,422 cycles
+in its longest row (bench run ``test=contention``), six cycles short of the
+slot. The default budgets are therefore 2,048, which keeps about 350 cycles
+a row of margin.
 
 Row sequencing
 --------------
@@ -388,8 +391,10 @@ Frame pair
 
 A frame pair starts when the core is idle, its hit maps are cleared, it
 holds a configuration and the shadow's ``CTRL.EN`` is 1. It copies the
-shadow, raises the ready outputs, and counts cycles from then until the last
-output beat is accepted. It ends when the checker has finished row ``BH-1``,
+shadow and raises the ready outputs a few cycles later. ``CYCLES`` counts
+from the first cycle of the frame pair in which ``fwd_ready`` or
+``bwd_ready`` is high to the cycle in which its last output beat is
+accepted, both included. It ends when the checker has finished row ``BH-1``,
 and the next one may start in the following cycle.
 
 Pipeline and latency

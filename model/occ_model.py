@@ -17,8 +17,8 @@ class Config:
     thr_fwd: int = 8
     thr_bwd: int = 8
     hit_min: int = 1
-    chk_budget: int = 2400
-    prj_budget: int = 2400
+    chk_budget: int = 2048
+    prj_budget: int = 2048
     lanes: int = LANES
 
     @property

@@ -1,0 +1,63 @@
+include = "signoff/occ.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/occ/synth.v"
+def = "build/occ/final.def"
+gds = "build/occ/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/occ_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/occ_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/occ_capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted at once and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_config_sender.req", "u_ahb_regs.u_config_receiver.ack", "u_ahb_regs.u_status_sender.req", "u_ahb_regs.u_status_receiver.ack", "u_ahb_regs.cfg_valid"]
+reason = "request and acknowledge levels of both handshakes, and the core's configuration flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_config_sender.held", "u_ahb_regs.u_status_sender.held"]
+reason = "held data of the handshakes, copied only once the synchronized request is seen"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the AHB port has no wait states and always answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "AHB-Lite inputs that the register port ignores: bursts, protection, locks and BUSY transfers"
