@@ -6,7 +6,7 @@ OPENROAD ?= openroad
 FLOW_VALUE = $(shell $(FLOW) print-$(1) | sed 's/^[A-Z_]*: //')
 LAYOUT_LEFS = $(call FLOW_VALUE,TECH_LEF) $(call FLOW_VALUE,SC_LEF) $(call FLOW_VALUE,ADDITIONAL_LEFS)
 
-.PHONY: all floorplan place picture check-floorplan check-floorplan-selftest clean
+.PHONY: all floorplan place picture check-floorplan check-floorplan-selftest clean ci model-test function early
 all: place
 
 # STAGES
@@ -89,6 +89,31 @@ check-floorplan-selftest: $(BUILD_DIR)/place.def
 	@grep '^FAIL' $(BUILD_DIR)/selftest.log
 	@grep -q '^FAIL macros: .*orientation R180' $(BUILD_DIR)/selftest.log || { tail -5 $(BUILD_DIR)/selftest.log; exit 1; }
 	@echo "check-floorplan-selftest: the turned macro was refused"
+
+# CHECKS
+SIGNOFF ?= signoff
+SIGNOFF_OUT = build/signoff
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+function:
+	$(SIGNOFF) run signoff/occ.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+early: $(BUILD_DIR)/place.def
+	$(SIGNOFF) run signoff/occ.toml --early $< --out $(SIGNOFF_OUT)/early
+
+# CONTINUOUS INTEGRATION
+# Each step stops the run on failure, so reaching the last line means that all passed.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_STEPS = model-test function place eqcheck-layout eqcheck-selftest early check-floorplan check-floorplan-selftest
+
+ci:
+	@for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; echo "0 passed, 1 failed"; exit 1; }; \
+	done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD_DIR)
