@@ -450,23 +450,42 @@ Clocks, gating and scan
 Units
 -----
 
-==================  ==========================  ================================================
-module              instances                   job
-==================  ==========================  ================================================
-``occ_pkg``         package                     ``LANES``, vector and configuration types
-``occ_top``         top                         wiring, reset synchronizer, clock gates
-``field_writer``    ``u_fwd_writer``, ``u_bwd``  packs two beats into a word, writes the ring
-``field_mem``       ``u_fwd_field``, ``u_bwd``   two field banks, arbiter, select for the opposite read
-``vec_upconv``      four                        word registers, prefetch, U1 to U3
-``projector``       ``u_fwd_projector``, bwd     clears, targets, conflicts, hit increments
-``hitmap``          ``u_fwd_hitmap``, ``u_bwd``  two hit-map banks, port A arbiter, merge with forwarding
-``rt_checker``      ``u_fwd_checker``, bwd       C1 to C5 for one direction
-``classifier``      ``u_classifier``            C6, hit-word fetch, row marks
-``occ_out``         ``u_out``                   C7, output buffer and credits
-``frame_ctrl``      ``u_frame_ctrl``            row limits, frame start and end, cycle count
-``ahb_regs``        ``u_ahb_regs``              registers, both crossings, interrupt
-``sync_2ff``        many                        two-stage synchronizer wrapper
-``clock_gate``      three                       clock gate wrapper
-``sram_sp_512x64``  four                        single-port macro wrapper
-``sram_tp_512x32``  four                        two-port macro wrapper
-==================  ==========================  ================================================
+==================  =============================  ======================================================
+module              instances                      job
+==================  =============================  ======================================================
+``occ_pkg``         package                        ``LANES``, vector and configuration types
+``occ_top``         top                            wiring, reset synchronizer, clock gates
+``field_writer``    ``u_fwd_writer``, ``u_bwd_``   packs two beats into a word, writes the ring
+``field_mem``       ``u_fwd_field``, ``u_bwd_``    two field banks, arbiter, select for the opposite read
+``vec_upconv``      four                           word registers, prefetch, U1 to U3
+``projector``       ``u_fwd_projector``, bwd       clears, targets, conflicts, hit increments
+``hitmap``          ``u_fwd_hitmap``, bwd          two hit-map banks, port A arbiter, merge with forwarding
+``rt_checker``      ``u_fwd_checker``, bwd         its checker upconverter and C1 to C5 for one direction
+``classifier``      ``u_classifier``               C6, lockstep issue, shared budget, hit words, row marks
+``occ_out``         ``u_out``                      C7, output buffer and credits, rows finished
+``frame_ctrl``      ``u_frame_ctrl``               row limits, frame start and end, figures
+``ahb_regs``        ``u_ahb_regs``                 registers, both crossings, interrupt
+``handshake_*``     two of each                    sending and receiving halves of a handshake
+``sync_2ff``        in the crossings               two-stage synchronizer wrapper
+``reset_sync``      ``u_rst_sync``                 core reset synchronizer with the test bypass
+``clock_gate``      three                          clock gate wrapper
+``sram_sp_512x64``  four                           single-port macro wrapper
+``sram_tp_512x32``  four                           two-port macro wrapper
+==================  =============================  ======================================================
+
+Size
+----
+
+The first synthesis of the full design at ``LANES`` = 2 (commit 1c2fb9c,
+slow-corner library, run 01 in runs/) gave 39,795 cells, of which 2,300
+buffers and 2 tie cells, so 37,493 logic cells, with 6,265 flip-flops, three
+clock gates and 617,131 um2 of standard-cell area. The requirements plan about
+31,000 cells at two lanes and allow 2 to 4. More lanes only add cells (the
+upconverters, checkers and merge logic grow with the lanes, and the output
+buffer with the pixels in flight), so two lanes come nearest and ``LANES``
+stays 2. The budgets and throughput above are for two lanes.
+
+The outline follows from the 54% rule: 617,131 um2 of cells and 1,203,010 um2
+of macros over the core less the 200 x 200 um keep-out give a core of about
+2,184 x 1,561 um (3.41 mm2). The flow computes it from the netlist, so it
+moves with the netlist until RTL freeze.
