@@ -26,8 +26,8 @@ it. Bench runs are named by their plusargs (tb/README.rst lists them).
      - The read compares its address with every port B write from issue to
        merge and takes the written word on a match, including a write in the
        cycle of the read (specification, Hit-map merge).
-     - Bench run ``test=object`` (classes against the model at the moving
-       edge); the hit-map unit's directed sequences.
+     - Bench runs ``test=merge`` (objects at +-40 px, whose model shows both
+       patterns) and ``test=case`` (the model's object case).
    * - R2
      - After power-up, a mid-frame ``rst_n`` or scan, the hit maps hold old
        counts, and the first frame adds onto them.
@@ -53,14 +53,15 @@ it. Bench runs are named by their plusargs (tb/README.rst lists them).
      - serious
      - Rows are released at the tail: the checker has finished a row when
        its last beat is accepted (specification, Row sequencing).
-     - Bench run ``test=output_stall``.
+     - Bench run ``test=hold``.
    * - R5
      - With the whole AHB register file gated, an interrupt-driven host that
        leaves the bus idle never sees ``irq``.
      - serious
      - Only the configuration registers are gated; synchronizers, handshakes,
        status and ``irq`` run on the ungated ``hclk``.
-     - Bench run ``test=irq_idle``, on RTL and netlists.
+     - Bench runs ``test=registers`` (frame end on an idle bus) and
+       ``test=workload`` (ended by ``irq``).
    * - R6
      - A synchronized ``hresetn`` drops a transfer in the first cycle after
        its release; a mid-handshake reset let the core take half-reset data.
@@ -74,7 +75,11 @@ it. Bench runs are named by their plusargs (tb/README.rst lists them).
        pair.
      - serious
      - A conflict budget per row; beyond it the pixel is degraded (see case
-       S1 for how the budget is counted).
+       S1 for how the budget is counted). With the bank rule of R3 the
+       vertical field itself never conflicts (the lanes' targets are one row
+       apart, so in different banks); blocks alternating (-128, -32) and
+       (+127.5, +31.5) px do, on nearly every pixel group, and are the
+       tested case.
      - Bench run ``test=contention``.
    * - M1
      - Opposite-field read data crosses up to 1.4 mm; 64 bits a bank would
@@ -124,7 +129,8 @@ it. Bench runs are named by their plusargs (tb/README.rst lists them).
        row 0 on its own projector alone and reads unwritten backward rows.
      - serious
      - A checker row waits for both projectors (row ``r+4``).
-     - Bench run ``test=stream_pause``.
+     - Bench run ``test=hold`` (each field stream paused 20,000 cycles
+       after row 2).
    * - S3
      - Blocks alternating (-128, -32) and (+127.5, +31.5) px make the
        projector's lanes meet in one hit-map bank, about 1.9M cycles, and
@@ -140,7 +146,8 @@ it. Bench runs are named by their plusargs (tb/README.rst lists them).
      - serious
      - Row 0 of a frame pair starts only when every row of the previous one
        has been classified.
-     - Bench run ``test=output_stall`` (stall at the last rows).
+     - Bench run ``test=hold`` (``occ_ready`` low at the last rows while
+       the next pair is offered).
    * - S5
      - After ``hresetn`` alone the registers show defaults while the core
        keeps 1280 x 720; resetting the core's copy moves the fault to
