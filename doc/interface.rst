@@ -76,7 +76,7 @@ offset   name          access  reset        fields
 0x08     THRESH        RW      0x0008_0008  [9:0] THR_FWD; [25:16] THR_BWD, in half pixels
 0x0C     HIT_MIN       RW      1            [7:0] fewest hits for a block to count as hit
 0x10     BUDGET        RW      0x0800_0800  [15:0] CHK, [31:16] PRJ: conflict cycles a row
-0x14     STATUS        RO      0            [0] BUSY: a frame pair is running; [1] CFG_PENDING:
+0x14     STATUS        RO      0x2          [0] BUSY: a frame pair is running; [1] CFG_PENDING:
                                             a configuration transfer is due or running
 0x18     IRQ           RW1C    0            [0] DONE: a frame pair has ended
 0x1C     FRAMES        RO      0            [31:0] frame pairs ended since ``hresetn``
@@ -92,7 +92,10 @@ values. ``irq`` is ``IRQ.DONE and CTRL.IRQ_EN``, registered.
 The core sends a status transfer when a frame pair starts and another when
 it ends. ``BUSY`` follows them, so it can lag the core by a few ``hclk``
 cycles. Only the transfer at the end updates CYCLES, DEGRADED and DROPPED,
-counts in FRAMES and sets ``IRQ.DONE``.
+counts in FRAMES and sets ``IRQ.DONE``. ``CFG_PENDING`` reads 1 after
+``hresetn`` until the first configuration transfer has completed, and
+``BUSY`` reads 0 while the core holds no configuration, for example after a
+core reset alone.
 
 Where requests meet
 -------------------

@@ -337,8 +337,9 @@ A core reset alone:
   ready outputs low until both hit maps are cleared (330 words a bank, 330
   cycles) and a configuration transfer has completed.
 - makes the core ask the fabric side for the configuration again. The AHB
-  registers keep their values, and status updates that were in flight may be
-  lost.
+  registers keep their values, except that ``STATUS.BUSY`` reads 0 until the
+  core holds a configuration again, and status updates that were in flight
+  may be lost.
 
 A fabric reset alone:
 

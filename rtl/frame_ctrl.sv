@@ -144,7 +144,9 @@ module frame_ctrl
   assign degraded_next = degraded + 22'(degraded_inc);
   assign dropped_next = dropped + 22'(fwd_dropped_inc) + 22'(bwd_dropped_inc);
 
-  // Cycles count from the first cycle in which a field ready output is high.
+  // Cycles count from the first cycle in which a field ready output is high. The checker
+  // reports its last row one cycle after the last beat is accepted, so the end cycle
+  // itself is not counted.
   logic counting;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -185,7 +187,7 @@ module frame_ctrl
       end else if (finish) begin
         status.busy <= 1'b0;
         status.done <= 1'b1;
-        status.cycles <= cycles_next;
+        status.cycles <= cycles;
         status.degraded <= degraded_next;
         status.dropped <= dropped_next;
       end
