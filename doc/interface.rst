@@ -56,8 +56,12 @@ the frame size and the registers, never on when beats are offered or taken.
 ``fwd_ready``, ``bwd_ready`` and ``occ_valid`` are low while ``rst_n`` is
 low. After ``rst_n`` rises the ready outputs stay low until the hit maps are
 cleared and a configuration transfer has completed (specification, Reset),
-about 340 cycles plus a few ``hclk`` cycles, and then until a frame pair
-starts with ``CTRL.EN`` set.
+and then until a frame pair starts with ``CTRL.EN`` set. With ``CTRL.EN``
+already set, ``fwd_ready`` and ``bwd_ready`` rise with the 336th rising edge
+of ``clk`` after ``rst_n`` rises (the 334th with ``test_mode`` set, which
+bypasses the reset synchronizer), because the configuration transfer ends
+within the 330-cycle clear. ``rst_n`` acts asynchronously: in test mode even
+a pulse that no ``clk`` edge sees resets the core.
 
 Registers
 ---------

@@ -238,10 +238,21 @@ module occ_tb;
 
   // reset tracking
   int rst_low_edges = 0;
+  bit rst_fell = 0;
   longint release_cycle = -1000000;
   bit core_reset_seen = 0;
   bit prev_valid_stalled = 0;
   logic [31:0] prev_occ_data;
+
+  // Cycles from the first clk edge with rst_n high to the first edge with a field ready
+  // high, when CTRL.EN is held and the configuration transfer ends inside the clear.
+  localparam int READY_LATENCY = 336;
+  bit latency_armed = 0;
+  int latency_want = -1;
+
+  // A pulse that no clk edge sees still resets the core when test_mode is set.
+  always @(negedge rst_n)
+    rst_fell = 1;
 
   function automatic void report_mismatch(occ_frame frame, int beat, logic [31:0] got);
     bit [31:0] want;
@@ -276,8 +287,10 @@ module occ_tb;
         fail($sformatf("stream handshake not low in core reset: fwd_ready %b bwd_ready %b occ_valid %b",
                        fwd_ready, bwd_ready, occ_valid));
     end else begin
-      if (rst_low_edges > 0)
+      if (rst_low_edges > 0 || rst_fell) begin
         release_cycle = cycle;
+        latency_armed = 1;
+      end
       rst_low_edges = 0;
       if (core_reset_seen && cycle - release_cycle < 330 && (fwd_ready !== 1'b0 || bwd_ready !== 1'b0))
         fail($sformatf("field ready high %0d cycles after rst_n rose, before the hit maps can be cleared",
@@ -293,12 +306,15 @@ module occ_tb;
         fail($sformatf("occ_data %h while occ_valid is low", occ_data));
       if (occ_valid === 1'b1 && $isunknown(occ_data))
         fail($sformatf("unknown occ_data %h while valid", occ_data));
-      if (prev_valid_stalled && rst_n === 1'b1 && (occ_valid !== 1'b1 || occ_data !== prev_occ_data))
+      if (prev_valid_stalled && rst_n === 1'b1 && !rst_fell
+          && (occ_valid !== 1'b1 || occ_data !== prev_occ_data))
         fail($sformatf("class beat withdrawn or changed before it moved: valid %b data %h, was %h",
                        occ_valid, occ_data, prev_occ_data));
     end
-    if (rst_n === 1'b0)
+    if (rst_n === 1'b0 || rst_fell)
       core_reset_seen = 1;
+    if (rst_n === 1'b1)
+      rst_fell = 0;
     prev_valid_stalled = rst_n === 1'b1 && occ_valid === 1'b1 && occ_ready === 1'b0;
     prev_occ_data = occ_data;
 
@@ -314,6 +330,10 @@ module occ_tb;
     if (rst_n === 1'b1 && !frame_running && (fwd_ready === 1'b1 || bwd_ready === 1'b1)) begin
       frame_running = 1;
       frame_start_cycle = cycle;
+      if (latency_armed && latency_want >= 0 && cycle - release_cycle != latency_want)
+        fail($sformatf("field ready rose %0d cycles after rst_n, expected %0d with CTRL.EN held",
+                       cycle - release_cycle, latency_want));
+      latency_armed = 0;
       if (trace_bus)
         $display("frame pair start at clk cycle %0d, %0d cycles after the last class beat", cycle,
                  cycle - frame_end_cycle);
@@ -1156,12 +1176,70 @@ module occ_tb;
       @(posedge hclk);
   endtask
 
+  // Returns just after the clk edge at which the frame pair at the head of the queue has
+  // run the given cycles since its readies rose and passed the given class beat.
+  task automatic wait_point(occ_frame frame, longint cycles, int beat);
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+    end while (!finishing && !(expected.size() > 0 && expected[0] == frame && frame_running
+                               && cycle - frame_start_cycle >= cycles && expect_beat >= beat));
+  endtask
+
+  // With test_mode set this pulse reaches the core directly and falls and rises between
+  // two clk edges, so no flip-flop is clocked while it is in reset.
+  task automatic pulse_core_reset();
+    #(period_ns * 0.1);
+    rst_n = 1'b0;
+    #(period_ns * 0.15);
+    if (fwd_ready !== 1'b0 || bwd_ready !== 1'b0 || occ_valid !== 1'b0)
+      fail($sformatf("fwd_ready %b bwd_ready %b occ_valid %b in a short core reset, expected all low",
+                     fwd_ready, bwd_ready, occ_valid));
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+  endtask
+
+  // hclk first rises at 13.3 ns, clk half a period after 1 ns
+  function automatic real hclk_phase();
+    real since;
+    since = $realtime - 13.3;
+    return since - 20.0 * $floor(since / 20.0);
+  endfunction
+
+  function automatic real clk_phase();
+    real since;
+    since = $realtime - 1.0 - period_ns / 2.0;
+    return since - period_ns * $floor(since / period_ns);
+  endfunction
+
+  // Releases rst_n at a phase of hclk, moved clear of the clk edges so that every
+  // simulator sees the release in the same clk cycle.
+  task automatic release_at_hclk_phase(real phase);
+    @(posedge hclk);
+    #(phase);
+    if (clk_phase() < 0.6 || clk_phase() > period_ns - 0.6)
+      #1.2;
+    $display("core reset released at hclk phase %0.1f ns", hclk_phase());
+    rst_n = 1'b1;
+  endtask
+
+  // The checker starts a row about ten cycles before the last class beat of the row
+  // before is taken, when nothing stalls. Short pulses land at that point and a few
+  // cycles either side of it, where the row's first words are being fetched.
+  localparam int PULSE_TRIALS = 6;
+  int pulse_row[PULSE_TRIALS] = '{2, 3, 4, 5, 6, 7};
+  int pulse_beats_before[PULSE_TRIALS] = '{4, 5, 5, 4, 4, 3};
+  int pulse_delay[PULSE_TRIALS] = '{0, 0, 1, 1, 0, 0};
+
   task automatic test_core_reset();
     occ_frame frame;
     occ_frame again;
     occ_random random;
     ahb_op_t ops[$];
     longint field_base[2];
+    occ_frame cut;
+    occ_frame other;
+    longint point;
     random = new(seed);
     poll_enable = 1;
 
@@ -1254,6 +1332,68 @@ module occ_tb;
     wait_config_done("after core reset with test_mode set");
     run_one(frame, 0);
     test_mode = 1'b0;
+
+    // resets at many points with CTRL.EN held, each followed by a whole frame pair
+    frame = new_frame("objects over a smooth field", 16, 10);
+    frame.fill_smooth(random, 30, 10, 2);
+    frame.add_object(90, 0, 3, 2, 7, 5);
+    frame.add_object(-70, 8, 10, 5, 14, 8);
+    frame.set_config(2, 2, 64, 2400, 2400);
+    prepare(frame);
+    self_check(frame.class_count[1] > 0 && frame.class_count[2] > 0,
+               "the objects must give covered and uncovered pixels");
+    other = new_frame("objects over a steeper field", 16, 10);
+    other.fill_smooth(random, 60, 20, 4);
+    other.add_object(-80, -8, 8, 1, 12, 4);
+    other.set_config(2, 2, 64, 2400, 2400);
+    program_config(frame);
+    latency_want = READY_LATENCY;
+    cut = other.copy("cut at point 0");
+    queue_frame(cut);
+    reg_write(REG_CTRL, 32'h1);
+    for (int i = 0; i < 8; i++) begin
+      point = 100 + i * 877;
+      wait_point(cut, point, 0);
+      #(period_ns * 0.07 * (i % 6));
+      rst_n = 1'b0;
+      flush_streams();
+      repeat (1 + i % 4) @(posedge clk);
+      queue_frame(frame.copy($sformatf("after core reset at point %0d", i)));
+      cut = other.copy($sformatf("cut at point %0d", i + 1));
+      queue_frame(cut);
+      $display("core reset at cycle %0d of the frame pair", point);
+      release_at_hclk_phase(2.5 * i);
+    end
+    wait_point(cut, 0, 0);
+    reg_write(REG_CTRL, 32'h0);
+    wait_output_drained(cut.name);
+    wait_frames_counted(cut.name);
+
+    // short pulses with test_mode set, at and around the checker's row starts
+    test_mode = 1'b1;
+    latency_want = READY_LATENCY - 2;
+    cut = other.copy("cut by a short pulse 0");
+    queue_frame(cut);
+    reg_write(REG_CTRL, 32'h1);
+    for (int i = 0; i < PULSE_TRIALS; i++) begin
+      wait_point(cut, 0, (pulse_row[i] + 1) * frame.row_beats() - pulse_beats_before[i]);
+      repeat (pulse_delay[i]) @(posedge clk);
+      if (pulse_delay[i] > 0)
+        #(period_ns * 0.1);
+      pulse_core_reset();
+      $display("short core reset %0d cycles after class beat %0d, released at hclk phase %0.1f ns",
+               pulse_delay[i], expect_beat, hclk_phase());
+      flush_streams();
+      queue_frame(frame.copy($sformatf("after short pulse %0d", i)));
+      cut = other.copy($sformatf("cut by a short pulse %0d", i + 1));
+      queue_frame(cut);
+    end
+    wait_point(cut, 0, 0);
+    reg_write(REG_CTRL, 32'h0);
+    wait_output_drained(cut.name);
+    wait_frames_counted(cut.name);
+    test_mode = 1'b0;
+    latency_want = -1;
   endtask
 
   // FABRIC RESET
