@@ -73,8 +73,20 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(BUILD_DIR)/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/occ/base
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/occ/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/occ/base
 PNR_EXE = $(or $(shell command -v $(PNR)),$(error $(PNR) is not on the PATH))
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
        WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(PNR_EXE) \
        SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) TMPDIR=/tmp
 PNR_RUN = $(PNR_EXE) -no_init -threads 8 -exit
+
+# SETTINGS KEPT IN THE DATABASE
+export POST_SYNTH_TCL = $(abspath tools/router_settings.tcl)
+
+# CLOCK TREE
+# These arguments replace the flow's own, so the cluster size and buffer distance are taken from
+# flow/config.mk. The tree builder would spend skew on timing unless bounded, and it builds the latency
+# that flow/pre_cts.tcl sets on the SRAM clock pins as skew.
+FLOW_SETTING = $(shell sed -n 's/^export $(1) = *//p' flow/config.mk)
+export CTS_ARGS := -sink_clustering_size $(call FLOW_SETTING,CTS_CLUSTER_SIZE) \
+                   -distance_between_buffers $(call FLOW_SETTING,CTS_BUF_DISTANCE) -max_skew 0.15 -latency_as_skew
