@@ -1,18 +1,19 @@
 BUILD_DIR ?= build/occ
 
 include tools/tools.mk
+include scripts/checks.mk
 
 OPENROAD ?= openroad
 FLOW_VALUE = $(shell $(FLOW) print-$(1) | sed 's/^[A-Z_]*: //')
 LAYOUT_LEFS = $(call FLOW_VALUE,TECH_LEF) $(call FLOW_VALUE,SC_LEF) $(call FLOW_VALUE,ADDITIONAL_LEFS)
 
-.PHONY: all floorplan place picture check-floorplan check-floorplan-selftest clean ci model-test function early
+.PHONY: all floorplan place cts grt route final picture picture-route signoff check-floorplan check-floorplan-selftest clean ci model-test function early
 all: place
 
 # STAGES
 # A stage runs again when the content of its inputs changes: each stamp lists the checksums of its
 # inputs and is rewritten only when they differ.
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) tools/tools.mk flow/config.mk \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) tools/tools.mk tools/router_settings.tcl flow/config.mk \
                    flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
                    flow/scan_swap.tcl flow/pdn.tcl flow/capture.tcl
 PLACE_INPUTS = $(BUILD_DIR)/floorplan.md5 flow/scan_stitch.tcl flow/release.tcl flow/report_place.tcl
@@ -66,12 +67,83 @@ PLACE_REPORT = env PLACED_DB=$(abspath $(FLOW_RESULTS)/3_place.odb) SDC_FILE=$(c
   MIN_ROUTING_LAYER=$(call FLOW_VALUE,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call FLOW_VALUE,MAX_ROUTING_LAYER) \
   KEEPOUT_SIZE=$(call FLOW_VALUE,KEEPOUT_SIZE) $(PNR_RUN) flow/report_place.tcl
 
+# CLOCK TREE
+CTS_INPUTS = $(BUILD_DIR)/place.md5 flow/pre_cts.tcl flow/post_cts.tcl
+
+cts: $(BUILD_DIR)/cts.def
+
+$(BUILD_DIR)/cts.md5: $(BUILD_DIR)/place.def FORCE
+	$(call STAMP,$(CTS_INPUTS))
+
+$(BUILD_DIR)/cts.def: $(BUILD_DIR)/cts.md5
+	@rm -f $(BUILD_DIR)/cts.log
+	$(call RUN_LOGGED,$(BUILD_DIR)/cts.log,$(FLOW) clean_cts clean_route clean_finish)
+	$(call RUN_LOGGED,$(BUILD_DIR)/cts.log,$(FLOW) do-cts)
+	$(call RUN_LOGGED,$(BUILD_DIR)/cts.log,$(FLOW) 4_cts.odb.def)
+	cp $(FLOW_RESULTS)/4_cts.odb $(BUILD_DIR)/cts.odb
+	cp $(FLOW_RESULTS)/4_cts.odb.def $@
+	@grep -h '^SRAM clock pins:\|CTS-0901\|RSZ-0032\|^Reset delay:' $(FLOW_LOGS)/4_1_cts.log
+
+# GLOBAL ROUTE
+GRT_INPUTS = $(BUILD_DIR)/cts.md5 flow/post_global_route.tcl
+
+grt: $(BUILD_DIR)/grt.def
+
+$(BUILD_DIR)/grt.md5: $(BUILD_DIR)/cts.def FORCE
+	$(call STAMP,$(GRT_INPUTS))
+
+$(BUILD_DIR)/grt.def: $(BUILD_DIR)/grt.md5
+	@rm -f $(BUILD_DIR)/grt.log
+	$(call RUN_LOGGED,$(BUILD_DIR)/grt.log,$(FLOW) clean_route clean_finish)
+	$(call RUN_LOGGED,$(BUILD_DIR)/grt.log,$(FLOW) do-grt)
+	$(call RUN_LOGGED,$(BUILD_DIR)/grt.log,$(FLOW) 5_1_grt.odb.def)
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(BUILD_DIR)/grt.odb
+	cp $(FLOW_RESULTS)/5_1_grt.odb.def $@
+	@grep -h 'GRT-9010\|GRT-0012\|ANT-0002' $(FLOW_LOGS)/5_1_grt.log | tail -3
+	@grep -h '^worst slack\|^tns' $(FLOW_REPORTS)/5_global_route.rpt
+
+# DETAILED ROUTE
+ROUTE_INPUTS = $(BUILD_DIR)/grt.md5 flow/pre_detail_route.tcl
+
+route: $(BUILD_DIR)/route.def
+
+$(BUILD_DIR)/route.md5: $(BUILD_DIR)/grt.def FORCE
+	$(call STAMP,$(ROUTE_INPUTS))
+
+$(BUILD_DIR)/route.def: $(BUILD_DIR)/route.md5
+	@rm -f $(BUILD_DIR)/route.log
+	$(call RUN_LOGGED,$(BUILD_DIR)/route.log,$(FLOW) clean_finish)
+	$(call RUN_LOGGED,$(BUILD_DIR)/route.log,$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call RUN_LOGGED,$(BUILD_DIR)/route.log,$(FLOW) 5_route.odb.def)
+	cp $(FLOW_RESULTS)/5_route.odb $(BUILD_DIR)/route.odb
+	cp $(FLOW_RESULTS)/5_route.odb.def $@
+	@grep -h 'DRT-0199\|GRT-0012\|ANT-0002' $(FLOW_LOGS)/5_2_route.log | tail -3
+
+# FINAL
+# The final report writes the last database and DEF, and the GDS merges the cells' and macros' layouts.
+final: $(BUILD_DIR)/final.def
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/route.def
+	@rm -f $(BUILD_DIR)/final.log
+	$(call RUN_LOGGED,$(BUILD_DIR)/final.log,$(FLOW) clean_finish)
+	$(call RUN_LOGGED,$(BUILD_DIR)/final.log,$(FLOW) do-finish do-gds)
+	cp $(FLOW_RESULTS)/6_final.odb $(BUILD_DIR)/final.odb
+	cp $(FLOW_RESULTS)/6_final.v $(BUILD_DIR)/final.v
+	cp $(FLOW_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
+	cp $(FLOW_RESULTS)/6_final.def $@
+
 # PICTURE
 picture: $(BUILD_DIR)/place.png
 
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.def flow/picture.tcl
 	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
+
+picture-route: $(BUILD_DIR)/route.png
+
+$(BUILD_DIR)/route.png: $(BUILD_DIR)/final.def flow/picture.tcl
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD_DIR)/picture_route.log 2>&1 || { tail -20 $(BUILD_DIR)/picture_route.log; exit 1; }
 
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN = LEF_FILES="$(LAYOUT_LEFS)" CONFIG=flow/config.mk NETLIST=$(SYNTH_NETLIST) \
@@ -103,9 +175,22 @@ function:
 early: $(BUILD_DIR)/place.def
 	$(SIGNOFF) run signoff/occ.toml --early $< --out $(SIGNOFF_OUT)/early
 
+# SIGN-OFF
+# The layout is rebuilt to its GDS where its inputs changed. Every check of the sign-off command runs,
+# then the floorplan check on the placed design, and the target fails if either fails.
+SIGNOFF_CONFIG ?= signoff/occ.toml
+
+signoff: final
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/occ || status=1; \
+	for check in check-floorplan scan-shift xprop hold-share; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # Each step stops the run on failure, so reaching the last line means that all passed.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS = model-test function place eqcheck-layout eqcheck-selftest early check-floorplan check-floorplan-selftest
 
 ci:

@@ -64,7 +64,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/release.tcl
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree's leaves too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 160
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+# Hold into the SRAM inputs is repaired with 0.1 ns in hand, which sign-off's extracted timing takes up.
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
@@ -72,3 +74,16 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# The stock antenna repair after global routing keeps no margin, so the hook repairs in its place.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+
+# FILL
+# Decap cells are left out, because they break the kit's Metal1 spacing rule (M1.b).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
+
+# FINAL REPORT
+# Static drop is judged at sign-off from the block's supply pins. The flow's own analysis is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

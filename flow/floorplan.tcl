@@ -97,7 +97,9 @@ create_blockage -region [list $keepout_left $keepout_bottom $core_right $core_to
 
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[ord::dbu_to_microns [$box yMax]] <= $keepout_bottom || [ord::dbu_to_microns [$box xMax]] <= $keepout_left} continue
+  # A row whose top rail would end just under the keep-out's Metal1 obstruction loses that rail,
+  # so rows within 1 um of the keep-out are cut at its west edge too.
+  if {[ord::dbu_to_microns [$box yMax]] <= $keepout_bottom - 1.0 || [ord::dbu_to_microns [$box xMax]] <= $keepout_left} continue
   lassign [$row getOrigin] origin_x origin_y
   set site [$row getSite]
   set spacing [$row getSpacing]
