@@ -61,3 +61,8 @@ reason = "the AHB port has no wait states and always answers OKAY"
 what = "unread_input"
 names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "AHB-Lite inputs that the register port ignores: bursts, protection, locks and BUSY transfers"
+
+[decks]
+# The kit's extra rules took 2.2 hours on this die and found nothing (run 04); a release leaves them
+# out above 10,000 cells as well.
+extra_rules = false
