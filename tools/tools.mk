@@ -47,21 +47,21 @@ EQUIV_DIR ?= $(BUILD_DIR)/eqcheck
 PROVE = tclsh tools/eqcheck/prove.tcl -synth $(SYNTH) -equiv $(EQUIV) -stages $(SYNTH_STAGES) \
         -sources "$(RTL_FILES)" -libs "$(SLOW_LIBERTY)"
 
-.PHONY: eqcheck eqcheck-layout eqcheck-selftest
-eqcheck: $(SYNTH_NETLIST)
+.PHONY: equiv equiv-layout equiv-selftest
+equiv: $(SYNTH_NETLIST)
 	$(PROVE) -job synth -netlist $(SYNTH_NETLIST) -folder $(EQUIV_DIR)/synth
 
-eqcheck-layout: $(SYNTH_NETLIST) $(PLACED_NETLIST)
+equiv-layout: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	$(PROVE) -job layout -netlist $(PLACED_NETLIST) -folder $(EQUIV_DIR)/layout
 
 # A copy of the netlist with one gate changed must fail with exit code 1.
-eqcheck-selftest: $(SYNTH_NETLIST)
+equiv-selftest: $(SYNTH_NETLIST)
 	@mkdir -p $(EQUIV_DIR)
 	@$(PROVE) -job synth -netlist $(SYNTH_NETLIST) -folder $(EQUIV_DIR)/selftest -damage 1 > $(EQUIV_DIR)/selftest.log 2>&1; \
 	status=$$?; tail -1 $(EQUIV_DIR)/selftest.log; \
 	if [ $$status -eq 1 ] && grep -q 'NOT-EQUIVALENT' $(EQUIV_DIR)/selftest.log; then \
-	    echo "eqcheck-selftest: the damaged netlist was refused"; \
-	else echo "eqcheck-selftest: exit $$status, where 1 was expected"; exit 1; fi
+	    echo "equiv-selftest: the damaged netlist was refused"; \
+	else echo "equiv-selftest: exit $$status, where 1 was expected"; exit 1; fi
 
 .PHONY: FORCE
 FORCE:
