@@ -447,6 +447,15 @@ Clocks, gating and scan
   synchronizer's first stage. In scan shift both clocks run at 40 ns.
 - ``test_mode`` bypasses the core reset synchronizer, so both resets come
   straight from their ports during test.
+- The eight SRAM clock pins hang on their own branch of the ``clk`` tree,
+  clocked about 0.8 ns ahead of the registers at the slow corner (0.35 ns at
+  the fast corner). With ideal clocks the SRAM input hold missed by 0.51 ns
+  at the slow corner and 0.21 ns at the fast one, while the read path had
+  1.2 ns to spare. Fast-corner delays are about 0.44 of slow ones, so a hold
+  margin of 0.1 ns at both corners needs at least 0.7 ns at the slow
+  corner, and 0.8 ns still leaves the read path about 0.5 ns. In run 04 the
+  branch raised the read slack from +1.15 to +1.84 ns and cut the hold
+  buffers after the tree from 178 to 116.
 
 Units
 -----
