@@ -453,9 +453,10 @@ Clocks, gating and scan
   at the slow corner and 0.21 ns at the fast one, while the read path had
   1.2 ns to spare. Fast-corner delays are about 0.44 of slow ones, so a hold
   margin of 0.1 ns at both corners needs at least 0.7 ns at the slow
-  corner, and 0.8 ns still leaves the read path about 0.5 ns. In run 04 the
-  branch raised the read slack from +1.15 to +1.84 ns and cut the hold
-  buffers after the tree from 178 to 116.
+  corner. The SRAM inputs had over 4 ns of setup slack with ideal clocks,
+  so they can give up 0.8 ns. In run 04 the branch raised the read slack
+  from +1.15 to +1.84 ns, left the SRAM write setup at +3.63 ns, and cut
+  the hold buffers after the tree from 178 to 116.
 
 Units
 -----
