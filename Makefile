@@ -7,7 +7,8 @@ OPENROAD ?= openroad
 FLOW_VALUE = $(shell $(FLOW) print-$(1) | sed 's/^[A-Z_]*: //')
 LAYOUT_LEFS = $(call FLOW_VALUE,TECH_LEF) $(call FLOW_VALUE,SC_LEF) $(call FLOW_VALUE,ADDITIONAL_LEFS)
 
-.PHONY: all floorplan place cts grt route final picture picture-route signoff check-floorplan check-floorplan-selftest clean ci model-test function early
+.PHONY: all floorplan place cts grt route final picture picture-route signoff check-floorplan check-floorplan-selftest \
+        check-floorplan-routed check-floorplan-routed-selftest clean ci model-test function early
 all: place
 
 # STAGES
@@ -162,6 +163,21 @@ check-floorplan-selftest: $(BUILD_DIR)/place.def
 	@grep -q '^FAIL macros: .*orientation R180' $(BUILD_DIR)/selftest.log || { tail -5 $(BUILD_DIR)/selftest.log; exit 1; }
 	@echo "check-floorplan-selftest: the turned macro was refused"
 
+# The routed design is held to the same targets, with its wires in place of the routing blockages.
+check-floorplan-routed: $(BUILD_DIR)/final.def
+	DEF_FILE=$< $(CHECK_FLOORPLAN)
+
+# A copy of the routed layout with one signal wire moved into the keep-out must be refused.
+check-floorplan-routed-selftest: $(BUILD_DIR)/final.def
+	@awk '!moved && /^ *\+ ROUTED Metal3 \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)$$/ { \
+	  sub(/\( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)/, "( 2100000 1500000 ) ( 2110000 * )"); moved = 1; print "moved:", NR > "/dev/stderr" } { print }' \
+	  $< > $(BUILD_DIR)/selftest_routed.def
+	@if DEF_FILE=$(BUILD_DIR)/selftest_routed.def $(CHECK_FLOORPLAN) > $(BUILD_DIR)/selftest_routed.log 2>&1; then \
+	  echo "check-floorplan-routed-selftest: the moved wire passed"; exit 1; fi
+	@grep '^FAIL' $(BUILD_DIR)/selftest_routed.log
+	@grep -q '^FAIL keep-out metal: .*routed on Metal3' $(BUILD_DIR)/selftest_routed.log || { tail -5 $(BUILD_DIR)/selftest_routed.log; exit 1; }
+	@echo "check-floorplan-routed-selftest: the moved wire was refused"
+
 # CHECKS
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
@@ -183,7 +199,7 @@ SIGNOFF_CONFIG ?= signoff/occ.toml
 signoff: final
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/occ || status=1; \
-	for check in check-floorplan scan-shift xprop hold-share; do \
+	for check in check-floorplan check-floorplan-routed scan-shift xprop hold-share; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

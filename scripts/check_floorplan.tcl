@@ -166,7 +166,11 @@ foreach bterm [$block getBTerms] {
 result [expr {[llength $intruders] == 0}] "keep-out cells" \
   [expr {[llength $intruders] ? "[llength $intruders] inside, such as [lindex $intruders 0]" : "no instance, row or pin inside"}]
 
+# Routed wires are read path by path, since the wire's own bounding box is not reachable from Tcl.
 set shapes {}
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -185,9 +189,24 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set box [$wire getBBox]
-    if {$box ne "" && [overlaps $box {*}$keepout_box]} { lappend shapes "[$net getName] routed" }
+  if {$wire eq "NULL"} { continue }
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [[$shape getTechLayer] getName]
+      }
+      foreach layer $layers {
+        if {$layer in $signal_layers && [overlaps $shape {*}$keepout_box]} {
+          lappend shapes "[$net getName] routed on $layer"
+        }
+      }
+    }
   }
 }
 result [expr {[llength $shapes] == 0}] "keep-out metal" \
@@ -213,8 +232,18 @@ set missing {}
 foreach layer $signal_layers {
   if {$layer ni $blocked} { lappend missing $layer }
 }
-result [expr {$placement_blocked && [llength $missing] == 0}] "keep-out blockages" \
-  [expr {$placement_blocked ? ([llength $missing] ? "no routing blockage on [join $missing {, }]" : "placement and routing blockages cover it") : "no placement blockage covers it"}]
+# The flow's final report removes routing obstructions before it writes the routed DEF, so on a routed
+# design the blockages are not judged here. The placed design's check judges them, and the wires above.
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { incr routed_nets }
+}
+if {$routed_nets > 0 && [llength $blocked] == 0} {
+  puts "NOTE keep-out blockages: not judged on a routed DEF without obstructions ($routed_nets routed nets)"
+} else {
+  result [expr {$placement_blocked && [llength $missing] == 0}] "keep-out blockages" \
+    [expr {$placement_blocked ? ([llength $missing] ? "no routing blockage on [join $missing {, }]" : "placement and routing blockages cover it") : "no placement blockage covers it"}]
+}
 
 # PINS
 # Field streams on the west, classes on the east, everything else on the south; supplies on TopMetal1.
