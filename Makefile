@@ -133,6 +133,93 @@ $(BUILD_DIR)/final.def: $(BUILD_DIR)/route.def
 	cp $(FLOW_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
 	cp $(FLOW_RESULTS)/6_final.def $@
 
+# HAND-OFF
+# The chip's views of the routed block, each made from the final database in a session of its own.
+# The Liberty files are those that the layout was closed and signed off with, one corner at a time.
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES = func shift capture
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/occ_top,.gds .lef .v _power.v .spef) \
+                $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/occ_top_%.lib) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/occ_top_%.sdc)
+HANDOFF_DB = $(BUILD_DIR)/final.odb
+HANDOFF_SPEF = $(HANDOFF_DIR)/occ_top.spef
+HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/model/occ_func.sdc $(HANDOFF_DIR)/model/occ_common.sdc
+HANDOFF_LIBS_slow_1p08V_125C = SLOW_LIB_FILES
+HANDOFF_LIBS_typ_1p20V_25C = TYP_LIB_FILES
+HANDOFF_LIBS_fast_1p32V_m40C = FAST_LIB_FILES
+handoff_libs = $(call FLOW_VALUE,$(HANDOFF_LIBS_$(1)))
+HANDOFF_CHECK = python3 scripts/check_handoff.py --netlist $(HANDOFF_DIR)/occ_top.v --lef $(HANDOFF_DIR)/occ_top.lef \
+  --sdc $(HANDOFF_MODES:%=$(HANDOFF_DIR)/occ_top_%.sdc) --spef $(HANDOFF_SPEF)
+
+# A view is removed again when its session fails or logs an error.
+define HANDOFF_RUN
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@echo "$(lastword $(2)) > $(HANDOFF_DIR)/logs/$(1).log"
+	@start=$$(date +%s); \
+	if ! $(2) > $(HANDOFF_DIR)/logs/$(1).log 2>&1; then tail -20 $(HANDOFF_DIR)/logs/$(1).log; rm -f $@; exit 1; fi; \
+	if grep -n '^\[ERROR\|^Error' $(HANDOFF_DIR)/logs/$(1).log; then rm -f $@; exit 1; fi; \
+	echo "$(1): $$(($$(date +%s) - start)) s"
+endef
+
+.PHONY: handoff handoff-selftest
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) scripts/check_handoff.py
+	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "$$view is missing or empty"; exit 1; }; done
+	@$(HANDOFF_CHECK) --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/occ_top_$(corner).lib) \
+	  > $(HANDOFF_DIR)/logs/check.log 2>&1; status=$$?; cat $(HANDOFF_DIR)/logs/check.log; exit $$status
+	cd $(HANDOFF_DIR) && md5sum $(notdir $(HANDOFF_VIEWS)) > $(notdir $@)
+
+$(HANDOFF_DIR)/occ_top.gds: $(BUILD_DIR)/final.def
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/final.gds $@
+
+$(HANDOFF_DIR)/occ_top.lef $(HANDOFF_DIR)/occ_top.v $(HANDOFF_DIR)/occ_top_power.v &: $(BUILD_DIR)/final.def \
+    flow/handoff_abstract.tcl
+	$(call HANDOFF_RUN,abstract,env FINAL_DB=$(HANDOFF_DB) LEF_FILE=$(HANDOFF_DIR)/occ_top.lef \
+	  NETLIST=$(HANDOFF_DIR)/occ_top.v POWER_NETLIST=$(HANDOFF_DIR)/occ_top_power.v $(PNR_RUN) flow/handoff_abstract.tcl)
+
+$(HANDOFF_SPEF): $(BUILD_DIR)/final.def flow/handoff_spef.tcl
+	$(call HANDOFF_RUN,spef,env FINAL_DB=$(HANDOFF_DB) TECH_LEF=$(call FLOW_VALUE,TECH_LEF) \
+	  RCX_RULES=$(call FLOW_VALUE,RCX_RULES) SPEF_FILE=$@ $(PNR_RUN) flow/handoff_spef.tcl)
+
+# The timing model must leave the ports' drivers and loads to the chip, or they are counted into its
+# arcs, so it reads copies of the function constraints without them.
+$(HANDOFF_DIR)/model/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d; /^set_load /d' $< > $@
+	@! grep -n 'set_driving_cell\|set_load' $@ || { rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/occ_top_%.lib: $(BUILD_DIR)/final.def $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDC) flow/handoff_timing.tcl
+	$(call HANDOFF_RUN,timing_$*,env FINAL_DB=$(HANDOFF_DB) SPEF_FILE=$(HANDOFF_SPEF) SDC_FILE=$(firstword $(HANDOFF_MODEL_SDC)) \
+	  LIB_FILES="$(call handoff_libs,$*)" LIBRARY_NAME=occ_top_$* LIBERTY_FILE=$@ $(PNR_RUN) flow/handoff_timing.tcl)
+
+# Each mode's constraints are read back with the fast corner alone, which shows that they stand alone.
+$(HANDOFF_DIR)/occ_top_%.sdc: $(BUILD_DIR)/final.def $(HANDOFF_SPEF) $(wildcard constraints/*.sdc) \
+    flow/handoff_sdc.tcl flow/handoff_readback.tcl
+	$(call HANDOFF_RUN,sdc_$*,env FINAL_DB=$(HANDOFF_DB) SPEF_FILE=$(HANDOFF_SPEF) MODE_SDC=constraints/occ_$*.sdc \
+	  CORNER_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) {$(call handoff_libs,$(corner))})" SDC_FILE=$@ \
+	  $(PNR_RUN) flow/handoff_sdc.tcl)
+	$(call HANDOFF_RUN,readback_$*,env FINAL_DB=$(HANDOFF_DB) SPEF_FILE=$(HANDOFF_SPEF) SDC_FILE=$@ \
+	  LIB_FILES="$(call handoff_libs,fast_1p32V_m40C)" $(PNR_RUN) flow/handoff_readback.tcl)
+	@grep -h '^worst slack' $(HANDOFF_DIR)/logs/readback_$*.log
+
+# Copies with the slow and fast models swapped, and with one output pin renamed, must be refused.
+handoff-selftest: $(HANDOFF_DIR)/manifest.txt
+	@mkdir -p $(HANDOFF_DIR)/selftest
+	@sed 's/pin("occ_data\[0\]")/pin("occ_data_0")/' $(HANDOFF_DIR)/occ_top_typ_1p20V_25C.lib \
+	  > $(HANDOFF_DIR)/selftest/renamed.lib
+	@if $(HANDOFF_CHECK) --liberty fast_1p32V_m40C=$(HANDOFF_DIR)/occ_top_fast_1p32V_m40C.lib \
+	  slow_1p08V_125C=$(HANDOFF_DIR)/occ_top_slow_1p08V_125C.lib \
+	  > $(HANDOFF_DIR)/selftest/swapped.log 2>&1; then echo "handoff-selftest: the swapped corners passed"; exit 1; fi
+	@grep -m 1 'is not below' $(HANDOFF_DIR)/selftest/swapped.log \
+	  || { tail -5 $(HANDOFF_DIR)/selftest/swapped.log; exit 1; }
+	@if $(HANDOFF_CHECK) --liberty typ_1p20V_25C=$(HANDOFF_DIR)/selftest/renamed.lib \
+	  > $(HANDOFF_DIR)/selftest/renamed.log 2>&1; then echo "handoff-selftest: the renamed pin passed"; exit 1; fi
+	@grep 'occ_data' $(HANDOFF_DIR)/selftest/renamed.log \
+	  || { tail -5 $(HANDOFF_DIR)/selftest/renamed.log; exit 1; }
+	@echo "handoff-selftest: the swapped corners and the renamed pin were refused"
+
 # PICTURE
 picture: $(BUILD_DIR)/place.png
 
