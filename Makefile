@@ -220,6 +220,29 @@ handoff-selftest: $(HANDOFF_DIR)/manifest.txt
 	  || { tail -5 $(HANDOFF_DIR)/selftest/renamed.log; exit 1; }
 	@echo "handoff-selftest: the swapped corners and the renamed pin were refused"
 
+# REPORTS
+# Paths, clocks, SRAM timing, the opposite-field nets and congestion of the routed block, one session for
+# each mode and corner below, with that corner's libraries alone and the hand-off SPEF. The congestion
+# table comes from the global route stage's log, which the slow run reads. The summary is written last,
+# so it stands for a complete run.
+REPORTS_DIR ?= $(BUILD_DIR)/reports
+REPORT_RUNS = func_slow_1p08V_125C func_fast_1p32V_m40C shift_fast_1p32V_m40C capture_fast_1p32V_m40C
+report_mode = $(firstword $(subst _, ,$*))
+report_corner = $(patsubst $(report_mode)_%,%,$*)
+
+.PHONY: reports
+reports: $(foreach run,$(REPORT_RUNS),$(REPORTS_DIR)/$(run)_summary.txt)
+
+$(REPORTS_DIR)/%_summary.txt: $(BUILD_DIR)/final.def $(HANDOFF_SPEF) flow/report_final.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@env MODE=$(report_mode) CORNER=$(report_corner) LIB_FILES="$(call handoff_libs,$(report_corner))" \
+	  FINAL_DB=$(BUILD_DIR)/final.odb SPEF_FILE=$(HANDOFF_SPEF) SDC_FILE=constraints/occ_$(report_mode).sdc \
+	  CONSTRAINTS_DIR=$(abspath constraints) REPORT_DIR=$(@D) \
+	  $(if $(filter func_slow_%,$*),GRT_LOG=$(BUILD_DIR)/grt.log) \
+	  $(PNR_RUN) flow/report_final.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	@cat $@
+
 # PICTURE
 picture: $(BUILD_DIR)/place.png
 
