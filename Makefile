@@ -8,7 +8,7 @@ FLOW_VALUE = $(shell $(FLOW) print-$(1) | sed 's/^[A-Z_]*: //')
 LAYOUT_LEFS = $(call FLOW_VALUE,TECH_LEF) $(call FLOW_VALUE,SC_LEF) $(call FLOW_VALUE,ADDITIONAL_LEFS)
 
 .PHONY: all floorplan place cts grt route final picture picture-route signoff check-floorplan check-floorplan-selftest \
-        check-floorplan-routed check-floorplan-routed-selftest clean ci model-test function early
+        check-floorplan-routed check-floorplan-routed-selftest power-sources clean ci model-test function early
 all: place
 
 # STAGES
@@ -288,6 +288,18 @@ check-floorplan-routed-selftest: $(BUILD_DIR)/final.def
 	@grep -q '^FAIL keep-out metal: .*routed on Metal3' $(BUILD_DIR)/selftest_routed.log || { tail -5 $(BUILD_DIR)/selftest_routed.log; exit 1; }
 	@echo "check-floorplan-routed-selftest: the moved wire was refused"
 
+# POWER FEED POINTS
+# The chip's TopMetal2 straps, as the integration notes give them, feed the block where they cross its
+# TopMetal1 straps. The sign-off configuration includes the committed list, which must equal this one.
+CHIP_STRAP_PITCH = 150
+CHIP_VDD_OFFSET = 37.5
+CHIP_VSS_OFFSET = 112.5
+
+power-sources: $(BUILD_DIR)/occ_sources.toml
+
+$(BUILD_DIR)/occ_sources.toml: $(BUILD_DIR)/final.def scripts/power_sources.tcl
+	tclsh scripts/power_sources.tcl $< $(CHIP_STRAP_PITCH) $(CHIP_VDD_OFFSET) $(CHIP_VSS_OFFSET) $@
+
 # CHECKS
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
@@ -302,11 +314,12 @@ early: $(BUILD_DIR)/place.def
 	$(SIGNOFF) run signoff/occ.toml --early $< --out $(SIGNOFF_OUT)/early
 
 # SIGN-OFF
-# The layout is rebuilt to its GDS where its inputs changed. Every check of the sign-off command runs,
-# then the floorplan check on the placed design, and the target fails if either fails.
+# The layout is rebuilt to its GDS where its inputs changed, with its feed points, hand-off views and
+# reports. Every check of the sign-off command runs, then the project's own checks, and the target fails
+# if any fails.
 SIGNOFF_CONFIG ?= signoff/occ.toml
 
-signoff: final
+signoff: final power-sources handoff reports
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/occ || status=1; \
 	for check in check-floorplan check-floorplan-routed scan-shift xprop hold-share; do \

@@ -1,10 +1,14 @@
-include = "signoff/occ.limits.toml"
+include = ["signoff/occ.limits.toml", "signoff/occ_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/occ/synth.v"
 def = "build/occ/final.def"
 gds = "build/occ/final.gds"
+
+[[rebuilt]]
+committed = "signoff/occ_sources.toml"
+built = "build/occ/occ_sources.toml"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

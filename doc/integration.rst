@@ -1,0 +1,111 @@
+Motion-occlusion classifier: integration notes
+==============================================
+
+``occ_top`` is delivered as one hardened block for the frame-rate
+converter's top level. These notes give what the chip needs to place,
+supply, clock and time it. The ports and registers are in the interface
+notes, and the block's function is in the specification.
+
+Outline and pins
+----------------
+
+The die is 2,215.20 x 1,583.82 um, with the origin at its lower left corner.
+Positions below are for the block placed in R0.
+
+================  ============  ========================================
+edge              layer         pins
+================  ============  ========================================
+west              Metal3        ``fwd_*``, ``bwd_*`` (68)
+east              Metal3        ``occ_*`` (34)
+south             Metal2        AHB-Lite, ``clk``, ``hclk``, ``rst_n``,
+                                ``test_mode``, ``scan_en``, ``scan_in``,
+                                ``scan_out`` (117)
+top               TopMetal1     ``VDD``, ``VSS`` (29 straps each)
+================  ============  ========================================
+
+The 200 x 200 um corner of the core at the northeast is kept free for the
+chip's process monitor, together with the die margin beside it (x from
+1,998.88 um and y from 1,372.48 um to the die's edges). It holds no cell
+and no Metal1 to Metal5 shape of the block. Only the block's TopMetal1
+straps cross it, so the monitor can be wired on Metal1 to Metal5 from the
+north and east edges.
+
+Metal1 to Metal5 and TopMetal1 belong to the block over its whole area. The
+chip may route over it on TopMetal2 only.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, 4 um wide and running
+north-south over the full height. Both nets repeat every 75.6 um, with VSS
+centres at x = 46.32 + 75.6 k um and VDD centres 8 um east of them
+(k = 0 to 28). Metal5 straps over the SRAMs and Metal1 rails under the rows
+carry the supply down.
+
+The chip must run TopMetal2 straps east-west over the block, VDD and VSS
+alternating, with at most 150 um between two straps of one net, and join
+them to every TopMetal1 strap of the same net that they cross with TopVia2.
+The block's static drop was measured with feed points at those crossings,
+for VDD straps at y = 37.5 + 150 k um and VSS straps at y = 112.5 + 150 k um
+(signoff/occ_sources.toml, made by ``make power-sources``). The requirements'
+3% per rail is all the block's, measured from those crossings. The drop in
+the chip's own grid above them belongs to the chip's budget.
+
+At the typical corner the workload draws about 62 mW, of which 16 mW in the
+SRAMs and 15 mW in the clock trees (run 05).
+
+Clocks and resets
+-----------------
+
+``clk`` (8.695 ns) and ``hclk`` (20 ns) are asynchronous. The block's own
+trees give these latencies from the pins to the registers (run 05):
+
+=========  ========  ========  ========
+clock      slow      typical   fast
+=========  ========  ========  ========
+``clk``    3.42 ns   2.14 ns   1.44 ns
+``hclk``   0.73 ns   0.47 ns   0.32 ns
+=========  ========  ========  ========
+
+The port budgets of the stream and AHB interfaces count from the mean
+clock arrival at the registers, so the chip's clock tree must balance the
+block's ``clk`` pin against the interpolator's and the estimator's
+registers with these latencies included.
+
+``rst_n`` may be asserted at any time. It is released inside the block
+through a two-stage synchronizer on ``clk``. ``hresetn`` must be released
+in step with ``hclk``, as AHB requires, and is timed as an ``hclk`` input.
+
+Test
+----
+
+Scan shift and capture run both clocks at 40 ns, with ``scan_en`` and
+``test_mode`` from the tester. Chains 0 to 6 shift on ``clk`` and chain 7
+on ``hclk``. In function mode ``scan_en`` and ``test_mode`` must be tied to
+0. Chains 0 to 5 hold 848 flip-flops each, chain 6 holds 849 and chain 7
+holds 325.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the routed database into
+``build/occ/handoff`` and checks them against each other (ports, pins, arcs
+and the order of the corners).
+
+==============================  ==========================================================
+view                            contents
+==============================  ==========================================================
+``occ_top.gds``                 the routed layout with the SRAMs' and cells' layouts merged
+``occ_top.lef``                 abstract: pins, TopMetal1 supply straps, Metal1 to TopMetal1
+                                closed except over the keep-out
+``occ_top.v``                   netlist without fill and antenna cells
+``occ_top_power.v``             netlist with supply connections and antenna cells
+``occ_top.spef``                parasitics from the kit's extraction rules
+``occ_top_<corner>.lib``        timing model for slow_1p08V_125C, typ_1p20V_25C and
+                                fast_1p32V_m40C, each written alone
+``occ_top_<mode>.sdc``          constraints of func, shift and capture, standing alone
+==============================  ==========================================================
+
+The kit's extraction rules hold a single corner, so there is one SPEF. The
+timing models are written without the ports' driving cells and loads,
+which the chip supplies.
