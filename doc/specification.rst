@@ -499,4 +499,20 @@ stays 2. The budgets and throughput above are for two lanes.
 The outline follows from the 54% rule: 617,131 um2 of cells and 1,203,010 um2
 of macros over the core less the 200 x 200 um keep-out give a core of about
 2,184 x 1,561 um (3.41 mm2). The flow computes it from the netlist, so it
-moves with the netlist until RTL freeze.
+moved with the netlist until RTL freeze.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6f02e12, the last change to rtl/. The routed
+reports of the first full pass (run 06 in runs/) call for no further RTL
+change. From here on an RTL change needs a reason from a report, a review
+or a failing test, and is recorded with it.
+
+The freeze netlist (synthesis of that RTL with the slow-corner library)
+has 39,624 cells, of which 2,043 buffers and 2 tie cells, so 37,579 logic
+cells, and 614,867 um2 of standard-cell area. With 1,203,010 um2 of macros
+at 54% over the core less the keep-out, the rule gives a core of
+3,406,439 um2, or 2,183.8 x 1,559.9 um at 1.4:1. On the cell rows this is a
+core of 2,182.56 x 1,561.14 um and a die of 2,215.20 x 1,583.82 um, which
+is the outline of the block.

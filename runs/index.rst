@@ -15,6 +15,7 @@ run    date        commit   stage reached   WNS (ns)  TNS (ns)  hold  overflow  
 03     2026-12-20  1c2fb9c  bench           --        --        --    --        --   --
 04     2026-12-20  6f02e12+ GDS, sign-off   +1.313    0.000     +0.015  0       0    799,738
 05     2026-12-20  5d4d155  GDS, sign-off   +1.099    0.000     +0.084  0       0    795,088
+06     2026-12-20  08cafef  GDS, sign-off   +1.099    0.000     +0.084  0       0    795,088
 =====  ==========  =======  ==============  ========  ========  ====  ========  ===  ==========
 
 From run 04 on, WNS, TNS and hold are the sign-off command's, with
@@ -23,4 +24,4 @@ routing's, and DRC is the kit's deck. runs/signoff.csv holds run 05's main
 figures for the sign-off command's record check.
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
-r03_row_budget.rst, r04_first_route.rst, r05_signoff.rst.
+r03_row_budget.rst, r04_first_route.rst, r05_signoff.rst, r06_freeze.rst.
