@@ -166,6 +166,27 @@ foreach bterm [$block getBTerms] {
 result [expr {[llength $intruders] == 0}] "keep-out cells" \
   [expr {[llength $intruders] ? "[llength $intruders] inside, such as [lindex $intruders 0]" : "no instance, row or pin inside"}]
 
+# Special boxes name a block via with getBlockVia and routed shapes with getVia.
+proc keepout_layers {shape block_via_method} {
+  if {![$shape isVia]} {
+    return [[$shape getTechLayer] getName]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} { set via [$shape $block_via_method] }
+  list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+
+proc keepout_hits {shape block_via_method label} {
+  global signal_layers keepout_box
+  set hits {}
+  foreach layer [keepout_layers $shape $block_via_method] {
+    if {$layer in $signal_layers && [overlaps $shape {*}$keepout_box]} {
+      lappend hits "$label on $layer"
+    }
+  }
+  return $hits
+}
+
 # Routed wires are read path by path, since the wire's own bounding box is not reachable from Tcl.
 set shapes {}
 set path_itr [odb::dbWirePathItr]
@@ -174,18 +195,7 @@ set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} { set via [$box getBlockVia] }
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-      } else {
-        set layers [[$box getTechLayer] getName]
-      }
-      foreach layer $layers {
-        if {$layer in $signal_layers && [overlaps $box {*}$keepout_box]} {
-          lappend shapes "[$net getName] on $layer"
-        }
-      }
+      lappend shapes {*}[keepout_hits $box getBlockVia [$net getName]]
     }
   }
   set wire [$net getWire]
@@ -193,19 +203,7 @@ foreach net [$block getNets] {
   $path_itr begin $wire
   while {[$path_itr getNextPath $path]} {
     while {[$path_itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-      } else {
-        set layers [[$shape getTechLayer] getName]
-      }
-      foreach layer $layers {
-        if {$layer in $signal_layers && [overlaps $shape {*}$keepout_box]} {
-          lappend shapes "[$net getName] routed on $layer"
-        }
-      }
+      lappend shapes {*}[keepout_hits [$path_shape cget -shape] getVia "[$net getName] routed"]
     }
   }
 }
