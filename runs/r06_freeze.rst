@@ -107,11 +107,14 @@ backward field to forward checker, data      575    231        0.644 ns    +5.56
 forward checker to backward field, request   98     24         0.688 ns    +1.876
 ===========================================  =====  =========  ==========  ======
 
-Transitions are the worst at the loads at the slow corner, and slacks the
-worst setup through each driver. All of them meet the base limit of 1.2 ns,
-and also 0.8 ns, the ECO revision's limit. The worst transition of all core
-nets is 0.940 ns (at ``_34076_/B``, driven by an sg13g2_inv_1 with six
-loads), which the ECO revision must bring under 0.8 ns.
+Transitions are the worst at the loads at the slow corner with the nominal
+extraction, and slacks the worst setup through each driver. All of them
+meet the base limit of 1.2 ns. With the sign-off command's slow-corner
+parasitics (nominal capacitance times 1.12), a timing session of the same
+database held to 0.8 ns, the ECO revision's limit, finds 14 nets over it,
+worst 1.03 ns (``_00689_``, an sg13g2_inv_1 with six loads). Three of them
+belong to the forward field's read leg (``net9525`` at 0.91 ns, ``net9524``
+at 0.83 ns and ``u_fwd_field.u_bank1.rd_q[42]`` at 0.87 ns).
 
 Congestion. The first global route used 22.3% of the tracks (Metal2 31.8%,
 Metal3 29.4%, Metal4 22.9%, Metal5 16.7%). After the repairs, 33 gcell
