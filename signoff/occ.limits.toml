@@ -62,3 +62,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_frame_cycles"
 max = 1600000
+
+[[goal]]
+figure = "die_area_um2"
+min = 3450000
+max = 3510000
