@@ -85,8 +85,8 @@ export POST_SYNTH_TCL = $(abspath tools/router_settings.tcl)
 
 # CLOCK TREE
 # These arguments replace the flow's own, so the cluster size and buffer distance are taken from
-# flow/config.mk. The tree builder would spend skew on timing unless bounded, and it builds the latency
-# that flow/pre_cts.tcl sets on the SRAM clock pins as skew.
+# flow/config.mk. The tree builder would spend skew on timing unless bounded. It builds the register
+# tree alone, since flow/pre_cts.tcl takes the SRAM clock pins off the tree.
 FLOW_SETTING = $(shell sed -n 's/^export $(1) = *//p' flow/config.mk)
 export CTS_ARGS := -sink_clustering_size $(call FLOW_SETTING,CTS_CLUSTER_SIZE) \
-                   -distance_between_buffers $(call FLOW_SETTING,CTS_BUF_DISTANCE) -max_skew 0.15 -latency_as_skew
+                   -distance_between_buffers $(call FLOW_SETTING,CTS_BUF_DISTANCE) -max_skew 0.15
