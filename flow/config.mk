@@ -24,19 +24,24 @@ export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fa
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 
+# Every step reads the kit's own release of the standard-cell Liberty, which chip-level timing reads too.
+# The platform's copy is an older revision that reads fast-corner hold about 0.1 ns better.
+STDCELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(TYP_LIB_FILES)
 
 # RUN
 export NUM_CORES = 8
 export OR_SEED = 1
 
 # FLOORPLAN
-# outline.tcl turns these into DIE_AREA and CORE_AREA, counting the utilization over the core less the keep-out.
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.714286 # height over width, a 1.4:1 outline
-export CORE_MARGIN = 10
+# The outline is fixed at the freeze netlist's 54% (specification, RTL freeze): 413 rows of 4,547 sites
+# and a margin of three rows. outline.tcl reports the utilization that a netlist gives on it.
+export DIE_AREA = 0 0 2215.20 1583.82
+export CORE_AREA = 16.32 11.34 2198.88 1572.48
 export KEEPOUT_SIZE = 200
 # The rows end MACRO_HALO (x, y in um) short of every macro. The macro step gets no halo, because it
 # would otherwise fill the channels between macro rows with soft blockages.

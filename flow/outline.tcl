@@ -12,39 +12,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# SITE
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} break
-}
-set site_width [ord::dbu_to_microns [$site getWidth]]
-set row_height [ord::dbu_to_microns [$site getHeight]]
-
-# CORE
-# The keep-out holds no cells, so its area comes on top of what the utilization asks for.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
-set keepout $::env(KEEPOUT_SIZE)
-set core_area [expr {($cell_area + $macro_area) / $utilization + $keepout * $keepout}]
-set rows [expr {round(sqrt($core_area * $aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-
-# DIE
-# The margins keep the outline in the core's proportion. Rows start on whole row heights from the die's
-# origin, and the core's corner sits on a whole site.
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set margin_x [expr {ceil($margin_y / $aspect / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-unset ::env(CORE_UTILIZATION)
-
-set free_area [expr {$core_width * $core_height - $keepout * $keepout}]
+# UTILIZATION ON THE FIXED OUTLINE
+# The keep-out holds no cells, so it is taken off the core.
+lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+set free_area [expr {$core_width * $core_height - $::env(KEEPOUT_SIZE) ** 2}]
 puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.4f:1)" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
 puts [format "Outline: utilization %.2f%% of the core less the keep-out" \

@@ -1,6 +1,8 @@
 # TARGETS
 set target_utilization 54.0
 set utilization_tolerance 1.0
+set target_die "0 0 2215.20 1583.82"
+set target_core "16.32 11.34 2198.88 1572.48"
 set target_aspect 1.4
 set aspect_tolerance 0.01
 set target_keepout 200.0
@@ -69,11 +71,8 @@ proc setting {name} {
   dict get $::settings $name
 }
 
-result [expr {[setting CORE_UTILIZATION] == $target_utilization}] "utilization setting" \
-  "CORE_UTILIZATION [setting CORE_UTILIZATION], target $target_utilization"
-set set_aspect [expr {1.0 / [setting CORE_ASPECT_RATIO]}]
-result [expr {abs($set_aspect / $target_aspect - 1) <= $aspect_tolerance}] "aspect setting" \
-  [format "CORE_ASPECT_RATIO gives %.4f:1, target %.1f:1" $set_aspect $target_aspect]
+result [expr {[setting DIE_AREA] eq $target_die}] "outline setting" "DIE_AREA [setting DIE_AREA], target $target_die"
+result [expr {[setting CORE_AREA] eq $target_core}] "core setting" "CORE_AREA [setting CORE_AREA], target $target_core"
 result [expr {[setting KEEPOUT_SIZE] == $target_keepout}] "keep-out setting" \
   "KEEPOUT_SIZE [setting KEEPOUT_SIZE] um, target $target_keepout um"
 result [expr {[setting MAX_ROUTING_LAYER] eq [lindex $signal_layers end]}] "routing layer setting" \
@@ -113,6 +112,10 @@ set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set aspect [expr {$die_width / $die_height}]
 result [expr {abs($aspect / $target_aspect - 1) <= $aspect_tolerance}] outline \
   [format "die %.2f x %.2f um, %.4f:1" $die_width $die_height $aspect]
+set die_box [format "%.2f %.2f %.2f %.2f" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_box [format "%.2f %.2f %.2f %.2f" $core_left $core_bottom $core_right $core_top]
+result [expr {$die_box eq [format "%.2f %.2f %.2f %.2f" {*}$target_die] && $core_box eq [format "%.2f %.2f %.2f %.2f" {*}$target_core]}] \
+  "fixed outline" "die $die_box, rows span $core_box"
 
 # UTILIZATION
 # Counted as the plan does: the synthesized netlist's cells and the macros over the core less the keep-out.
