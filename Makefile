@@ -83,7 +83,7 @@ $(BUILD_DIR)/cts.def: $(BUILD_DIR)/cts.md5
 	$(call RUN_LOGGED,$(BUILD_DIR)/cts.log,$(FLOW) 4_cts.odb.def)
 	cp $(FLOW_RESULTS)/4_cts.odb $(BUILD_DIR)/cts.odb
 	cp $(FLOW_RESULTS)/4_cts.odb.def $@
-	@grep -h '^SRAM clock pins:\|CTS-0901\|RSZ-0032\|^Reset delay:' $(FLOW_LOGS)/4_1_cts.log
+	@grep -h '^SRAM clock pins:\|^SRAM clock branch:\|CTS-0901\|RSZ-0032\|^Reset delay:' $(FLOW_LOGS)/4_1_cts.log
 
 # GLOBAL ROUTE
 GRT_INPUTS = $(BUILD_DIR)/cts.md5 flow/post_global_route.tcl

@@ -67,9 +67,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/release.tcl
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree's leaves too.
+# The kit's fanout limit of 8 binds the tree's leaves too. The trunks are routed on Metal4 and Metal5
+# (flow/fastroute.tcl), which allow a repeater every 400 um.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
+export CTS_BUF_DISTANCE = 400
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 # Hold into the SRAM inputs is repaired with 0.1 ns in hand, which sign-off's extracted timing takes up.
 export HOLD_SLACK_MARGIN = 0.1

@@ -1,3 +1,80 @@
+# SRAM CLOCK BRANCH
+# The 12 macro clock pins that flow/pre_cts.tcl took off the register tree get a branch of their own: a
+# spine up the corridor from a root buffer beside the clock port, one junction buffer for each row of
+# macro pins, and a leg to each macro. Strong buffers and no leaf level make it about 1.0 ns faster
+# than the 11 levels of the register tree at the slow corner. The hit-map banks' clocks pass the
+# direction's clock gate, so each of those banks gets a copy of that gate, with the same enable and test
+# enable, beside its pins. Two trims set the lead (specification, Clocks, gating and scan): a delay cell
+# in each field bank's leg stands for the gate's delay, and a buffer ahead of the root takes the lead
+# from 0.98 to 0.87 ns at the slow corner, leaving 0.34 ns at the fast one.
+proc clock_cell {master name x y inputs output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  dict for {pin net} $inputs {
+    [$inst findITerm $pin] connect $net
+  }
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$inst findITerm $output] connect $net
+  return $net
+}
+
+set block [ord::get_db_block]
+set clock_port [$block findBTerm clk]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set spine_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [ord::dbu_to_microns [$port_box yMax]]
+set centre_y [ord::dbu_to_microns [expr {[[$block getDieArea] yMax] / 2}]]
+
+set trim_net [clock_cell sg13g2_buf_8 sram_clock_trim $spine_x [expr {$port_y + 10}] \
+  [dict create A [$clock_port getNet]] X]
+set root_net [clock_cell sg13g2_buf_16 sram_clock_root $spine_x [expr {$port_y + 20}] [dict create A $trim_net] X]
+set spine_net [clock_cell sg13g2_buf_16 sram_clock_spine $spine_x $centre_y [dict create A $root_net] X]
+
+# Pins are grouped by macro row. Each junction sits 20 um from its row's pins, on the side they face.
+set rows {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin former_net
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  set pin_y [ord::dbu_to_microns [[$iterm getBBox] yMin]]
+  dict lappend rows [expr {round($pin_y)}] $entry
+}
+set junctions 0
+set delays 0
+set gate_copies {}
+foreach row_y [lsort -integer [dict keys $rows]] {
+  set junction_y [expr {$row_y < $centre_y ? $row_y + 20 : $row_y - 20}]
+  set junction_net [clock_cell sg13g2_buf_16 sram_clock_junction$junctions $spine_x $junction_y \
+    [dict create A $spine_net] X]
+  incr junctions
+  foreach entry [dict get $rows $row_y] {
+    lassign $entry inst_name pin former_net
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    set driver [[$block findNet $former_net] getFirstOutput]
+    set pin_x [ord::dbu_to_microns [[$iterm getBBox] xMin]]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "GCLK"} {
+      $iterm connect [clock_cell sg13g2_dlygate4sd1_1 sram_clock_delay$delays $pin_x $junction_y \
+        [dict create A $junction_net] X]
+      incr delays
+      continue
+    }
+    if {![dict exists $gate_copies $inst_name]} {
+      set gate [$driver getInst]
+      set inputs [dict create CLK $junction_net GATE [[$gate findITerm GATE] getNet] SCE [[$gate findITerm SCE] getNet]]
+      dict set gate_copies $inst_name [clock_cell [[$gate getMaster] getName] sram_clock_gate[dict size $gate_copies] \
+        $pin_x $junction_y $inputs GCLK]
+    }
+    $iterm connect [dict get $gate_copies $inst_name]
+  }
+}
+global_connect
+set branch_cells [get_cells sram_clock_*]
+set_dont_touch $branch_cells
+set_dont_touch [get_nets sram_clock_*]
+puts "SRAM clock branch: [llength $branch_cells] cells, $junctions junctions, $delays delay cells, [dict size $gate_copies] gate copies"
+
 # CONSTRAINTS
 # Port budgets follow the built tree, so the SDC is read again before the repair.
 set ::clock_tree_built 1
