@@ -119,6 +119,7 @@ $(BUILD_DIR)/route.def: $(BUILD_DIR)/route.md5
 	cp $(FLOW_RESULTS)/5_route.odb $(BUILD_DIR)/route.odb
 	cp $(FLOW_RESULTS)/5_route.odb.def $@
 	@grep -h 'DRT-0199\|GRT-0012\|ANT-0002' $(FLOW_LOGS)/5_2_route.log | tail -3
+	@grep -h '^Decap:' $(FLOW_LOGS)/5_2_route.log
 
 # FINAL
 # The final report writes the last database and DEF, and the GDS merges the cells' and macros' layouts.
