@@ -323,7 +323,7 @@ SIGNOFF_CONFIG ?= signoff/occ.toml
 signoff: final power-sources handoff reports
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/occ || status=1; \
-	for check in check-floorplan check-floorplan-routed scan-shift xprop hold-share; do \
+	for check in check-floorplan check-floorplan-routed scan-shift xprop hold-share scan-transition clock-report-final; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
