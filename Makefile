@@ -7,7 +7,7 @@ OPENROAD ?= openroad
 FLOW_VALUE = $(shell $(FLOW) print-$(1) | sed 's/^[A-Z_]*: //')
 LAYOUT_LEFS = $(call FLOW_VALUE,TECH_LEF) $(call FLOW_VALUE,SC_LEF) $(call FLOW_VALUE,ADDITIONAL_LEFS)
 
-.PHONY: all floorplan place cts grt route final picture picture-route signoff check-floorplan check-floorplan-selftest \
+.PHONY: all floorplan place cts grt route final picture picture-route picture-congestion signoff check-floorplan check-floorplan-selftest \
         check-floorplan-routed check-floorplan-routed-selftest power-sources clean ci model-test function early
 all: place
 
@@ -256,6 +256,15 @@ picture-route: $(BUILD_DIR)/route.png
 $(BUILD_DIR)/route.png: $(BUILD_DIR)/final.def flow/picture.tcl
 	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD_DIR)/picture_route.log 2>&1 || { tail -20 $(BUILD_DIR)/picture_route.log; exit 1; }
+
+# The global route's congestion markers over the routed layout.
+picture-congestion: $(BUILD_DIR)/congestion.png
+
+$(BUILD_DIR)/congestion.png: $(BUILD_DIR)/final.def flow/picture_congestion.tcl
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$< MARKERS=$(FLOW_REPORTS)/congestion.rpt IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -gui flow/picture_congestion.tcl > $(BUILD_DIR)/picture_congestion.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/picture_congestion.log; exit 1; }
+	@grep '^Congestion picture:' $(BUILD_DIR)/picture_congestion.log
 
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN = LEF_FILES="$(LAYOUT_LEFS)" CONFIG=flow/config.mk NETLIST=$(SYNTH_NETLIST) \
