@@ -340,7 +340,7 @@ signoff: final power-sources handoff reports
 # CONTINUOUS INTEGRATION
 # Each step stops the run on failure, so reaching the last line means that all passed.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS = model-test function place equiv-layout equiv-selftest early check-floorplan check-floorplan-selftest
+CI_STEPS = model-test function formal-handshake place equiv-layout equiv-selftest early check-floorplan check-floorplan-selftest
 
 ci:
 	@for step in $(CI_STEPS); do \

@@ -191,3 +191,13 @@ DECAP_CELLS ?= sg13g2_decap_4 sg13g2_decap_8 sg13g2_fill_1
 .PHONY: decap-capacitance
 decap-capacitance:
 	scripts/decap_capacitance.sh $(CHECKS_DIR)/decap_capacitance $(DECAP_CELLS)
+
+# HANDSHAKE PROOF
+# Proves the crossing handshake pair and reaches its covers. The mutant task passes only when the
+# properties fail on a receiver without its acknowledge term.
+FORMAL_DIR ?= $(BUILD_DIR)/formal
+
+.PHONY: formal-handshake
+formal-handshake:
+	@mkdir -p $(FORMAL_DIR)
+	sby -f --prefix $(FORMAL_DIR)/handshake tb/formal/handshake.sby prove cover mutant
