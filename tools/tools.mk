@@ -22,7 +22,7 @@ RTL_FILES ?= rtl/occ_pkg.sv $(filter-out rtl/occ_pkg.sv,$(sort $(wildcard rtl/*.
 endif
 
 # The netlist is rebuilt when the content of its inputs changes, not their dates.
-SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS = $(RTL_FILES) $(filter-out constraints/occ_eco_%,$(wildcard constraints/*.sdc)) tools/synth.tcl tools/tools.mk
 
 $(BUILD_DIR)/synth.md5: FORCE
 	@mkdir -p $(@D)
