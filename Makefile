@@ -14,7 +14,9 @@ all: place
 # STAGES
 # A stage runs again when the content of its inputs changes: each stamp lists the checksums of its
 # inputs and is rewritten only when they differ.
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) tools/tools.mk tools/router_settings.tcl flow/config.mk \
+# The base reads the base's constraints alone, so that the ECO revision's files never rebuild it.
+BASE_SDC = $(filter-out constraints/occ_eco_%,$(wildcard constraints/*.sdc))
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(BASE_SDC) tools/tools.mk tools/router_settings.tcl flow/config.mk \
                    flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
                    flow/scan_swap.tcl flow/pdn.tcl flow/capture.tcl
 PLACE_INPUTS = $(BUILD_DIR)/floorplan.md5 flow/scan_stitch.tcl flow/release.tcl flow/report_place.tcl
@@ -196,7 +198,7 @@ $(HANDOFF_DIR)/occ_top_%.lib: $(BUILD_DIR)/final.def $(HANDOFF_SPEF) $(HANDOFF_M
 	  LIB_FILES="$(call handoff_libs,$*)" LIBRARY_NAME=occ_top_$* LIBERTY_FILE=$@ $(PNR_RUN) flow/handoff_timing.tcl)
 
 # Each mode's constraints are read back with the fast corner alone, which shows that they stand alone.
-$(HANDOFF_DIR)/occ_top_%.sdc: $(BUILD_DIR)/final.def $(HANDOFF_SPEF) $(wildcard constraints/*.sdc) \
+$(HANDOFF_DIR)/occ_top_%.sdc: $(BUILD_DIR)/final.def $(HANDOFF_SPEF) $(BASE_SDC) \
     flow/handoff_sdc.tcl flow/handoff_readback.tcl
 	$(call HANDOFF_RUN,sdc_$*,env FINAL_DB=$(HANDOFF_DB) SPEF_FILE=$(HANDOFF_SPEF) MODE_SDC=constraints/occ_$*.sdc \
 	  CORNER_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) {$(call handoff_libs,$(corner))})" SDC_FILE=$@ \
@@ -234,7 +236,7 @@ report_corner = $(patsubst $(report_mode)_%,%,$*)
 .PHONY: reports
 reports: $(foreach run,$(REPORT_RUNS),$(REPORTS_DIR)/$(run)_summary.txt)
 
-$(REPORTS_DIR)/%_summary.txt: $(BUILD_DIR)/final.def $(HANDOFF_SPEF) flow/report_final.tcl $(wildcard constraints/*.sdc)
+$(REPORTS_DIR)/%_summary.txt: $(BUILD_DIR)/final.def $(HANDOFF_SPEF) flow/report_final.tcl $(BASE_SDC)
 	@mkdir -p $(@D)
 	@rm -f $@
 	@env MODE=$(report_mode) CORNER=$(report_corner) LIB_FILES="$(call handoff_libs,$(report_corner))" \
@@ -328,10 +330,11 @@ early: $(BUILD_DIR)/place.def
 # reports. Every check of the sign-off command runs, then the project's own checks, and the target fails
 # if any fails.
 SIGNOFF_CONFIG ?= signoff/occ.toml
+SIGNOFF_FLAGS ?=
 
 signoff: final power-sources handoff reports
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/occ || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/occ || status=1; \
 	for check in check-floorplan check-floorplan-routed scan-shift xprop hold-share scan-transition clock-report-final; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
