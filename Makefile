@@ -1,4 +1,6 @@
 BUILD_DIR ?= build/occ
+SIGNOFF ?= signoff
+SIGNOFF_OUT = build/signoff
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -7,7 +9,7 @@ OPENROAD ?= openroad
 FLOW_VALUE = $(shell $(FLOW) print-$(1) | sed 's/^[A-Z_]*: //')
 LAYOUT_LEFS = $(call FLOW_VALUE,TECH_LEF) $(call FLOW_VALUE,SC_LEF) $(call FLOW_VALUE,ADDITIONAL_LEFS)
 
-.PHONY: all floorplan place cts grt route final picture picture-route picture-congestion signoff check-floorplan check-floorplan-selftest \
+.PHONY: all floorplan place cts grt route final picture picture-route picture-congestion check-floorplan check-floorplan-selftest \
         check-floorplan-routed check-floorplan-routed-selftest power-sources clean ci model-test function early
 all: place
 
@@ -139,14 +141,19 @@ $(BUILD_DIR)/final.def: $(BUILD_DIR)/route.def
 # HAND-OFF
 # The chip's views of the routed block, each made from the final database in a session of its own.
 # The Liberty files are those that the layout was closed and signed off with, one corner at a time.
-HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+# LAYOUT_DIR names the revision (the base's build folder, or the ECO's), SDC_PREFIX its constraints.
+LAYOUT_DIR ?= $(BUILD_DIR)
+SDC_PREFIX ?= occ_
+REVISION_SDC ?= $(BASE_SDC)
+HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift capture
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/occ_top,.gds .lef .v _power.v .spef) \
                 $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/occ_top_%.lib) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/occ_top_%.sdc)
-HANDOFF_DB = $(BUILD_DIR)/final.odb
+HANDOFF_DB = $(LAYOUT_DIR)/final.odb
 HANDOFF_SPEF = $(HANDOFF_DIR)/occ_top.spef
-HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/model/occ_func.sdc $(HANDOFF_DIR)/model/occ_common.sdc
+HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/model/$(SDC_PREFIX)func.sdc \
+  $(filter-out $(HANDOFF_DIR)/model/$(SDC_PREFIX)func.sdc,$(HANDOFF_DIR)/model/occ_func.sdc) $(HANDOFF_DIR)/model/occ_common.sdc
 HANDOFF_LIBS_slow_1p08V_125C = SLOW_LIB_FILES
 HANDOFF_LIBS_typ_1p20V_25C = TYP_LIB_FILES
 HANDOFF_LIBS_fast_1p32V_m40C = FAST_LIB_FILES
@@ -173,16 +180,16 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) scripts/check_handoff.py
 	  > $(HANDOFF_DIR)/logs/check.log 2>&1; status=$$?; cat $(HANDOFF_DIR)/logs/check.log; exit $$status
 	cd $(HANDOFF_DIR) && md5sum $(notdir $(HANDOFF_VIEWS)) > $(notdir $@)
 
-$(HANDOFF_DIR)/occ_top.gds: $(BUILD_DIR)/final.def
+$(HANDOFF_DIR)/occ_top.gds: $(LAYOUT_DIR)/final.def
 	@mkdir -p $(@D)
-	cp $(BUILD_DIR)/final.gds $@
+	cp $(LAYOUT_DIR)/final.gds $@
 
-$(HANDOFF_DIR)/occ_top.lef $(HANDOFF_DIR)/occ_top.v $(HANDOFF_DIR)/occ_top_power.v &: $(BUILD_DIR)/final.def \
+$(HANDOFF_DIR)/occ_top.lef $(HANDOFF_DIR)/occ_top.v $(HANDOFF_DIR)/occ_top_power.v &: $(LAYOUT_DIR)/final.def \
     flow/handoff_abstract.tcl
 	$(call HANDOFF_RUN,abstract,env FINAL_DB=$(HANDOFF_DB) LEF_FILE=$(HANDOFF_DIR)/occ_top.lef \
 	  NETLIST=$(HANDOFF_DIR)/occ_top.v POWER_NETLIST=$(HANDOFF_DIR)/occ_top_power.v $(PNR_RUN) flow/handoff_abstract.tcl)
 
-$(HANDOFF_SPEF): $(BUILD_DIR)/final.def flow/handoff_spef.tcl
+$(HANDOFF_SPEF): $(LAYOUT_DIR)/final.def flow/handoff_spef.tcl
 	$(call HANDOFF_RUN,spef,env FINAL_DB=$(HANDOFF_DB) TECH_LEF=$(call FLOW_VALUE,TECH_LEF) \
 	  RCX_RULES=$(call FLOW_VALUE,RCX_RULES) SPEF_FILE=$@ $(PNR_RUN) flow/handoff_spef.tcl)
 
@@ -193,14 +200,14 @@ $(HANDOFF_DIR)/model/%.sdc: constraints/%.sdc
 	sed '/^set_driving_cell /d; /^set_load /d' $< > $@
 	@! grep -n 'set_driving_cell\|set_load' $@ || { rm -f $@; exit 1; }
 
-$(HANDOFF_DIR)/occ_top_%.lib: $(BUILD_DIR)/final.def $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDC) flow/handoff_timing.tcl
+$(HANDOFF_DIR)/occ_top_%.lib: $(LAYOUT_DIR)/final.def $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDC) flow/handoff_timing.tcl
 	$(call HANDOFF_RUN,timing_$*,env FINAL_DB=$(HANDOFF_DB) SPEF_FILE=$(HANDOFF_SPEF) SDC_FILE=$(firstword $(HANDOFF_MODEL_SDC)) \
 	  LIB_FILES="$(call handoff_libs,$*)" LIBRARY_NAME=occ_top_$* LIBERTY_FILE=$@ $(PNR_RUN) flow/handoff_timing.tcl)
 
 # Each mode's constraints are read back with the fast corner alone, which shows that they stand alone.
-$(HANDOFF_DIR)/occ_top_%.sdc: $(BUILD_DIR)/final.def $(HANDOFF_SPEF) $(BASE_SDC) \
+$(HANDOFF_DIR)/occ_top_%.sdc: $(LAYOUT_DIR)/final.def $(HANDOFF_SPEF) $(REVISION_SDC) \
     flow/handoff_sdc.tcl flow/handoff_readback.tcl
-	$(call HANDOFF_RUN,sdc_$*,env FINAL_DB=$(HANDOFF_DB) SPEF_FILE=$(HANDOFF_SPEF) MODE_SDC=constraints/occ_$*.sdc \
+	$(call HANDOFF_RUN,sdc_$*,env FINAL_DB=$(HANDOFF_DB) SPEF_FILE=$(HANDOFF_SPEF) MODE_SDC=constraints/$(SDC_PREFIX)$*.sdc \
 	  CORNER_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) {$(call handoff_libs,$(corner))})" SDC_FILE=$@ \
 	  $(PNR_RUN) flow/handoff_sdc.tcl)
 	$(call HANDOFF_RUN,readback_$*,env FINAL_DB=$(HANDOFF_DB) SPEF_FILE=$(HANDOFF_SPEF) SDC_FILE=$@ \
@@ -228,7 +235,7 @@ handoff-selftest: $(HANDOFF_DIR)/manifest.txt
 # each mode and corner below, with that corner's libraries alone and the hand-off SPEF. The congestion
 # table comes from the global route stage's log, which the slow run reads. The summary is written last,
 # so it stands for a complete run.
-REPORTS_DIR ?= $(BUILD_DIR)/reports
+REPORTS_DIR ?= $(LAYOUT_DIR)/reports
 REPORT_RUNS = func_slow_1p08V_125C func_fast_1p32V_m40C shift_fast_1p32V_m40C capture_fast_1p32V_m40C
 report_mode = $(firstword $(subst _, ,$*))
 report_corner = $(patsubst $(report_mode)_%,%,$*)
@@ -236,15 +243,62 @@ report_corner = $(patsubst $(report_mode)_%,%,$*)
 .PHONY: reports
 reports: $(foreach run,$(REPORT_RUNS),$(REPORTS_DIR)/$(run)_summary.txt)
 
-$(REPORTS_DIR)/%_summary.txt: $(BUILD_DIR)/final.def $(HANDOFF_SPEF) flow/report_final.tcl $(BASE_SDC)
+$(REPORTS_DIR)/%_summary.txt: $(LAYOUT_DIR)/final.def $(HANDOFF_SPEF) flow/report_final.tcl $(REVISION_SDC)
 	@mkdir -p $(@D)
 	@rm -f $@
 	@env MODE=$(report_mode) CORNER=$(report_corner) LIB_FILES="$(call handoff_libs,$(report_corner))" \
-	  FINAL_DB=$(BUILD_DIR)/final.odb SPEF_FILE=$(HANDOFF_SPEF) SDC_FILE=constraints/occ_$(report_mode).sdc \
+	  FINAL_DB=$(LAYOUT_DIR)/final.odb SPEF_FILE=$(HANDOFF_SPEF) SDC_FILE=constraints/$(SDC_PREFIX)$(report_mode).sdc \
 	  CONSTRAINTS_DIR=$(abspath constraints) REPORT_DIR=$(@D) \
-	  $(if $(filter func_slow_%,$*),GRT_LOG=$(BUILD_DIR)/grt.log) \
+	  $(if $(filter func_slow_%,$*),$(if $(wildcard $(LAYOUT_DIR)/grt.log),GRT_LOG=$(LAYOUT_DIR)/grt.log)) \
 	  $(PNR_RUN) flow/report_final.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	@cat $@
+
+# ECO REVISION
+# The revision's hold uncertainty and transition limit, by an ECO on the routed base in one session of
+# the router. It starts from the base's sign-off parasitics, which the base's sign-off run leaves in
+# SIGNOFF_OUT, and writes its database, DEF, netlist and GDS into ECO_DIR.
+ECO_DIR ?= $(BUILD_DIR)/eco
+ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/occ/parasitics
+ECO_MODES = func shift capture
+ECO_SDC = $(ECO_MODES:%=constraints/occ_eco_%.sdc)
+ECO_REPORT = python3 scripts/eco_report.py --base $(BUILD_DIR)/final.def --lefs $(LAYOUT_LEFS) \
+  --fill $(call FLOW_VALUE,FILL_CELLS)
+
+.PHONY: eco eco-report eco-report-selftest
+eco: $(ECO_DIR)/final.def
+
+# The stage writes the DEF before the GDS and the extraction, so a failed run removes it again.
+$(ECO_DIR)/final.def: $(BUILD_DIR)/final.def flow/eco.tcl $(ECO_SDC) $(BASE_SDC) \
+    $(HANDOFF_CORNERS:%=$(ECO_SPEF_DIR)/%.spef)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@env BASE_DB=$(BUILD_DIR)/final.odb BASE_SPEF_DIR=$(ECO_SPEF_DIR) ECO_DIR=$(ECO_DIR) \
+	  CORNER_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) {$(call handoff_libs,$(corner))})" \
+	  ECO_MODE_SDC="$(foreach mode,$(ECO_MODES),$(mode) constraints/occ_eco_$(mode).sdc)" \
+	  SLEW_MARGIN=3 HOLD_MARGIN=0.02 SETUP_MARGIN=0.1 \
+	  TECH_LEF=$(call FLOW_VALUE,TECH_LEF) SET_RC_TCL=$(call FLOW_VALUE,PLATFORM_DIR)/setRC.tcl \
+	  RCX_RULES=$(call FLOW_VALUE,RCX_RULES) FILL_CELLS="$(call FLOW_VALUE,FILL_CELLS)" ANTENNA_CELL=sg13g2_antennanp \
+	  PLATFORM_DIR=$(call FLOW_VALUE,PLATFORM_DIR) UTILS_DIR=$(call FLOW_VALUE,UTILS_DIR) \
+	  KLAYOUT_TECH_FILE=$(call FLOW_VALUE,KLAYOUT_TECH_FILE) LEF_FILES="$(LAYOUT_LEFS)" \
+	  GDS_FILES="$(call FLOW_VALUE,GDS_FILES)" GDS_ALLOW_EMPTY='$(call FLOW_VALUE,GDS_ALLOW_EMPTY)' \
+	  PYTHON_EXE=$(or $(PYTHON_EXE),python3) \
+	  $(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; rm -f $@; exit 1; }
+	@grep '^ECO' $(ECO_DIR)/eco.log
+
+eco-report: $(ECO_DIR)/final.def
+	@$(ECO_REPORT) --eco $< > $(ECO_DIR)/eco_report.txt; status=$$?; cat $(ECO_DIR)/eco_report.txt; exit $$status
+
+# A copy of the ECO layout with one macro moved 4.8 um east must be refused.
+eco-report-selftest: $(ECO_DIR)/final.def
+	@awk '!moved && /RM_IHPSG13/ && /\+ FIXED \( [0-9]+ [0-9]+ \)/ { match($$0, /\( [0-9]+ /); \
+	  x = substr($$0, RSTART + 2, RLENGTH - 3); sub(/\( [0-9]+ /, "( " x + 4800 " "); moved = 1; \
+	  print "moved:", $$2 > "/dev/stderr" } { print }' $< > $(ECO_DIR)/selftest.def
+	@if $(ECO_REPORT) --eco $(ECO_DIR)/selftest.def > $(ECO_DIR)/selftest.log 2>&1; then \
+	  echo "eco-report-selftest: the moved macro passed"; exit 1; fi
+	@grep '^eco report: FAIL' $(ECO_DIR)/selftest.log
+	@grep -q '^eco report: FAIL macro .* was changed or moved' $(ECO_DIR)/selftest.log \
+	  || { tail -5 $(ECO_DIR)/selftest.log; exit 1; }
+	@echo "eco-report-selftest: the moved macro was refused"
 
 # PICTURE
 picture: $(BUILD_DIR)/place.png
@@ -286,7 +340,7 @@ check-floorplan-selftest: $(BUILD_DIR)/place.def
 	@echo "check-floorplan-selftest: the turned macro was refused"
 
 # The routed design is held to the same targets, with its wires in place of the routing blockages.
-check-floorplan-routed: $(BUILD_DIR)/final.def
+check-floorplan-routed: $(LAYOUT_DIR)/final.def
 	DEF_FILE=$< $(CHECK_FLOORPLAN)
 
 # A copy of the routed layout with one signal wire moved into the keep-out must be refused.
@@ -313,8 +367,6 @@ $(BUILD_DIR)/occ_sources.toml: $(BUILD_DIR)/final.def scripts/power_sources.tcl
 	tclsh scripts/power_sources.tcl $< $(CHIP_STRAP_PITCH) $(CHIP_VDD_OFFSET) $(CHIP_VSS_OFFSET) $@
 
 # CHECKS
-SIGNOFF ?= signoff
-SIGNOFF_OUT = build/signoff
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -326,17 +378,44 @@ early: $(BUILD_DIR)/place.def
 	$(SIGNOFF) run signoff/occ.toml --early $< --out $(SIGNOFF_OUT)/early
 
 # SIGN-OFF
-# The layout is rebuilt to its GDS where its inputs changed, with its feed points, hand-off views and
-# reports. Every check of the sign-off command runs, then the project's own checks, and the target fails
-# if any fails.
+# Both revisions, each rebuilt where its inputs changed: the base to its GDS with its feed points,
+# hand-off views and reports, then the ECO revision from the base's routed database. Each gets the whole
+# sign-off run and the project's own checks, and the target fails if any fails.
 SIGNOFF_CONFIG ?= signoff/occ.toml
+ECO_SIGNOFF_CONFIG ?= signoff/occ_eco.toml
 SIGNOFF_FLAGS ?=
+BASE_CHECKS = check-floorplan check-floorplan-routed scan-shift xprop hold-share scan-transition clock-report-final
+ECO_VARIABLES = LAYOUT_DIR=$(ECO_DIR) SDC_PREFIX=occ_eco_ REVISION_SDC="$(BASE_SDC) $(ECO_SDC)" \
+  SCAN_NETLIST=$(ECO_DIR)/final.v XPROP_NETLISTS=$(ECO_DIR)/final.v CHECKS_DIR=$(ECO_DIR)/checks \
+  HOLD_DEF=$(ECO_DIR)/final.def HOLD_LOGS="$(HOLD_LOGS) $(ECO_DIR)/eco.log" \
+  SCAN_TRANSITION_LIMIT=0.8 SCAN_TRANSITION_LAYOUT=$(SIGNOFF_OUT)/occ_eco/layout/final.def \
+  SCAN_TRANSITION_SPEF_DIR=$(SIGNOFF_OUT)/occ_eco/parasitics SCAN_TRANSITION_SDC=constraints/occ_eco_func.sdc \
+  CLOCK_REPORT_DB=$(ECO_DIR)/final.odb CLOCK_REPORT_SPEF_DIR=$(SIGNOFF_OUT)/occ_eco/parasitics \
+  CLOCK_REPORT_DIR=$(ECO_DIR)/clock_report
+ECO_CHECKS = check-floorplan-routed scan-shift xprop hold-share scan-transition clock-report
 
-signoff: final power-sources handoff reports
+.PHONY: signoff signoff-base signoff-eco
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: final power-sources handoff reports
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/occ || status=1; \
-	for check in check-floorplan check-floorplan-routed scan-shift xprop hold-share scan-transition clock-report-final; do \
+	for check in $(BASE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+signoff-eco: eco
+	@status=0; \
+	$(MAKE) --no-print-directory eco-report || status=1; \
+	$(MAKE) --no-print-directory $(ECO_VARIABLES) handoff reports || status=1; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/occ_eco || status=1; \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $(ECO_VARIABLES) $$check || status=1; \
 	done; \
 	exit $$status
 

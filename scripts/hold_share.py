@@ -4,7 +4,7 @@ import re
 import sys
 
 # Hold repair names each buffer it inserts hold<N>, and the flow's pictures select them as hold*.
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^(hold\d+|eco_hold_\d+)$")
 INSERTED = re.compile(r"RSZ-0032\]\s+Inserted\s+(\d+)\s+hold buffers")
 HOLD_REPAIR = re.compile(r"repair_timing\b.*-hold|RSZ-0046|RSZ-0032")
 
