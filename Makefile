@@ -317,7 +317,7 @@ $(BUILD_DIR)/route.png: $(BUILD_DIR)/final.def flow/picture.tcl
 picture-congestion: $(BUILD_DIR)/congestion.png
 
 $(BUILD_DIR)/congestion.png: $(BUILD_DIR)/final.def flow/picture_congestion.tcl
-	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$< MARKERS=$(FLOW_REPORTS)/congestion.rpt IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$< MARKERS=$(FLOW_REPORTS)/congestion.rpt IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -gui flow/picture_congestion.tcl > $(BUILD_DIR)/picture_congestion.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/picture_congestion.log; exit 1; }
 	@grep '^Congestion picture:' $(BUILD_DIR)/picture_congestion.log

@@ -21,6 +21,7 @@ puts "Congestion picture: $markers markers"
 
 # IMAGE
 # Rulers are drawn only in the viewer, so this script runs with the viewer started and then leaves.
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set die [[ord::get_db_block] getDieArea]
+save_image -width 800 -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }] -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/Metal1 false} $::env(IMAGE)
 exit
