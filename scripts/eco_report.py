@@ -175,7 +175,8 @@ def main():
     base_count = sum(counted(cell["master"]) for cell in base.values())
 
     # KINDS
-    rows = {}
+    # The three kinds of the revision are always listed, with zeros where the ECO needed none.
+    rows = {kind: [0, 0, 0.0] for kind in ("transition", "hold", "clock buffer resize")}
 
     def tally(kind, cells, change):
         row = rows.setdefault(kind, [0, 0, 0.0])
@@ -195,7 +196,7 @@ def main():
     print(f"eco report: base {arguments.base}, ECO {arguments.eco}")
     print(f"clock cells: {len(base_clock)} in the base, {len(eco_clock)} in the ECO")
     print(f"{'kind':<22}{'added':>8}{'resized':>9}{'area um2':>12}")
-    for kind, (count_added, count_resized, cells) in sorted(rows.items()):
+    for kind, (count_added, count_resized, cells) in rows.items():
         print(f"{kind:<22}{count_added:>8}{count_resized:>9}{cells:>12.1f}")
     print(f"{'total':<22}{len(added):>8}{len(resized):>9}{sum(row[2] for row in rows.values()):>12.1f}")
     print(f"removed {len(removed)} cells, fill and decap left out")
