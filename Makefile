@@ -186,7 +186,7 @@ $(HANDOFF_DIR)/occ_top.gds: $(LAYOUT_DIR)/final.def
 
 $(HANDOFF_DIR)/occ_top.lef $(HANDOFF_DIR)/occ_top.v $(HANDOFF_DIR)/occ_top_power.v &: $(LAYOUT_DIR)/final.def \
     flow/handoff_abstract.tcl
-	$(call HANDOFF_RUN,abstract,env FINAL_DB=$(HANDOFF_DB) LEF_FILE=$(HANDOFF_DIR)/occ_top.lef \
+	$(call HANDOFF_RUN,abstract,env FINAL_DB=$(HANDOFF_DB) LEF_FILE=$(HANDOFF_DIR)/occ_top.lef FILL_CELLS="$(call FLOW_VALUE,FILL_CELLS)" \
 	  NETLIST=$(HANDOFF_DIR)/occ_top.v POWER_NETLIST=$(HANDOFF_DIR)/occ_top_power.v $(PNR_RUN) flow/handoff_abstract.tcl)
 
 $(HANDOFF_SPEF): $(LAYOUT_DIR)/final.def flow/handoff_spef.tcl

@@ -4,19 +4,23 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # NETLISTS
-# Fill and antenna cells have no function, so the netlist leaves them out. The copy with supply
-# connections keeps the antenna diodes, which layout-versus-schematic counts as devices.
+# Fill, decap and antenna cells have no function, so the netlist leaves them out. The copy with supply
+# connections keeps the decap and the antenna diodes, which layout-versus-schematic counts as devices.
+# Fill and decap share a LEF class, so the flow's fill masters (FILL_CELLS) tell them apart.
 set fillers {}
+set decaps {}
 set diodes {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
     switch [$master getType] {
-      CORE_SPACER { lappend fillers [$master getName] }
+      CORE_SPACER {
+        if {[$master getName] in $::env(FILL_CELLS)} { lappend fillers [$master getName] } else { lappend decaps [$master getName] }
+      }
       CORE_ANTENNACELL { lappend diodes [$master getName] }
     }
   }
 }
-write_verilog -remove_cells [concat $fillers $diodes] $::env(NETLIST)
+write_verilog -remove_cells [concat $fillers $decaps $diodes] $::env(NETLIST)
 write_verilog -include_pwr_gnd -remove_cells $fillers $::env(POWER_NETLIST)
 
 # OBSTRUCTIONS
