@@ -156,3 +156,92 @@ it. Bench runs are named by their plusargs (tb/README.rst lists them).
      - The full configuration is sent again after either reset, and the core
        starts no frame until it has one.
      - Bench runs ``test=fabric_reset`` and ``test=core_reset``.
+
+Closure and ECO review
+----------------------
+
+After the first full pass (run 06) the signed-off records, scripts,
+constraints and layout picture were read as a chip team reads a hand-off,
+and the plan's closure and ECO sections were reviewed again by reading. The
+findings and what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The clock tree is 28 to 32 levels deep, 3.4 to 3.6 ns late at the
+       slow corner, and takes 15.2 mW. The SRAM offset was built by
+       lengthening every register branch, and the trunk has a repeater
+       every 160 um, so every path pays 5% OCV on that depth and the chip
+       sees 1.9 ns of latency spread between corners at each port.
+     - serious
+     - The register tree is balanced alone (11 levels, trunks on Metal4
+       and Metal5 with repeaters up to 400 um apart), and the SRAM pins
+       have a branch of their own (specification, Clock tree).
+     - The clock tree report at the tree stage and on the routed block
+       (``make clock-report``), runs 08 and 09.
+   * - C2
+     - Synthesis reads the kit's standard-cell Liberty 0.1.4, while the
+       layout, the sign-off command and the hand-off views read the flow
+       platform's 0.1.3, which reads fast-corner hold about 0.1 ns better.
+     - serious
+     - Every step reads the kit's release, the sign-off corners included
+       (``[[corner]]`` and ``[[macro]]`` entries in signoff/occ.toml).
+     - The whole sign-off of run 09, whose timing scripts read the kit's
+       files.
+   * - E1
+     - The SRAM branch has 12 sinks, the farthest about 1.3 mm from the
+       root. Built like the register trunk it lands about 0.5 ns ahead at
+       slow and 0.22 ns at fast, short of the 0.31 ns that the SRAM input
+       hold needs, and delay cells only shrink the lead.
+     - serious
+     - Strong buffers on a spine and four junctions, no leaf level, gate
+       copies for the hit-map banks, trimmed by a buffer ahead of the root
+       and delay cells in the field banks' legs.
+     - Clock tree report at both corners; SRAM input hold report
+       (``make reports``), runs 08 and 09.
+   * - E2
+     - ``scan_en`` and ``test_mode`` are constant in every mode's
+       constraints, so no timing check sees their transition, and the ECO
+       revision could pass with these nets between 0.8 and 1.2 ns.
+     - serious
+     - A script frees both ports and holds every pin of both trees to the
+       revision's limit at each corner, on the sign-off parasitics. The
+       ECO's transition repair runs with both ports free.
+     - ``make scan-transition`` in make signoff (seen to fail on a heavy
+       scan enable tree), on both revisions.
+   * - C3
+     - The floorplan computes the outline from the netlist, so a
+       resynthesis moves it after freeze.
+     - minor
+     - The outline is fixed at the freeze figures (die 2,215.20 x
+       1,583.82 um) in flow/config.mk.
+     - Floorplan check (fixed outline) and the locked goal on
+       ``die_area_um2``.
+   * - C4
+     - The block has no decap, because decap broke the kit's M1.b rule.
+     - minor
+     - Decap is placed before detailed routing in the rows' free sites,
+       outside the ECO room (flow/pre_detail_route.tcl).
+     - DRC of the whole sign-off, run 09.
+   * - C5
+     - One mutant (the handshake receiver's copy without its acknowledge
+       term) survives on reasoning alone, and two are caught only by a
+       sub-cycle reset pulse in test mode.
+     - minor
+     - A test or a proof for the survivor, and a function-mode reset test
+       for the two (tb/README.rst, Mutants).
+     - The sign-off command's mutant check.
+   * - E3
+     - Decap has the same LEF class as fill, so an ECO that removes fill
+       by class deletes every decap.
+     - minor
+     - The ECO removes fill by its masters alone and reports the decap
+       count before and after.
+     - The ECO report.

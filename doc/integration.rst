@@ -51,26 +51,30 @@ for VDD straps at y = 37.5 + 150 k um and VSS straps at y = 112.5 + 150 k um
 3% per rail is all the block's, measured from those crossings. The drop in
 the chip's own grid above them belongs to the chip's budget.
 
-At the typical corner the workload draws about 62 mW, of which 16 mW in the
-SRAMs and 15 mW in the clock trees (run 05).
+At the typical corner the workload draws about 59 mW, of which 16 mW in the
+SRAMs and 12 mW in the clock trees (run 09).
 
 Clocks and resets
 -----------------
 
 ``clk`` (8.695 ns) and ``hclk`` (20 ns) are asynchronous. The block's own
-trees give these latencies from the pins to the registers (run 05):
+trees give these mean latencies from the pins to the registers (run 09, the
+sign-off command's figures), the same in both revisions, since the ECO
+touched no clock cell:
 
 =========  ========  ========  ========
 clock      slow      typical   fast
 =========  ========  ========  ========
-``clk``    3.42 ns   2.14 ns   1.44 ns
-``hclk``   0.73 ns   0.47 ns   0.32 ns
+``clk``    1.86 ns   1.16 ns   0.76 ns
+``hclk``   0.63 ns   0.39 ns   0.26 ns
 =========  ========  ========  ========
 
 The port budgets of the stream and AHB interfaces count from the mean
 clock arrival at the registers, so the chip's clock tree must balance the
 block's ``clk`` pin against the interpolator's and the estimator's
-registers with these latencies included.
+registers with these latencies included. The SRAM clock pins are clocked
+0.88 ns (slow) and 0.34 ns (fast) ahead of the registers inside the block,
+which the chip does not see.
 
 ``rst_n`` may be asserted at any time. It is released inside the block
 through a two-stage synchronizer on ``clk``. ``hresetn`` must be released
@@ -85,12 +89,36 @@ on ``hclk``. In function mode ``scan_en`` and ``test_mode`` must be tied to
 0. Chains 0 to 5 hold 848 flip-flops each, chain 6 holds 849 and chain 7
 holds 325.
 
+Revisions
+---------
+
+Two revisions of the block are delivered. They have the same outline,
+pins, macros, clock tree and function:
+
+===========  ===================================  ======================================
+revision     for                                  limits
+===========  ===================================  ======================================
+base         engineering samples                  hold uncertainty 0.04 ns, transition
+                                                  1.2 ns
+ECO          the production stepping              hold uncertainty 0.06 ns, transition
+                                                  0.8 ns
+===========  ===================================  ======================================
+
+The ECO revision is the base with 10 buffers added and 6 drivers resized
+for transition, and no hold cell, since the base already held hold at
+0.06 ns (``make eco-report``, run 10). Its cells and wires differ from the
+base only around those 16 cells. Both were timed and signed off with the
+kit's standard-cell Liberty, revision 0.1.4, and the kit's SRAM Liberty,
+which the chip's timing must read too: the flow platform's older copy
+(0.1.3) reads fast-corner hold about 0.1 ns better.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database into
-``build/occ/handoff`` and checks them against each other (ports, pins, arcs
-and the order of the corners).
+``make handoff`` builds the base's views from its routed database into
+``build/occ/handoff``, and ``make signoff`` builds the ECO revision's into
+``build/occ/eco/handoff``. Each set is checked against itself (ports, pins,
+arcs and the order of the corners).
 
 ==============================  ==========================================================
 view                            contents
@@ -98,12 +126,15 @@ view                            contents
 ``occ_top.gds``                 the routed layout with the SRAMs' and cells' layouts merged
 ``occ_top.lef``                 abstract: pins, TopMetal1 supply straps, Metal1 to TopMetal1
                                 closed except over the keep-out
-``occ_top.v``                   netlist without fill and antenna cells
+``occ_top.v``                   netlist without fill, decap and antenna cells
 ``occ_top_power.v``             netlist with supply connections and antenna cells
 ``occ_top.spef``                parasitics from the kit's extraction rules
 ``occ_top_<corner>.lib``        timing model for slow_1p08V_125C, typ_1p20V_25C and
                                 fast_1p32V_m40C, each written alone
-``occ_top_<mode>.sdc``          constraints of func, shift and capture, standing alone
+``occ_top_<mode>.sdc``          constraints of func, shift and capture, standing alone; the
+                                ECO revision's carry its hold uncertainty and transition
+``eco_report.txt``              ECO revision only: cells added, resized and moved against
+                                the base (``build/occ/eco/eco_report.txt``)
 ==============================  ==========================================================
 
 The kit's extraction rules hold a single corner, so there is one SPEF. The

@@ -447,16 +447,106 @@ Clocks, gating and scan
   synchronizer's first stage. In scan shift both clocks run at 40 ns.
 - ``test_mode`` bypasses the core reset synchronizer, so both resets come
   straight from their ports during test.
-- The eight SRAM clock pins hang on their own branch of the ``clk`` tree,
-  clocked about 0.8 ns ahead of the registers at the slow corner (0.35 ns at
-  the fast corner). With ideal clocks the SRAM input hold missed by 0.51 ns
-  at the slow corner and 0.21 ns at the fast one, while the read path had
-  1.2 ns to spare. Fast-corner delays are about 0.44 of slow ones, so a hold
-  margin of 0.1 ns at both corners needs at least 0.7 ns at the slow
-  corner. The SRAM inputs had over 4 ns of setup slack with ideal clocks,
-  so they can give up 0.8 ns. In run 04 the branch raised the read slack
-  from +1.15 to +1.84 ns, left the SRAM write setup at +3.63 ns, and cut
-  the hold buffers after the tree from 178 to 116.
+- The 12 SRAM clock pins (``A_CLK`` of each field bank, ``A_CLK`` and
+  ``B_CLK`` of each hit-map bank) hang on a branch of their own, clocked
+  ahead of the registers (section Clock tree).
+
+Clock tree
+----------
+
+The register tree and the SRAM branch are built apart, from the clock
+port on the south edge (x = 1,108 um).
+
+- The register tree carries the 5,937 ``clk`` registers and the clock
+  gates of the writers, projectors and hit-map merges. The kit's fanout
+  limit of 8 binds clock nets too, so 758 leaf buffers drive the registers
+  and four levels of branching (758, 95, 12, 2, 1) join them. The root and
+  the trunk repeaters, routed on Metal4 and Metal5 and at most 400 um
+  apart, bring the depth to 11 cells from the port to every register,
+  gated or not. At about 0.17 ns a level and 0.1 ns of wire this gives
+  about 1.9 ns at the slow corner and 0.8 ns at the fast one.
+- The SRAM branch has five levels: a trim buffer and a root buffer beside
+  the port, a spine buffer at the middle of the corridor, one junction
+  buffer for each row of macro pins, and then a delay cell in each field
+  bank's leg or, for the hit-map banks, a copy of the direction's clock
+  gate with the same enable and test enable beside the bank. The strong
+  buffers (``sg13g2_buf_16``) drive legs of up to 800 um on the upper
+  layers, which makes the branch about 1.0 ns faster than the register
+  tree at the slow corner. The trim buffer and the delay cells take 0.21
+  ns of that back, and the delay cells stand for the gate copies' delay,
+  so that all 12 pins arrive within 80 ps of each other.
+- The branch is timed, not forced: the tree builder never sees it, and
+  no latency is set on its pins.
+
+Measured on the routed block by ``make clock-report-final`` (run 09 in
+runs/, late arrivals with the 5% derate, the sign-off command's
+parasitics), in ns:
+
+=============================  ==============  ==============
+figure                         slow corner     fast corner
+=============================  ==============  ==============
+register latency, min to max   1.88 to 2.10    0.77 to 0.86
+register latency, mean         1.98            0.81
+register skew                  0.22            0.10
+SRAM pins, mean                1.10            0.47
+SRAM lead over the registers   0.88            0.34
+=============================  ==============  ==============
+
+The lead serves both directions of the SRAM interface. Reads launch from
+the SRAM clock, so a read path gains the whole lead: clock to ``DOUT`` is
+6.78 to 6.96 ns at the slow corner, and the read paths keep +1.79 to +1.94
+ns (``make reports``, nominal extraction). Writes launch from registers
+and are captured at the SRAM, so the SRAM input hold check (the macros ask
+for up to 1.38 ns) gains the lead too. With ideal clocks it missed by 0.51
+ns at the slow corner and 0.21 ns at the fast one. Fast-corner delays are
+about 0.39 of slow ones, so a lead of 0.88 ns at the slow corner leaves
+0.34 ns at the fast one, and the hold repair's margin of 0.1 ns then needs
+only a few delay cells: the worst SRAM input hold is +0.10 ns at the fast
+corner and +0.19 ns at the slow one (field write data). The write setup
+gives up the lead and keeps +3.18 ns at the slow corner.
+
+Decap
+-----
+
+Decap cells (``sg13g2_decap_8``, and ``sg13g2_decap_4`` where no larger
+one fits) fill the rows' free sites before detailed routing, two sites
+clear of every other cell. The ECO room gets none: the strips along the
+middle of the centre band and of the corridor, and the free sites beside
+the SRAM inputs beyond the read registers. Run 09 placed 71,048 decap cells,
+2.44 nF between VDD and VSS at the typical corner (2.32 nF slow, 2.53 nF
+fast), from the kit's cell netlists (``make decap-capacitance``: 35.5 and
+17.9 fF a cell at typical). The figure counts the gate oxide alone, not the
+rails' or the wells' capacitance.
+
+ECO revision
+------------
+
+The production stepping holds hold uncertainty at 0.06 ns (0.04 in the
+base) and transition at 0.8 ns on every net (1.2 in the base). The base is
+laid out and signed off at its own limits, and the revision is an ECO on
+its routed database (``make eco``, flow/eco.tcl). The RTL, the macros, the
+pins and the clock tree's structure stay as they are. Clock buffers may be
+resized, and no clock cell is added, removed or moved.
+
+- The sign-off parasitics of each corner are read in, and every mode
+  (function, shift, capture) is timed at the slow, typical and fast
+  corners with the revision's constraints (constraints/occ_eco_*.sdc).
+- Fill is removed by its masters. Decap has the same LEF class, so it is
+  kept, and counted before and after.
+- The transition repair runs with ``scan_en`` and ``test_mode`` free,
+  since every mode holds them constant. It resizes drivers first and
+  buffers where resizing can't mend a net.
+- Hold is repaired with delay cells at the capturing pins, in every mode
+  and corner, keeping 0.1 ns of setup.
+- Every unchanged cell is locked through placement, so only new and
+  resized cells move. Decap cells within a cell's width of a new or
+  resized cell give way to it.
+- The wires of the changed nets are destroyed and routed again
+  incrementally, antennas are repaired, and the rows are filled again.
+
+At most 2% of the base's instances may move. The base (run 09) has 48,579
+standard cells and macros, fill and decap left out, so the budget is 971
+instances, which signoff/occ_eco.toml holds as a goal on ``cells_moved``.
 
 Units
 -----
@@ -498,8 +588,9 @@ stays 2. The budgets and throughput above are for two lanes.
 
 The outline follows from the 54% rule: 617,131 um2 of cells and 1,203,010 um2
 of macros over the core less the 200 x 200 um keep-out give a core of about
-2,184 x 1,561 um (3.41 mm2). The flow computes it from the netlist, so it
-moved with the netlist until RTL freeze.
+2,184 x 1,561 um (3.41 mm2). Until RTL freeze the flow computed it from the
+netlist. It is now fixed at the freeze figures (section RTL freeze), so a
+new synthesis does not move it.
 
 RTL freeze
 ----------
