@@ -285,8 +285,11 @@ $(ECO_DIR)/final.def: $(BUILD_DIR)/final.def flow/eco.tcl $(ECO_SDC) $(BASE_SDC)
 	  $(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; rm -f $@; exit 1; }
 	@grep '^ECO' $(ECO_DIR)/eco.log
 
+# The report goes to the ECO revision's hand-off views as well.
 eco-report: $(ECO_DIR)/final.def
-	@$(ECO_REPORT) --eco $< > $(ECO_DIR)/eco_report.txt; status=$$?; cat $(ECO_DIR)/eco_report.txt; exit $$status
+	@mkdir -p $(ECO_DIR)/handoff
+	@$(ECO_REPORT) --eco $< > $(ECO_DIR)/eco_report.txt; status=$$?; cat $(ECO_DIR)/eco_report.txt; \
+	cp $(ECO_DIR)/eco_report.txt $(ECO_DIR)/handoff/eco_report.txt; exit $$status
 
 # A copy of the ECO layout with one macro moved 4.8 um east must be refused.
 eco-report-selftest: $(ECO_DIR)/final.def

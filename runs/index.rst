@@ -16,12 +16,22 @@ run    date        commit   stage reached   WNS (ns)  TNS (ns)  hold  overflow  
 04     2026-12-20  6f02e12+ GDS, sign-off   +1.313    0.000     +0.015  0       0    799,738
 05     2026-12-20  5d4d155  GDS, sign-off   +1.099    0.000     +0.084  0       0    795,088
 06     2026-12-20  08cafef  GDS, sign-off   +1.099    0.000     +0.084  0       0    795,088
+07     2026-12-20  bd61ed2  ECO trial       +0.783    0.000     +0.032  0       --   --
+08     2026-12-20  9098bf2  GDS, sign-off   +1.084    0.000     +0.080  0       0    784,666
+09     2026-12-21  8113a8a  GDS, sign-off   +0.972    0.000     +0.079  0       0    785,178
+10     2026-12-21  bd61ed2  ECO, sign-off   +1.010    0.000     +0.060  0       0    785,261
 =====  ==========  =======  ==============  ========  ========  ====  ========  ===  ==========
 
 From run 04 on, WNS, TNS and hold are the sign-off command's, with
 extracted parasitics (hold at the fast corner), overflow is detailed
-routing's, and DRC is the kit's deck. runs/signoff.csv holds run 05's main
-figures for the sign-off command's record check.
+routing's, and DRC is the kit's deck. Run 07 is an ECO trial on run 06's
+base, judged by the project's own timing sessions at the sign-off
+parasitics (hold with 0.06 ns of uncertainty). Run 10 is the ECO revision
+of run 09's base, with its own limits. runs/signoff.csv holds the main
+figures of runs 09 (``occ``) and 10 (``occ_eco``) for the sign-off
+command's record check.
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
-r03_row_budget.rst, r04_first_route.rst, r05_signoff.rst, r06_freeze.rst.
+r03_row_budget.rst, r04_first_route.rst, r05_signoff.rst, r06_freeze.rst,
+r07_eco_trial.rst, r08_clock_tree.rst, r09_base_closure.rst,
+r10_eco_revision.rst.

@@ -1,15 +1,29 @@
 name,figure,value
 occ,bench_frame_cycles,1.25086e+06
-occ,cell_area_um2,795088
+occ,cell_area_um2,785178
 occ,core_area_um2,3.40728e+06
 occ,die_area_um2,3.50848e+06
 occ,excepted_endpoints,1308
 occ,exceptions,11
-occ,hold_slack_ns,0.083866
+occ,hold_slack_ns,0.078624
 occ,max_delays_ns,68.695
 occ,period_ns,8.695
-occ,power_mw,61.9518
-occ,setup_slack_ns,1.09859
+occ,power_mw,58.8443
+occ,setup_slack_ns,0.972103
 occ,synth_cells,39624
-occ,timed_endpoints,42718
-occ,wire_length_um,2.95799e+06
+occ,timed_endpoints,42730
+occ,wire_length_um,2.95654e+06
+occ_eco,bench_frame_cycles,1.25086e+06
+occ_eco,cell_area_um2,785261
+occ_eco,core_area_um2,3.40728e+06
+occ_eco,die_area_um2,3.50848e+06
+occ_eco,excepted_endpoints,1308
+occ_eco,exceptions,11
+occ_eco,hold_slack_ns,0.059964
+occ_eco,max_delays_ns,68.695
+occ_eco,period_ns,8.695
+occ_eco,power_mw,58.8484
+occ_eco,setup_slack_ns,1.01021
+occ_eco,synth_cells,39624
+occ_eco,timed_endpoints,42730
+occ_eco,wire_length_um,2.95633e+06
