@@ -193,8 +193,8 @@ findings and what covers them:
      - serious
      - Every step reads the kit's release, the sign-off corners included
        (``[[corner]]`` and ``[[macro]]`` entries in signoff/occ.toml).
-     - The whole sign-off of run 09, whose timing scripts read the kit's
-       files.
+     - The whole sign-off runs 09 and 10, whose timing scripts read the
+       kit's files.
    * - E1
      - The SRAM branch has 12 sinks, the farthest about 1.3 mm from the
        root. Built like the register trunk it lands about 0.5 ns ahead at
@@ -215,7 +215,7 @@ findings and what covers them:
        revision's limit at each corner, on the sign-off parasitics. The
        ECO's transition repair runs with both ports free.
      - ``make scan-transition`` in make signoff (seen to fail on a heavy
-       scan enable tree), on both revisions.
+       scan enable tree), on both revisions: 0.722 ns worst, runs 09 and 10.
    * - C3
      - The floorplan computes the outline from the netlist, so a
        resynthesis moves it after freeze.
@@ -235,13 +235,19 @@ findings and what covers them:
        term) survives on reasoning alone, and two are caught only by a
        sub-cycle reset pulse in test mode.
      - minor
-     - A test or a proof for the survivor, and a function-mode reset test
-       for the two (tb/README.rst, Mutants).
-     - The sign-off command's mutant check.
+     - The handshake pair is proved under its legal sequences, and the
+       receiver without its acknowledge term fails the proof. For the two
+       reset mutants, a copy of the reset run with ``test_mode`` low passes
+       with either mutant: with the synchronizer in the path both registers
+       load 0 at the reset edges anyway, so no function-mode test can show
+       them (tb/README.rst, Mutants).
+     - ``make formal-handshake`` (in CI); the sign-off command's mutant
+       check.
    * - E3
      - Decap has the same LEF class as fill, so an ECO that removes fill
        by class deletes every decap.
      - minor
      - The ECO removes fill by its masters alone and reports the decap
        count before and after.
-     - The ECO report.
+     - The ECO stage's log and report, run 10 (71,048 decap cells before,
+       71,035 after, 13 giving way to new and resized cells).
