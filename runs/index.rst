@@ -20,6 +20,7 @@ run    date        commit   stage reached   WNS (ns)  TNS (ns)  hold  overflow  
 08     2026-12-20  9098bf2  GDS, sign-off   +1.084    0.000     +0.080  0       0    784,666
 09     2026-12-21  8113a8a  GDS, sign-off   +0.972    0.000     +0.079  0       0    785,178
 10     2026-12-21  bd61ed2  ECO, sign-off   +1.010    0.000     +0.060  0       0    785,261
+11     2026-12-21  f9ec5af  release (both)  as 09/10  0.000     as 09/10  0     0    as 09/10
 =====  ==========  =======  ==============  ========  ========  ====  ========  ===  ==========
 
 From run 04 on, WNS, TNS and hold are the sign-off command's, with
@@ -34,4 +35,4 @@ command's record check.
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_row_budget.rst, r04_first_route.rst, r05_signoff.rst, r06_freeze.rst,
 r07_eco_trial.rst, r08_clock_tree.rst, r09_base_closure.rst,
-r10_eco_revision.rst.
+r10_eco_revision.rst, r11_release.rst.
