@@ -7,21 +7,21 @@ flow's placement report (``estimate_parasitics -placement``). Hold is not
 judged before the clock tree. Overflow is the trial global route's, in
 tracks. Cell area is the placed standard cells, without macros.
 
-=====  ==========  =======  ==============  ========  ========  ====  ========  ===  ==========
-run    date        commit   stage reached   WNS (ns)  TNS (ns)  hold  overflow  DRC  area (um2)
-=====  ==========  =======  ==============  ========  ========  ====  ========  ===  ==========
-01     2026-12-20  1c2fb9c  synthesis       (est.)    (est.)    --    --        --   617,131
-02     2026-12-20  1c2fb9c  placement       +0.241    0.000     --    56        --   760,629
-03     2026-12-20  1c2fb9c  bench           --        --        --    --        --   --
-04     2026-12-20  6f02e12+ GDS, sign-off   +1.313    0.000     +0.015  0       0    799,738
-05     2026-12-20  5d4d155  GDS, sign-off   +1.099    0.000     +0.084  0       0    795,088
-06     2026-12-20  08cafef  GDS, sign-off   +1.099    0.000     +0.084  0       0    795,088
-07     2026-12-20  bd61ed2  ECO trial       +0.783    0.000     +0.032  0       --   --
-08     2026-12-20  9098bf2  GDS, sign-off   +1.084    0.000     +0.080  0       0    784,666
-09     2026-12-21  8113a8a  GDS, sign-off   +0.972    0.000     +0.079  0       0    785,178
-10     2026-12-21  bd61ed2  ECO, sign-off   +1.010    0.000     +0.060  0       0    785,261
-11     2026-12-21  f9ec5af  release (both)  as 09/10  0.000     as 09/10  0     0    as 09/10
-=====  ==========  =======  ==============  ========  ========  ====  ========  ===  ==========
+===  ==========  ========  =============  =========  ========  =========  ========  ===  ==========
+run  date        commit    stage reached  WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC  area (um2)
+===  ==========  ========  =============  =========  ========  =========  ========  ===  ==========
+01   2026-12-20  1c2fb9c   synthesis      (est.)     (est.)    --         --        --   617,131
+02   2026-12-20  1c2fb9c   placement      +0.241     0.000     --         56        --   760,629
+03   2026-12-20  1c2fb9c   bench          --         --        --         --        --   --
+04   2026-12-20  6f02e12+  GDS, sign-off  +1.313     0.000     +0.015     0         0    799,738
+05   2026-12-20  5d4d155   GDS, sign-off  +1.099     0.000     +0.084     0         0    795,088
+06   2026-12-20  08cafef   GDS, sign-off  +1.099     0.000     +0.084     0         0    795,088
+07   2026-12-20  bd61ed2   ECO trial      +0.783     0.000     +0.032     0         --   --
+08   2026-12-20  9098bf2   GDS, sign-off  +1.084     0.000     +0.080     0         0    784,666
+09   2026-12-21  8113a8a   GDS, sign-off  +0.972     0.000     +0.079     0         0    785,178
+10   2026-12-21  bd61ed2   ECO, sign-off  +1.010     0.000     +0.060     0         0    785,261
+11   2026-12-21  f9ec5af   release, both  as 09, 10  0.000     as 09, 10  0         0    as 09, 10
+===  ==========  ========  =============  =========  ========  =========  ========  ===  ==========
 
 From run 04 on, WNS, TNS and hold are the sign-off command's, with
 extracted parasitics (hold at the fast corner), overflow is detailed
