@@ -52,7 +52,13 @@ read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
-synthesize -stages $stages
+# A variant may ask for more effort (SYNTH_EFFORT); the base builds at the default.
+set effort [setting SYNTH_EFFORT ""]
+if {$effort eq ""} {
+    synthesize -stages $stages
+} else {
+    synthesize -stages $stages -effort $effort
+}
 
 # REPORTS
 report_results > $reports/results.txt

@@ -22,7 +22,11 @@ RTL_FILES ?= rtl/occ_pkg.sv $(filter-out rtl/occ_pkg.sv,$(sort $(wildcard rtl/*.
 endif
 
 # The netlist is rebuilt when the content of its inputs changes, not their dates.
-SYNTH_INPUTS = $(RTL_FILES) $(filter-out constraints/occ_eco_%,$(wildcard constraints/*.sdc)) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS = $(RTL_FILES) $(filter-out constraints/occ_eco_% constraints/occ_135_%,$(wildcard constraints/*.sdc)) \
+               tools/synth.tcl tools/tools.mk $(SYNTH_EXTRA_INPUTS)
+# A variant names its own constraints (SYNTH_SDC, SYNTH_EXTRA_INPUTS) and effort; the base leaves the
+# effort to the script's default.
+SYNTH_EFFORT ?=
 
 $(BUILD_DIR)/synth.md5: FORCE
 	@mkdir -p $(@D)
@@ -32,7 +36,7 @@ $(BUILD_DIR)/synth.md5: FORCE
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth.md5
 	@rm -rf $(SYNTH_STAGES)
 	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_REPORTS) SYNTH_STAGES=$(SYNTH_STAGES) \
-	SYNTH_SDC=$(SYNTH_SDC) TMPDIR=/tmp $(SYNTH) tools/synth.tcl > $(BUILD_DIR)/synth.log 2>&1 \
+	SYNTH_SDC=$(SYNTH_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) TMPDIR=/tmp $(SYNTH) tools/synth.tcl > $(BUILD_DIR)/synth.log 2>&1 \
 	    || { tail -40 $(BUILD_DIR)/synth.log; exit 1; }
 	@grep -E '^(Warning|ERROR)|FLOW-04[0-2]' $(BUILD_DIR)/synth.log || true
 	@cat $(SYNTH_REPORTS)/counts.txt
@@ -75,7 +79,8 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/occ/base
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/occ/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/occ/base
 PNR_EXE = $(or $(shell command -v $(PNR)),$(error $(PNR) is not on the PATH))
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+FLOW_CONFIG ?= flow/config.mk
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
        WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(PNR_EXE) \
        SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) TMPDIR=/tmp
 PNR_RUN = $(PNR_EXE) -no_init -threads 8 -exit
@@ -85,8 +90,10 @@ export POST_SYNTH_TCL = $(abspath tools/router_settings.tcl)
 
 # CLOCK TREE
 # These arguments replace the flow's own, so the cluster size and buffer distance are taken from
-# flow/config.mk. The tree builder would spend skew on timing unless bounded. It builds the register
+# the flow's configuration (a variant's own setting first, then flow/config.mk). The tree builder would
+# spend skew on timing unless bounded. It builds the register
 # tree alone, since flow/pre_cts.tcl takes the SRAM clock pins off the tree.
-FLOW_SETTING = $(shell sed -n 's/^export $(1) = *//p' flow/config.mk)
+FLOW_SETTING = $(shell sed -n 's/^export $(1) = *//p' $(FLOW_CONFIG) flow/config.mk | head -1)
+CTS_MAX_SKEW ?= 0.15
 export CTS_ARGS := -sink_clustering_size $(call FLOW_SETTING,CTS_CLUSTER_SIZE) \
-                   -distance_between_buffers $(call FLOW_SETTING,CTS_BUF_DISTANCE) -max_skew 0.15
+                   -distance_between_buffers $(call FLOW_SETTING,CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
