@@ -44,7 +44,9 @@ foreach line [split $spef_messages "\n"] {
 proc pin_name {pin} { return [get_full_name $pin] }
 proc is_macro_pin {pin} {
   if {[get_property $pin is_port]} { return 0 }
-  return [get_property [get_cells -of_objects $pin] is_macro]
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL"} { fail "no instance for [get_full_name $pin]" }
+  return [[$inst getMaster] isBlock]
 }
 proc unit_of {name} {
   if {[regexp {^u_(fwd|bwd)_(checker|projector)[./]u_upconv[./]} $name]} { return "upconverter" }
