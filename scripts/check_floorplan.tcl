@@ -334,6 +334,59 @@ foreach {lower upper} {0 1 1 2 2 3} {
 result [expr {$found_macros == 8 && [llength $misplaced] == 0}] macros \
   [expr {[llength $misplaced] ? "[llength $misplaced] misses, such as [lindex $misplaced 0]" : "$found_macros macros in their rows and orientations"}]
 
+# MACRO PLACES
+# Where REFERENCE_DEF names another layout (a revision's base), every macro must stand at the same
+# origin with the same orientation and master, and neither layout may have a macro that the other lacks.
+# The reference's COMPONENTS are read as text, in its own units.
+if {[info exists ::env(REFERENCE_DEF)] && $::env(REFERENCE_DEF) ne ""} {
+  set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+  if {[catch {open $::env(REFERENCE_DEF)} reference]} { stop "the reference layout cannot be read: $reference" }
+  set reference_units 0
+  set in_components 0
+  set text ""
+  set reference_macros {}
+  while {[gets $reference line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} { set reference_units $units }
+    if {[regexp {^COMPONENTS\s} $line]} { set in_components 1; continue }
+    if {[regexp {^END COMPONENTS} $line]} { break }
+    if {!$in_components} continue
+    append text " $line"
+    if {![string match "*;*" $line]} continue
+    set entry [string trim $text]
+    set text ""
+    if {![regexp {^-\s+(\S+)\s+(\S+)} $entry -> name master]} { stop "reference component not understood: $entry" }
+    set db_master [[ord::get_db] findMaster $master]
+    if {$db_master eq "NULL"} { stop "reference component $name is of $master, which no LEF defines" }
+    if {![$db_master isBlock]} continue
+    if {![regexp {\+\s+(FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $entry -> status x y orient]} {
+      stop "reference macro $name has no place: $entry"
+    }
+    dict set reference_macros $name [list $master $x $y [dict get $def_orients $orient]]
+  }
+  close $reference
+  if {!$in_components || $reference_units == 0} { stop "$::env(REFERENCE_DEF) has no units or no COMPONENTS section" }
+  set layout_units [[$block getTech] getDbUnitsPerMicron]
+  set moved {}
+  set compared 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {![dict exists $reference_macros $name]} { lappend moved "$name is not in the reference"; continue }
+    lassign [dict get $reference_macros $name] master x y orient
+    dict unset reference_macros $name
+    incr compared
+    lassign [$inst getLocation] at_x at_y
+    set dx [expr {double($at_x) / $layout_units - double($x) / $reference_units}]
+    set dy [expr {double($at_y) / $layout_units - double($y) / $reference_units}]
+    if {[[$inst getMaster] getName] ne $master} { lappend moved "$name is a [[$inst getMaster] getName], not a $master" }
+    if {[$inst getOrient] ne $orient} { lappend moved "$name has orientation [$inst getOrient], not $orient" }
+    if {$dx != 0 || $dy != 0} { lappend moved [format "%s stands %.3f um east and %.3f um north of its place" $name $dx $dy] }
+  }
+  foreach name [dict keys $reference_macros] { lappend moved "$name of the reference is missing" }
+  result [expr {$compared > 0 && [llength $moved] == 0}] "macro places" \
+    [expr {[llength $moved] ? "[llength $moved] differ from [file tail $::env(REFERENCE_DEF)], such as [lindex $moved 0]" : "$compared macros at the origins and orientations of $::env(REFERENCE_DEF)"}]
+}
+
 # SCAN CHAINS
 # Each scan flop's SCD is traced back through buffers to the flop or port that feeds it, and each
 # chain is walked from scan_in[i] to scan_out[i].
