@@ -4,21 +4,25 @@ SIGNOFF_OUT = build/signoff
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/model_check.mk
 
 OPENROAD ?= openroad
 FLOW_VALUE = $(shell $(FLOW) print-$(1) | sed 's/^[A-Z_]*: //')
 LAYOUT_LEFS = $(call FLOW_VALUE,TECH_LEF) $(call FLOW_VALUE,SC_LEF) $(call FLOW_VALUE,ADDITIONAL_LEFS)
 
 .PHONY: all floorplan place cts grt route final picture picture-route picture-congestion check-floorplan check-floorplan-selftest \
+        check-floorplan-macro-selftest \
         check-floorplan-routed check-floorplan-routed-selftest power-sources clean ci model-test function early
 all: place
 
 # STAGES
 # A stage runs again when the content of its inputs changes: each stamp lists the checksums of its
 # inputs and is rewritten only when they differ.
-# The base reads the base's constraints alone, so that the ECO revision's files never rebuild it.
-BASE_SDC = $(filter-out constraints/occ_eco_%,$(wildcard constraints/*.sdc))
+# The base reads the base's constraints alone, so that the ECO revision's and the speed grade's files
+# never rebuild it.
+BASE_SDC = $(filter-out constraints/occ_eco_% constraints/occ_135_%,$(wildcard constraints/*.sdc))
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(BASE_SDC) tools/tools.mk tools/router_settings.tcl flow/config.mk \
+                   $(filter-out flow/config.mk,$(FLOW_CONFIG)) \
                    flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
                    flow/scan_swap.tcl flow/pdn.tcl flow/capture.tcl
 PLACE_INPUTS = $(BUILD_DIR)/floorplan.md5 flow/scan_stitch.tcl flow/release.tcl flow/report_place.tcl
@@ -326,7 +330,9 @@ $(BUILD_DIR)/congestion.png: $(BUILD_DIR)/final.def flow/picture_congestion.tcl
 	@grep '^Congestion picture:' $(BUILD_DIR)/picture_congestion.log
 
 # FLOORPLAN CHECK
-CHECK_FLOORPLAN = LEF_FILES="$(LAYOUT_LEFS)" CONFIG=flow/config.mk NETLIST=$(SYNTH_NETLIST) \
+# REFERENCE_DEF, where set, names the layout whose macro places a revision must keep.
+REFERENCE_DEF ?=
+CHECK_FLOORPLAN = LEF_FILES="$(LAYOUT_LEFS)" CONFIG=flow/config.mk NETLIST=$(SYNTH_NETLIST) REFERENCE_DEF=$(REFERENCE_DEF) \
   $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD_DIR)/place.def
@@ -357,6 +363,21 @@ check-floorplan-routed-selftest: $(BUILD_DIR)/final.def
 	@grep -q '^FAIL keep-out metal: .*routed on Metal3' $(BUILD_DIR)/selftest_routed.log || { tail -5 $(BUILD_DIR)/selftest_routed.log; exit 1; }
 	@echo "check-floorplan-routed-selftest: the moved wire was refused"
 
+# A copy of the placed layout with u_bwd_field.u_bank1 10 um west of its place must be refused by the
+# comparison with REFERENCE_DEF.
+check-floorplan-macro-selftest: $(BUILD_DIR)/place.def
+	@test -n "$(REFERENCE_DEF)" || { echo "check-floorplan-macro-selftest: REFERENCE_DEF is not set"; exit 1; }
+	@awk '/^ *- u_bwd_field\.u_bank1\.u_macro RM_IHPSG13/ && match($$0, /\( -?[0-9]+ /) { \
+	  x = substr($$0, RSTART + 2, RLENGTH - 3); sub(/\( -?[0-9]+ /, "( " x - 10000 " "); moved = 1; \
+	  print "moved:", $$2 > "/dev/stderr" } { print } END { if (!moved) exit 1 }' $< > $(BUILD_DIR)/selftest_macro.def \
+	  || { echo "check-floorplan-macro-selftest: no macro to move"; exit 1; }
+	@if DEF_FILE=$(BUILD_DIR)/selftest_macro.def $(CHECK_FLOORPLAN) > $(BUILD_DIR)/selftest_macro.log 2>&1; then \
+	  echo "check-floorplan-macro-selftest: the moved macro passed"; exit 1; fi
+	@grep '^FAIL' $(BUILD_DIR)/selftest_macro.log
+	@grep -q '^FAIL macro places: .*u_bwd_field.u_bank1.u_macro stands -10.000 um east' $(BUILD_DIR)/selftest_macro.log \
+	  || { tail -5 $(BUILD_DIR)/selftest_macro.log; exit 1; }
+	@echo "check-floorplan-macro-selftest: the moved macro was refused"
+
 # POWER FEED POINTS
 # The chip's TopMetal2 straps, as the integration notes give them, feed the block where they cross its
 # TopMetal1 straps. The sign-off configuration includes the committed list, which must equal this one.
@@ -381,13 +402,15 @@ early: $(BUILD_DIR)/place.def
 	$(SIGNOFF) run signoff/occ.toml --early $< --out $(SIGNOFF_OUT)/early
 
 # SIGN-OFF
-# Both revisions, each rebuilt where its inputs changed: the base to its GDS with its feed points,
-# hand-off views and reports, then the ECO revision from the base's routed database. Each gets the whole
-# sign-off run and the project's own checks, and the target fails if any fails.
+# All three revisions, each rebuilt where its inputs changed: the base to its GDS with its feed points,
+# hand-off views and reports, the ECO revision from the base's routed database, and the 135 MHz grade
+# from its own synthesis. Each gets the whole sign-off run and the project's own checks, and the target
+# fails if any fails.
 SIGNOFF_CONFIG ?= signoff/occ.toml
 ECO_SIGNOFF_CONFIG ?= signoff/occ_eco.toml
 SIGNOFF_FLAGS ?=
-BASE_CHECKS = check-floorplan check-floorplan-routed scan-shift xprop hold-share scan-transition clock-report-final
+BASE_CHECKS = check-floorplan check-floorplan-routed scan-shift xprop hold-share scan-transition clock-report-final \
+  model-check model-check-selftest
 ECO_VARIABLES = LAYOUT_DIR=$(ECO_DIR) SDC_PREFIX=occ_eco_ REVISION_SDC="$(BASE_SDC) $(ECO_SDC)" \
   SCAN_NETLIST=$(ECO_DIR)/final.v XPROP_NETLISTS=$(ECO_DIR)/final.v CHECKS_DIR=$(ECO_DIR)/checks \
   HOLD_DEF=$(ECO_DIR)/final.def HOLD_LOGS="$(HOLD_LOGS) $(ECO_DIR)/eco.log" \
@@ -395,13 +418,14 @@ ECO_VARIABLES = LAYOUT_DIR=$(ECO_DIR) SDC_PREFIX=occ_eco_ REVISION_SDC="$(BASE_S
   SCAN_TRANSITION_SPEF_DIR=$(SIGNOFF_OUT)/occ_eco/parasitics SCAN_TRANSITION_SDC=constraints/occ_eco_func.sdc \
   CLOCK_REPORT_DB=$(ECO_DIR)/final.odb CLOCK_REPORT_SPEF_DIR=$(SIGNOFF_OUT)/occ_eco/parasitics \
   CLOCK_REPORT_DIR=$(ECO_DIR)/clock_report
-ECO_CHECKS = check-floorplan-routed scan-shift xprop hold-share scan-transition clock-report
+ECO_CHECKS = check-floorplan-routed scan-shift xprop hold-share scan-transition clock-report model-check
 
 .PHONY: signoff signoff-base signoff-eco
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	exit $$status
 
 signoff-base: final power-sources handoff reports
@@ -419,6 +443,71 @@ signoff-eco: eco
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/occ_eco || status=1; \
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $(ECO_VARIABLES) $$check || status=1; \
+	done; \
+	exit $$status
+
+# SPEED GRADE AT 135 MHz
+# The grade is a variant of the flow in a build folder of its own, with its own constraints
+# (constraints/occ_135_*.sdc) and settings (flow/config_135.mk, and the synthesis effort and tree skew
+# bound here), made from the same RTL, floorplan script, outline, pins and macro places.
+# 'make grade-TARGET' makes any target of this file for the grade, such as grade-final.
+GRADE_DIR ?= build/occ_135
+GRADE_MODES = func shift capture atspeed
+GRADE_SDC = $(GRADE_MODES:%=constraints/occ_135_%.sdc) constraints/occ_common.sdc constraints/occ_test.sdc \
+  constraints/occ_shift.sdc constraints/occ_capture.sdc
+GRADE_VARIABLES = BUILD_DIR=$(GRADE_DIR) FLOW_CONFIG=flow/config_135.mk SYNTH_SDC=constraints/occ_135_func.sdc \
+  SYNTH_EFFORT=high CTS_MAX_SKEW=0.1 SYNTH_EXTRA_INPUTS="$(GRADE_SDC)" BASE_SDC="$(GRADE_SDC)" \
+  REFERENCE_DEF=$(GRADE_REFERENCE_DEF) SDC_PREFIX=occ_135_ REVISION_SDC="$(GRADE_SDC)" HANDOFF_MODES="$(GRADE_MODES)" \
+  REPORT_RUNS="$(GRADE_REPORT_RUNS)" CENSUS_SDC=constraints/occ_135_func.sdc \
+  CENSUS_SPEF=$(SIGNOFF_OUT)/occ_135/parasitics/slow_1p08V_125C.spef \
+  SCAN_TRANSITION_LIMIT=0.8 SCAN_TRANSITION_LAYOUT=$(SIGNOFF_OUT)/occ_135/layout/final.def \
+  SCAN_TRANSITION_SPEF_DIR=$(SIGNOFF_OUT)/occ_135/parasitics SCAN_TRANSITION_SDC=constraints/occ_135_func.sdc \
+  CLOCK_REPORT_SDC=constraints/occ_135_func.sdc CLOCK_REPORT_FINAL_SPEF_DIR=$(SIGNOFF_OUT)/occ_135/parasitics \
+  MODEL_CHECK_PERIODS="clk 7.407 hclk 20"
+GRADE_REPORT_RUNS = func_slow_1p08V_125C func_fast_1p32V_m40C atspeed_slow_1p08V_125C atspeed_fast_1p32V_m40C \
+  shift_fast_1p32V_m40C capture_fast_1p32V_m40C
+# The grade keeps the base's macro places: the floorplan check compares them with the base's routed
+# layout, or with its placed one where that is all there is (continuous integration).
+GRADE_REFERENCE_DEF ?= $(BUILD_DIR)/final.def
+
+grade-%: FORCE
+	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) $*
+
+# ENDPOINT CENSUS
+# Setup endpoints under CENSUS_SLACK by unit and path kind, at the slow corner, on a routed database
+# with the sign-off command's parasitics. The trial times the released base at the grade's period.
+CENSUS_DB ?= $(LAYOUT_DIR)/final.odb
+CENSUS_SPEF ?= $(SIGNOFF_OUT)/occ/parasitics/slow_1p08V_125C.spef
+CENSUS_SDC ?= constraints/occ_func.sdc
+CENSUS_SLACK ?= 0
+CENSUS_REPORT ?= $(LAYOUT_DIR)/census/census_$(CENSUS_SLACK).rpt
+
+.PHONY: census trial
+census:
+	@mkdir -p $(dir $(CENSUS_REPORT))
+	@env DB=$(CENSUS_DB) LIB_FILES="$(call handoff_libs,slow_1p08V_125C)" SPEF=$(CENSUS_SPEF) SDC=$(CENSUS_SDC) \
+	  SLACK_MAX=$(CENSUS_SLACK) REPORT=$(CENSUS_REPORT) $(PNR_RUN) scripts/endpoint_census.tcl \
+	  > $(CENSUS_REPORT:.rpt=.log) 2>&1 || { tail -5 $(CENSUS_REPORT:.rpt=.log); exit 1; }
+	@sed -n '/^kind/,/^total/p' $(CENSUS_REPORT)
+
+trial:
+	@$(MAKE) --no-print-directory census CENSUS_DB=$(BUILD_DIR)/final.odb CENSUS_SDC=constraints/occ_135_func.sdc \
+	  CENSUS_REPORT=$(GRADE_DIR)/trial/census_$(CENSUS_SLACK).rpt
+
+# The grade's sign-off: its GDS with feed points, hand-off views and reports, the whole sign-off run
+# and the project's own checks, the macro places against the base's routed layout among them.
+GRADE_SIGNOFF_CONFIG ?= signoff/occ_135.toml
+GRADE_CHECKS = check-floorplan check-floorplan-routed scan-shift xprop hold-share scan-transition clock-report-final \
+  model-check
+
+.PHONY: signoff-grade
+signoff-grade: FORCE
+	@status=0; \
+	$(MAKE) --no-print-directory final || status=1; \
+	$(MAKE) --no-print-directory $(GRADE_VARIABLES) final power-sources handoff reports || exit 1; \
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/occ_135 || status=1; \
+	for check in $(GRADE_CHECKS); do \
+	  $(MAKE) --no-print-directory $(GRADE_VARIABLES) $$check || status=1; \
 	done; \
 	exit $$status
 

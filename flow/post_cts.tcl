@@ -7,7 +7,8 @@
 # enable, beside its pins. Two trims set the lead (specification, Clocks, gating and scan): a delay cell
 # in each field bank's leg stands for the gate's delay, and a buffer ahead of the root takes the lead
 # from 0.98 to 0.82 ns at the slow corner, leaving 0.32 ns at the fast one, with the tree stage's
-# estimated wires. Routing adds about 0.04 ns to both.
+# estimated wires. Routing adds about 0.04 ns to both. A variant whose register tree comes out later
+# may name a weaker trim buffer (SRAM_CLOCK_TRIM).
 proc clock_cell {master name x y inputs output} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -29,7 +30,8 @@ set spine_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 
 set port_y [ord::dbu_to_microns [$port_box yMax]]
 set centre_y [ord::dbu_to_microns [expr {[[$block getDieArea] yMax] / 2}]]
 
-set trim_net [clock_cell sg13g2_buf_4 sram_clock_trim $spine_x [expr {$port_y + 10}] \
+set trim_cell [expr {[info exists ::env(SRAM_CLOCK_TRIM)] ? $::env(SRAM_CLOCK_TRIM) : "sg13g2_buf_4"}]
+set trim_net [clock_cell $trim_cell sram_clock_trim $spine_x [expr {$port_y + 10}] \
   [dict create A [$clock_port getNet]] X]
 set root_net [clock_cell sg13g2_buf_16 sram_clock_root $spine_x [expr {$port_y + 20}] [dict create A $trim_net] X]
 set spine_net [clock_cell sg13g2_buf_16 sram_clock_spine $spine_x $centre_y [dict create A $root_net] X]

@@ -142,6 +142,8 @@ scan-transition-selftest:
 CLOCK_REPORT_DIR ?= $(BUILD_DIR)/clock_report
 CLOCK_REPORT_DB ?= $(BUILD_DIR)/cts.odb
 CLOCK_REPORT_SPEF_DIR ?=
+CLOCK_REPORT_SDC ?= constraints/occ_func.sdc
+CLOCK_REPORT_FINAL_SPEF_DIR ?= $(SIGNOFF_OUT)/occ/parasitics
 CLOCK_REPORT_CORNERS = slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 SRAM_CORNER_slow_1p08V_125C = slow_1p08V_125C
 SRAM_CORNER_fast_1p32V_m40C = fast_1p32V_m55C
@@ -157,12 +159,12 @@ clock-report: $(CLOCK_REPORT_CORNERS:%=$(CLOCK_REPORT_DIR)/%.rpt)
 # The routed tree, with the sign-off command's parasitics of each corner.
 clock-report-final:
 	@$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(BUILD_DIR)/final.odb \
-	  CLOCK_REPORT_SPEF_DIR=$(SIGNOFF_OUT)/occ/parasitics CLOCK_REPORT_DIR=$(BUILD_DIR)/clock_report_final
+	  CLOCK_REPORT_SPEF_DIR=$(CLOCK_REPORT_FINAL_SPEF_DIR) CLOCK_REPORT_DIR=$(BUILD_DIR)/clock_report_final
 
 $(CLOCK_REPORT_DIR)/%.rpt: scripts/clock_tree_report.tcl FORCE
 	@mkdir -p $(@D)
 	@rm -f $@
-	@$(CLOCK_REPORT) SDC=constraints/occ_func.sdc CORNER=$* LIB_FILES="$(call clock_report_libs,$*)" \
+	@$(CLOCK_REPORT) SDC=$(CLOCK_REPORT_SDC) CORNER=$* LIB_FILES="$(call clock_report_libs,$*)" \
 	  $(if $(CLOCK_REPORT_SPEF_DIR),SPEF=$(CLOCK_REPORT_SPEF_DIR)/$*.spef) REPORT=$@ \
 	  $(PNR_RUN) scripts/clock_tree_report.tcl > $(@D)/$*.log 2>&1 \
 	  || { grep '^FAIL' $(@D)/$*.log || tail -20 $(@D)/$*.log; rm -f $@; exit 1; }

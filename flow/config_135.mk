@@ -1,0 +1,23 @@
+# SPEED GRADE AT 135 MHz
+# The grade is the base's flow with its own constraints and settings. Outline, floorplan script, pins,
+# macro places, power grid, scan and the SRAM clock branch come from flow/config.mk unchanged; each
+# setting below is derived in the specification (Speed grade at 135 MHz, Implementation) from the
+# paths of the trial on the base's routed layout (runs/r12).
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# CONSTRAINTS
+# clk at 7.407 ns, with 60 ps of hold uncertainty and a transition limit of 0.8 ns.
+export SDC_FILE = $(CONSTRAINTS_DIR)/occ_135_func.sdc
+
+# REPAIR
+# The router's estimate read the base's worst setup 0.11 ns better than the sign-off parasitics, so
+# setup is repaired 0.15 ns beyond the limit. Transitions are repaired to 10% under 0.8 ns, so that
+# the sign-off parasitics keep a margin.
+export SETUP_SLACK_MARGIN = 0.15
+export SLEW_MARGIN = 10
+
+# CLOCK TREE
+# The register tree comes out about 0.04 ns later than the base's, which took the SRAM lead to
+# 0.92 ns at the slow corner with the base's trim buffer. An sg13g2_buf_1 ahead of the branch's root
+# brings it to 0.85 ns (0.36 ns at the fast corner), inside 0.7 to 0.9 ns.
+export SRAM_CLOCK_TRIM = sg13g2_buf_1
