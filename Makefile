@@ -512,14 +512,17 @@ signoff-grade: FORCE
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Each step stops the run on failure, so reaching the last line means that all passed.
+# Each step stops the run on failure, so reaching the last line means that all passed. The grade's
+# macro places are compared with the base's placed layout, which is the only one built here.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS = model-test function formal-handshake place equiv-layout equiv-selftest early check-floorplan check-floorplan-selftest
+CI_STEPS = model-test function formal-handshake place equiv-layout equiv-selftest early check-floorplan check-floorplan-selftest \
+  grade-place grade-equiv-layout grade-check-floorplan grade-check-floorplan-macro-selftest
 
 ci:
 	@for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; echo "0 passed, 1 failed"; exit 1; }; \
+	  $(MAKE) --no-print-directory GRADE_REFERENCE_DEF=$(BUILD_DIR)/place.def $$step \
+	    || { echo "ci: $$step failed"; echo "0 passed, 1 failed"; exit 1; }; \
 	done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
