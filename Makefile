@@ -511,6 +511,36 @@ signoff-grade: FORCE
 	done; \
 	exit $$status
 
+# CHECKSUMS
+# Each revision's final DEF, and its GDS with the date stamps of the library and cell headers left out,
+# so that a rebuild can be compared with a release.
+REVISION_DIRS = $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR)
+GDS_CHECKSUM = python3 scripts/gds_checksum.py
+
+.PHONY: checksums gds-checksum-selftest
+checksums:
+	@for dir in $(REVISION_DIRS); do md5sum $$dir/final.def || exit 1; done
+	@$(GDS_CHECKSUM) $(REVISION_DIRS:%=%/final.gds)
+
+# A copy of the base's GDS with other date stamps must give the same sum, one with a byte of a shape
+# changed another, and one cut short must fail.
+gds-checksum-selftest:
+	@mkdir -p $(CHECKS_DIR)/gds_checksum
+	@python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); \
+	  stamp = data.find(bytes([0, 28, 0x01, 0x02])) + 4; data[stamp:stamp + 24] = bytes(range(24)); \
+	  open(sys.argv[2], "wb").write(data); offset = 0; \
+	  exec("while data[offset + 2:offset + 4] != bytes([0x10, 0x03]): offset += data[offset] * 256 + data[offset + 1]"); \
+	  data[offset + 7] ^= 1; open(sys.argv[3], "wb").write(data); \
+	  open(sys.argv[4], "wb").write(data[:len(data) // 2])' $(BUILD_DIR)/final.gds \
+	  $(CHECKS_DIR)/gds_checksum/restamped.gds $(CHECKS_DIR)/gds_checksum/changed.gds $(CHECKS_DIR)/gds_checksum/cut.gds
+	@$(GDS_CHECKSUM) $(BUILD_DIR)/final.gds $(CHECKS_DIR)/gds_checksum/restamped.gds $(CHECKS_DIR)/gds_checksum/changed.gds \
+	  > $(CHECKS_DIR)/gds_checksum/sums.txt; cat $(CHECKS_DIR)/gds_checksum/sums.txt
+	@test $$(awk '{ print $$1 }' $(CHECKS_DIR)/gds_checksum/sums.txt | sort -u | wc -l) -eq 2 \
+	  && [ "$$(sed -n 1p $(CHECKS_DIR)/gds_checksum/sums.txt | cut -d' ' -f1)" = "$$(sed -n 2p $(CHECKS_DIR)/gds_checksum/sums.txt | cut -d' ' -f1)" ] \
+	  || { echo "gds-checksum-selftest: the restamped copy differs or the changed one does not"; exit 1; }
+	@if $(GDS_CHECKSUM) $(CHECKS_DIR)/gds_checksum/cut.gds; then echo "gds-checksum-selftest: the cut copy passed"; exit 1; fi
+	@echo "gds-checksum-selftest: the restamped copy kept its sum, the changed one did not, and the cut one was refused"
+
 # CONTINUOUS INTEGRATION
 # Each step stops the run on failure, so reaching the last line means that all passed. The grade's
 # macro places are compared with the base's placed layout, which is the only one built here.
