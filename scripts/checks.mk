@@ -20,7 +20,8 @@ scan-shift:
 	scripts/gate_sim.sh scan-shift $(SCAN_NETLIST) $(CHECKS_DIR)/scan_shift
 
 # A copy of the netlist with one chain cut in its middle must be refused twice: by the trace, and by
-# the simulation with the intact chains' lengths, where only the cut chain may miss.
+# the simulation with the intact chains' lengths, where only the cut chain may miss. A copy with an
+# inverter ahead of one scan input must be refused by the trace.
 scan-shift-selftest:
 	@mkdir -p $(CHECKS_DIR)/scan_selftest
 	python3 scripts/netlist_mutant.py break-link $(SCAN_NETLIST) $(CHECKS_DIR)/scan_selftest/broken.v \
@@ -41,7 +42,13 @@ scan-shift-selftest:
 	@grep -q 'chain 2 (.*bits wrong' $(CHECKS_DIR)/scan_selftest/simulated/scan_shift_tb.log \
 	  && [ $$(grep -c 'bits wrong' $(CHECKS_DIR)/scan_selftest/simulated/scan_shift_tb.log) -eq 1 ] \
 	  || { echo "scan-shift-selftest: the simulation did not fail on chain 2 alone"; exit 1; }
-	@echo "scan-shift-selftest: the broken chain was refused by the trace and by the simulation"
+	python3 scripts/netlist_mutant.py invert-link $(SCAN_NETLIST) $(CHECKS_DIR)/scan_selftest/inverted.v \
+	  --chain 2 --models $(KIT_MODELS)
+	@if scripts/gate_sim.sh scan-shift $(CHECKS_DIR)/scan_selftest/inverted.v $(CHECKS_DIR)/scan_selftest/inverted \
+	  > $(CHECKS_DIR)/scan_selftest/inverted.log 2>&1; then echo "scan-shift-selftest: the inverted link passed"; exit 1; fi
+	@grep 'chain 2: .* inverted$$' $(CHECKS_DIR)/scan_selftest/inverted.log \
+	  || { tail -5 $(CHECKS_DIR)/scan_selftest/inverted.log; echo "scan-shift-selftest: the inverted link failed for another reason"; exit 1; }
+	@echo "scan-shift-selftest: the broken chain was refused by the trace and by the simulation, and the inverted link by the trace"
 
 # FOUR-STATE SIMULATION
 xprop:

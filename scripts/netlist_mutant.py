@@ -18,6 +18,24 @@ def tie_pin(netlist, instance, pin, value):
     return netlist.text[:item.start] + changed + netlist.text[item.end:]
 
 
+def invert_pin(netlist, instance, pin):
+    """The netlist's text with an inverter put ahead of one pin of one instance."""
+    item = netlist.instances[instance]
+    block = netlist.text[item.start:item.end]
+    connection = re.compile(r"\.%s\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)" % re.escape(pin))
+    match = connection.search(block)
+    if match is None:
+        raise NetlistError(f"{instance}: no connection of {pin}")
+    net = match.group(1).strip()
+    changed = block[:match.start()] + f".{pin}(mutant_inverted)" + block[match.end():]
+    text = netlist.text[:item.start] + changed + netlist.text[item.end:]
+    end = text.rfind("endmodule")
+    if end < 0:
+        raise NetlistError("no endmodule")
+    added = f" wire mutant_inverted;\n sg13g2_inv_1 mutant_inverter (.A({net} ), .Y(mutant_inverted));\n"
+    return text[:end] + added + text[end:]
+
+
 def port_flop(connect, port):
     """The flop that drives an output port, through buffers."""
     net = connect.find(port)
@@ -38,11 +56,11 @@ def port_flop(connect, port):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a damaged copy of a gate-level netlist.")
-    parser.add_argument("damage", choices=["break-link", "untie-reset"])
+    parser.add_argument("damage", choices=["break-link", "invert-link", "untie-reset"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--models", nargs="+", required=True)
-    parser.add_argument("--chain", type=int, default=2, help="break-link: the chain to cut in its middle")
+    parser.add_argument("--chain", type=int, default=2, help="break-link, invert-link: the chain to damage in its middle")
     parser.add_argument("--port", default="occ_valid", help="untie-reset: the output whose flop loses its reset")
     arguments = parser.parse_args()
 
@@ -50,15 +68,20 @@ def main():
         library = CellLibrary(arguments.models)
         netlist = Netlist(arguments.netlist)
         connect = Connectivity(netlist, library)
-        if arguments.damage == "break-link":
+        if arguments.damage in ("break-link", "invert-link"):
             scan_flops = {name: None for name, instance in netlist.instances.items()
                           if library.is_scan_flop(instance.cell)}
             flops = trace(connect, arguments.chain, scan_flops)
             position = len(flops) // 2
             victim = flops[position]
-            text = tie_pin(netlist, victim, "SCD", "1'b0")
-            print(f"broken link: chain {arguments.chain}, scan input of {victim} "
-                  f"(flop {position + 1} of {len(flops)}) tied low")
+            if arguments.damage == "break-link":
+                text = tie_pin(netlist, victim, "SCD", "1'b0")
+                done = "tied low"
+            else:
+                text = invert_pin(netlist, victim, "SCD")
+                done = "behind an inverter"
+            print(f"{arguments.damage}: chain {arguments.chain}, scan input of {victim} "
+                  f"(flop {position + 1} of {len(flops)}) {done}")
         else:
             victim = port_flop(connect, arguments.port)
             text = tie_pin(netlist, victim, "RESET_B", "1'b1")

@@ -14,27 +14,33 @@ def passes(library, cell):
 
 
 def reached_loads(connect, net):
-    """Loads on the net and behind any buffers and delay cells that it feeds."""
+    """Loads on the net and behind any buffers, delay cells and inverters that it feeds, each with the
+    number of inversions on the way. Repairs may split a flop's fanout with a pair of inverters."""
     loads = []
-    pending = [net]
+    pending = [(net, 0)]
     seen = set()
     while pending:
-        net = pending.pop()
-        if net in seen:
+        net, inversions = pending.pop()
+        if (net, inversions % 2) in seen:
             continue
-        seen.add(net)
+        seen.add((net, inversions % 2))
         for instance, pin in connect.loads.get(net, []):
             if instance == "port":
-                loads.append(("port", pin))
+                loads.append(("port", pin, inversions))
                 continue
             cell = connect.netlist.instances[instance].cell
             gate = passes(connect.library, cell)
+            inverter = connect.library.single_gate(cell, "not")
             if gate and pin == gate[0]:
                 output = connect.net_of(instance, gate[1])
                 if output is not None:
-                    pending.append(output)
+                    pending.append((output, inversions))
+            elif inverter and pin == inverter[0]:
+                output = connect.net_of(instance, inverter[1])
+                if output is not None:
+                    pending.append((output, inversions + 1))
             else:
-                loads.append((instance, pin))
+                loads.append((instance, pin, inversions))
     return loads
 
 
@@ -73,8 +79,13 @@ def trace(connect, chain, scan_flops):
     source = scan_in
     while True:
         loads = reached_loads(connect, net)
-        shifts = [instance for instance, pin in loads if pin == "SCD" and instance in scan_flops]
-        ports = [pin for instance, pin in loads if instance == "port" and pin.startswith("scan_out")]
+        inverted = [instance for instance, pin, inversions in loads
+                    if inversions % 2 and (pin == "SCD" and instance in scan_flops
+                                           or instance == "port" and pin.startswith("scan_out"))]
+        if inverted:
+            raise ChainError(f"chain {chain}: {source} reaches {inverted[0]} inverted")
+        shifts = [instance for instance, pin, inversions in loads if pin == "SCD" and instance in scan_flops]
+        ports = [pin for instance, pin, inversions in loads if instance == "port" and pin.startswith("scan_out")]
         if len(shifts) > 1:
             raise ChainError(f"chain {chain}: {source} feeds {len(shifts)} scan inputs ({', '.join(shifts[:3])})")
         if shifts and ports:
