@@ -21,3 +21,8 @@ export SLEW_MARGIN = 10
 # 0.92 ns at the slow corner with the base's trim buffer. An sg13g2_buf_1 ahead of the branch's root
 # brings it to 0.85 ns (0.36 ns at the fast corner), inside 0.7 to 0.9 ns.
 export SRAM_CLOCK_TRIM = sg13g2_buf_1
+
+# The two gate copies of each direction take their enable over up to 1,100 um, which extraction read
+# at 0.23 pF and 0.79 ns at the slow corner where the router's estimate read 0.15 pF and 0.50 ns. An
+# sg13g2_buf_8 beside the enable's driver takes that wire.
+export SRAM_GATE_ENABLE_BUFFER = sg13g2_buf_8

@@ -72,6 +72,26 @@ foreach row_y [lsort -integer [dict keys $rows]] {
     $iterm connect [dict get $gate_copies $inst_name]
   }
 }
+
+# GATE COPY ENABLES
+# Each gate copy stands beside its bank, up to 1,100 um from the enable logic, and the router's
+# estimate of that wire is a third short of the extracted one. A variant may drive each enable net
+# from a buffer of its own beside the driver (SRAM_GATE_ENABLE_BUFFER).
+if {[info exists ::env(SRAM_GATE_ENABLE_BUFFER)] && $::env(SRAM_GATE_ENABLE_BUFFER) ne ""} {
+  set enable_nets {}
+  foreach pin [get_pins sram_clock_gate*/GATE] {
+    lappend enable_nets [get_full_name [get_nets -of_objects $pin]]
+  }
+  foreach net [lsort -unique $enable_nets] {
+    set driver [[[$block findNet $net] getFirstOutput] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    insert_buffer -buffer_cell $::env(SRAM_GATE_ENABLE_BUFFER) -net [get_nets $net] \
+      -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+      -buffer_name sram_clock_enable -net_name sram_clock_enable
+  }
+  puts "SRAM gate enables: [llength [get_cells sram_clock_enable*]] buffers"
+}
+
 global_connect
 set branch_cells [get_cells sram_clock_*]
 set_dont_touch $branch_cells
