@@ -251,3 +251,64 @@ findings and what covers them:
        count before and after.
      - The ECO stage's log and report, run 10 (71,048 decap cells before,
        71,035 after, 13 giving way to new and resized cells).
+
+Speed grade review
+------------------
+
+After release 1.0 the hand-off (records, scripts, constraints and the
+layout picture) was read again, and the plan's section on the 135 MHz
+grade was reviewed by reading, against the requirements and run 09's
+figures. The ids below are this review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - Shift and capture both run at 40 ns, so production test times no
+       path at 7.407 ns. A die with a 0.3 ns small-delay defect on a path
+       that signs off near 0 passes capture with about 32 ns to spare and
+       fails in the system.
+     - serious
+     - A fourth mode, ``atspeed`` (``test_mode`` high, ``scan_en`` low,
+       ``clk`` at 7.407 ns, ``hclk`` at 20 ns, the function mode's port
+       budgets), in the grade's constraints (constraints/occ_135_atspeed.sdc),
+       sign-off configuration, locked limits and hand-off. The tester holds
+       ``rst_n`` high through both pulses, which the mode states with its
+       reason.
+     - The grade's whole sign-off in all four modes (run 13) and its
+       hand-off SDC ``occ_top_atspeed.sdc``.
+   * - G2
+     - The grade must keep the base's macro places, but the sign-off's
+       frozen check has no kind for them, and the floorplan check tested
+       orientation and edges, not origins.
+     - minor
+     - The floorplan check compares every macro's master, origin and
+       orientation with a reference layout (``REFERENCE_DEF``): the base's
+       routed DEF in ``make signoff``, its placed DEF in CI.
+     - ``make grade-check-floorplan`` in CI and in make signoff, and
+       ``make grade-check-floorplan-macro-selftest`` (in CI), which moves
+       ``u_bwd_field.u_bank1`` 10 um west and must fail.
+   * - R1
+     - The release record gives verdicts and figures but no checksum of
+       the final DEF or GDS, so a rebuild can't be compared with a release.
+     - minor
+     - ``make checksums`` gives each revision's final DEF md5 and the md5 of
+       its GDS with the date stamps of the library and cell headers left
+       out (scripts/gds_checksum.py, with ``make gds-checksum-selftest``).
+     - The release 1.1 record (run 14).
+   * - R2
+     - The hand-off Liberty models were never compared with flat timing.
+     - minor
+     - scripts/model_check.tcl times each corner's model alone and compares
+       it port by port with flat timing of the routed block and the
+       hand-off SPEF: input setup and hold, clock to output, longest and
+       shortest, within 10 ps.
+     - ``make model-check`` in make signoff for all three revisions, and
+       ``make model-check-selftest`` (a swapped corner, one arc 0.2 ns
+       faster, a renamed pin).
