@@ -548,6 +548,128 @@ At most 2% of the base's instances may move. The base (run 09) has 48,579
 standard cells and macros, fill and decap left out, so the budget is 971
 instances, which signoff/occ_eco.toml holds as a goal on ``cells_moved``.
 
+Speed grade at 135 MHz
+----------------------
+
+The production stepping has a faster grade: the same function with
+``clk`` at 135 MHz (7.407 ns), built afresh from synthesis to GDS as a
+third revision (sign-off level ``occ_135``, ``make grade-final``, build
+folder ``build/occ_135``). It drops into the base's place in the chip, so
+it keeps the base's outline, pins, pin order and macro places, and its
+floorplan, power grid, scan and clock structure come from the same
+scripts. It is held to the production limits (hold uncertainty 0.06 ns,
+transition 0.8 ns) in every mode. ``hclk`` stays at 20 ns, shift and
+capture at 40 ns.
+
+Budgets
+~~~~~~~
+
+The period is 1.288 ns shorter. The port budgets stay in nanoseconds, so
+the block's own share of each port path shrinks by the same amount:
+
+===================  ==========  ========  ==================
+interface            budget      base      grade
+===================  ==========  ========  ==================
+west streams         3.5 ns      5.195 ns  3.907 ns
+east class stream    3.9 ns      4.795 ns  3.507 ns
+AHB-Lite (``hclk``)  10 ns       10 ns     10 ns, unchanged
+scan ports           25%         2.17 ns   1.85 ns
+===================  ==========  ========  ==================
+
+SRAM clock to ``DOUT`` is about 6.8 ns at the slow corner. A read lands in
+a register at the macro's pins, so it has the period plus the SRAM lead,
+less the register's setup and the uncertainty: on the base's layout at
+7.407 ns the reads keep +0.51 ns (run 12). The SRAM inputs need up to
+0.97 ns of setup and give up the lead, which leaves them about 4.9 ns; no
+input path came within 1 ns of its limit in the trial. The lead stays
+within 0.7 to 0.9 ns at the slow corner and at least 0.31 ns at the fast
+one, as in the base, since the SRAM input hold needs it.
+
+The frame-pair bound stays 1.6M cycles, which is 11.85 ms at 135 MHz. The
+workload takes 1,250,856 cycles (9.27 ms). The base's workload power,
+58.8 mW at the typical corner and almost all of it switching, scales to
+about 69 mW.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Timed at 7.407 ns with its own sign-off parasitics, the base's routed
+layout has seven endpoints under 0, all in the checkers and their vector
+upconverters (worst -0.317 ns), while ports keep +0.091 ns and SRAM reads
++0.505 ns (run 12). The worst path is a chain of 30 small gates mapped for
+8.695 ns, with an ``sg13g2_xnor2_1`` driving five loads at 0.86 ns of
+slew, and its capturing clock arrives 0.23 ns before its launching clock.
+The grade's settings answer those paths, and each differs from the base's
+for that reason alone (flow/config_135.mk, and the grade's make variables):
+
+===========================  ==========  ============  ========================================
+setting                      base        grade         reason
+===========================  ==========  ============  ========================================
+synthesis constraints        8.695 ns    7.407 ns      the checkers must be mapped for the period
+synthesis effort             medium      high          deeper search on the missed paths
+setup repair margin          0           0.15 ns       the router's estimate read the base's
+                                                       setup 0.11 ns better than sign-off
+transition repair margin     0           10%           sign-off's parasitics read slews higher
+tree skew bound              0.15 ns     0.10 ns       the base came out at 0.21 ns, against
+                                                       an aim of 0.2 ns
+SRAM branch trim buffer      buf_4       buf_1         the register tree came out 0.04 ns later,
+                                                       which took the lead to 0.92 ns
+gate-copy enable buffer      none        buf_8         the enables of the hit-map banks' gate
+                                                       copies run up to 1,100 um, and extraction
+                                                       read them at 0.79 ns
+===========================  ==========  ============  ========================================
+
+No RTL change was needed. The checker's one spare cycle (11 of the 12
+that the requirements allow, section Pipeline and latency) stays unused.
+
+At-speed test
+~~~~~~~~~~~~~
+
+Stuck-at capture at 40 ns shows nothing of a small-delay defect, so the
+grade has a fourth mode, ``atspeed`` (constraints/occ_135_atspeed.sdc), for
+the chip's transition-fault patterns. The chains are loaded in shift mode,
+then ``scan_en`` is low while the tester gives a launch and a capture pulse
+on ``clk`` at 7.407 ns and on ``hclk`` at 20 ns. ``test_mode`` stays high,
+so the clock gates are open and the core reset comes from its port past
+the synchronizer. The tester holds ``rst_n`` high through both pulses: a
+reset that moved between them would clear what the launch set, and the
+reset paths are covered by the stuck-at patterns. The ports keep the
+function mode's budgets. The mode is signed off like the others and its
+SDC is part of the hand-off.
+
+Results
+~~~~~~~
+
+The grade's whole sign-off (run 13, ``make signoff-grade``) against the
+base's (run 09), at the slow corner unless named otherwise:
+
+=================================  ===================  ===================
+figure                             base, run 09         grade, run 13
+=================================  ===================  ===================
+``clk`` period                     8.695 ns             7.407 ns
+setup, function (and at-speed)     +0.972 ns            +0.417 ns
+setup, shift and capture           +26.1 ns             +25.8 ns
+hold, fast corner, every mode      +0.079 ns at 40 ps   +0.064 ns at 60 ps
+hold, slow corner, every mode      +0.228 ns at 40 ps   +0.247 ns at 60 ps
+worst transition                   1.165 ns (1.2)       0.691 ns (0.8)
+``scan_en``, ``test_mode``         0.722, 0.044 ns      0.411, 0.045 ns
+register skew                      0.212 ns             0.108 ns
+``clk`` latency, slow / fast       1.86 / 0.76 ns       1.88 / 0.79 ns
+SRAM lead, slow / fast             0.88 / 0.34 ns       0.85 / 0.36 ns
+hold buffers, share of cell area   0.29%                0.47%
+workload power, typical            58.8 mW              71.7 mW
+clock power, typical               12.0 mW              17.0 mW
+static drop                        0.091% (1.10 mV)     0.219% (2.63 mV)
+cells after synthesis (logic)      39,624 (37,579)      39,386 (37,618)
+placed standard-cell area          785,178 um2          788,990 um2
+=================================  ===================  ===================
+
+No endpoint of the grade comes within 0.4 ns of its limit. The worst
+paths are the forward checker's round take (+0.417 ns) and the backward
+hit map's SRAM reads (+0.442 ns); ports keep +0.608 ns. Latency, lead and
+skew are the clock tree report's (``make grade-clock-report-final``), skew
+and the other timing figures the sign-off command's.
+
 Units
 -----
 
