@@ -52,29 +52,32 @@ for VDD straps at y = 37.5 + 150 k um and VSS straps at y = 112.5 + 150 k um
 the chip's own grid above them belongs to the chip's budget.
 
 At the typical corner the workload draws about 59 mW, of which 16 mW in the
-SRAMs and 12 mW in the clock trees (run 09).
+SRAMs and 12 mW in the clock trees (run 09). The 135 MHz grade draws about
+72 mW, of which 19 mW in the SRAMs and 17 mW in the clock trees (run 13).
 
 Clocks and resets
 -----------------
 
-``clk`` (8.695 ns) and ``hclk`` (20 ns) are asynchronous. The block's own
-trees give these mean latencies from the pins to the registers (run 09, the
-sign-off command's figures), the same in both revisions, since the ECO
-touched no clock cell:
+``clk`` (8.695 ns, 7.407 ns in the 135 MHz grade) and ``hclk`` (20 ns) are
+asynchronous. The block's own trees give these mean latencies from the pins
+to the registers (the sign-off command's figures of runs 09 and 13), the
+same in the base and the ECO revision, since the ECO touched no clock cell:
 
-=========  ========  ========  ========
-clock      slow      typical   fast
-=========  ========  ========  ========
-``clk``    1.86 ns   1.16 ns   0.76 ns
-``hclk``   0.63 ns   0.39 ns   0.26 ns
-=========  ========  ========  ========
+=================  ========  ========  ========
+clock              slow      typical   fast
+=================  ========  ========  ========
+``clk``, base      1.86 ns   1.16 ns   0.76 ns
+``hclk``, base     0.63 ns   0.39 ns   0.26 ns
+``clk``, grade     1.88 ns   1.18 ns   0.79 ns
+``hclk``, grade    0.72 ns   0.45 ns   0.31 ns
+=================  ========  ========  ========
 
 The port budgets of the stream and AHB interfaces count from the mean
 clock arrival at the registers, so the chip's clock tree must balance the
 block's ``clk`` pin against the interpolator's and the estimator's
 registers with these latencies included. The SRAM clock pins are clocked
-0.88 ns (slow) and 0.34 ns (fast) ahead of the registers inside the block,
-which the chip does not see.
+0.88 ns (slow) and 0.34 ns (fast) ahead of the registers inside the block
+(0.85 and 0.36 ns in the grade), which the chip does not see.
 
 ``rst_n`` may be asserted at any time. It is released inside the block
 through a two-stage synchronizer on ``clk``. ``hresetn`` must be released
@@ -89,11 +92,22 @@ on ``hclk``. In function mode ``scan_en`` and ``test_mode`` must be tied to
 0. Chains 0 to 5 hold 848 flip-flops each, chain 6 holds 849 and chain 7
 holds 325.
 
+The 135 MHz grade is screened at speed as well. Its ``atspeed`` mode
+(``occ_top_atspeed.sdc``) times every register path at the function
+mode's periods and port budgets with ``test_mode`` high and ``scan_en``
+low: the chains are loaded in shift mode, then the tester gives one launch
+and one capture pulse on ``clk`` at 7.407 ns and on ``hclk`` at 20 ns. The
+tester must hold ``rst_n`` high from the last shift cycle through the
+capture pulse, since with ``test_mode`` high it reaches the core
+registers directly.
+
 Revisions
 ---------
 
-Two revisions of the block are delivered. They have the same outline,
-pins, macros, clock tree and function:
+Three revisions of the block are delivered. They have the same outline,
+pins, pin order, macro places and function. The base and the ECO revision
+also share their clock tree and nearly every cell, while the 135 MHz grade
+is built afresh from synthesis and drops into the same place in the chip:
 
 ===========  ===================================  ======================================
 revision     for                                  limits
@@ -102,6 +116,9 @@ base         engineering samples                  hold uncertainty 0.04 ns, tran
                                                   1.2 ns
 ECO          the production stepping              hold uncertainty 0.06 ns, transition
                                                   0.8 ns
+135 MHz      the production stepping's faster     ``clk`` at 7.407 ns, hold uncertainty
+grade        grade                                0.06 ns, transition 0.8 ns, at-speed
+                                                  test mode
 ===========  ===================================  ======================================
 
 The ECO revision is the base with 10 buffers added and 6 drivers resized
@@ -117,8 +134,13 @@ Hand-off views
 
 ``make handoff`` builds the base's views from its routed database into
 ``build/occ/handoff``, and ``make signoff`` builds the ECO revision's into
-``build/occ/eco/handoff``. Each set is checked against itself (ports, pins,
-arcs and the order of the corners).
+``build/occ/eco/handoff`` and the grade's into ``build/occ_135/handoff``
+(``make grade-handoff``). Each set is checked against itself (ports, pins,
+arcs and the order of the corners), and each timing model against flat
+timing of its routed block at its corner (``make model-check``: input
+setup and hold and clock to output of every timed port within 10 ps; the
+largest difference is 9.4 ps, the base's ``haddr[10]`` setup at the slow
+corner, and 6.0 and 5.2 ps in the ECO revision and the grade).
 
 ==============================  ==========================================================
 view                            contents
@@ -132,7 +154,8 @@ view                            contents
 ``occ_top_<corner>.lib``        timing model for slow_1p08V_125C, typ_1p20V_25C and
                                 fast_1p32V_m40C, each written alone
 ``occ_top_<mode>.sdc``          constraints of func, shift and capture, standing alone; the
-                                ECO revision's carry its hold uncertainty and transition
+                                ECO revision's carry its hold uncertainty and transition; the
+                                grade's are at its periods and add ``atspeed``
 ``eco_report.txt``              ECO revision only: cells added, resized and moved against
                                 the base (``build/occ/eco/eco_report.txt``)
 ==============================  ==========================================================

@@ -666,9 +666,9 @@ placed standard-cell area          785,178 um2          788,990 um2
 
 No endpoint of the grade comes within 0.4 ns of its limit. The worst
 paths are the forward checker's round take (+0.417 ns) and the backward
-hit map's SRAM reads (+0.442 ns); ports keep +0.608 ns. Latency, lead and
-skew are the clock tree report's (``make grade-clock-report-final``), skew
-and the other timing figures the sign-off command's.
+hit map's SRAM reads (+0.442 ns); ports keep +0.608 ns. The lead is the
+clock tree report's (``make grade-clock-report-final``), and the other
+timing figures are the sign-off command's.
 
 Units
 -----
