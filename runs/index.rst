@@ -23,6 +23,7 @@ run  date        commit    stage reached  WNS (ns)   TNS (ns)  hold (ns)  overfl
 11   2026-12-21  f9ec5af   release, both  as 09, 10  0.000     as 09, 10  0         0    as 09, 10
 12   2026-12-21  3f8665a   trial, 7.407   -0.317     -0.975    --         --        --   --
 13   2026-12-21  58f1b4e   135 sign-off   +0.417     0.000     +0.064     0         0    788,990
+14   2026-12-21  efad51e   release, all   as 09-13   0.000     as 09-13   0         0    as 09-13
 ===  ==========  ========  =============  =========  ========  =========  ========  ===  ==========
 
 From run 04 on, WNS, TNS and hold are the sign-off command's, with
@@ -34,10 +35,12 @@ of run 09's base, with its own limits. Run 12 times run 09's routed base at the 
 MHz grade's period, and run 13 is the grade (level ``occ_135``, 7.407 ns,
 the production limits), built afresh and signed off. runs/signoff.csv
 holds the main figures of runs 09 (``occ``), 10 (``occ_eco``) and 13
-(``occ_135``) for the sign-off command's record check.
+(``occ_135``) for the sign-off command's record check. Run 14 rebuilt and
+signed off all three for release 1.1, with the figures of runs 09, 10 and
+13.
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_row_budget.rst, r04_first_route.rst, r05_signoff.rst, r06_freeze.rst,
 r07_eco_trial.rst, r08_clock_tree.rst, r09_base_closure.rst,
 r10_eco_revision.rst, r11_release.rst, r12_grade_trial.rst,
-r13_grade_closure.rst.
+r13_grade_closure.rst, r14_release.rst.
