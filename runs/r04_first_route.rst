@@ -19,13 +19,13 @@ Clock tree
   about 0.44 of slow ones, so a hold margin of 0.1 ns at both corners needs
   about 0.7 ns or more at slow.
 
-==========================  ==========  ===================
-figure                      stock tree  0.8 ns SRAM branch
-==========================  ==========  ===================
-SRAM read setup, slow       +1.146 ns   +1.835 ns
-SRAM write setup, slow      +2.89 ns    +3.63 ns
-hold buffers after the tree 178         116
-==========================  ==========  ===================
+===========================  ==========  ===================
+figure                       stock tree  0.8 ns SRAM branch
+===========================  ==========  ===================
+SRAM read setup, slow        +1.146 ns   +1.835 ns
+SRAM write setup, slow       +2.89 ns    +3.63 ns
+hold buffers after the tree  178         116
+===========================  ==========  ===================
 
 Routing
 -------
