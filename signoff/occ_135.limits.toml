@@ -67,3 +67,7 @@ max = 1600000
 figure = "die_area_um2"
 min = 3450000
 max = 3510000
+
+[[goal]]
+figure = "power_mw"
+max = 64.5
