@@ -630,8 +630,10 @@ grade has a fourth mode, ``atspeed`` (constraints/occ_135_atspeed.sdc), for
 the chip's transition-fault patterns. The chains are loaded in shift mode,
 then ``scan_en`` is low while the tester gives a launch and a capture pulse
 on ``clk`` at 7.407 ns and on ``hclk`` at 20 ns. ``test_mode`` stays high,
-so the clock gates are open and the core reset comes from its port past
-the synchronizer. The tester holds ``rst_n`` high through both pulses: a
+so the core reset comes from its port past the synchronizer. The clock
+gates' test enable is ``scan_en``, which is low during both pulses, so
+every gate follows its own enable as in function mode, and the enable
+paths are tested at speed with the rest. No gate takes ``test_mode``. The tester holds ``rst_n`` high through both pulses: a
 reset that moved between them would clear what the launch set, and the
 reset paths are covered by the stuck-at patterns. The ports keep the
 function mode's budgets. The mode is signed off like the others and its
