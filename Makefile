@@ -494,6 +494,24 @@ trial:
 	@$(MAKE) --no-print-directory census CENSUS_DB=$(BUILD_DIR)/final.odb CENSUS_SDC=constraints/occ_135_func.sdc \
 	  CENSUS_REPORT=$(GRADE_DIR)/trial/census_$(CENSUS_SLACK).rpt
 
+# POWER BREAKDOWN
+# A sign-off run's power by group, unit, clock level, register group and SRAM bank, with each cell's setup
+# slack from its routed database at the slow corner (scripts/power_breakdown.tcl and .py).
+BREAKDOWN_SIGNOFF ?= $(SIGNOFF_OUT)/occ_135
+BREAKDOWN_DB ?= $(LAYOUT_DIR)/final.odb
+BREAKDOWN_SDC ?= constraints/occ_135_func.sdc
+BREAKDOWN_REPORT ?= $(LAYOUT_DIR)/power_breakdown.txt
+
+.PHONY: power-breakdown
+power-breakdown:
+	@env DB=$(BREAKDOWN_DB) LIB_FILES="$(call handoff_libs,slow_1p08V_125C)" SDC=$(BREAKDOWN_SDC) \
+	  SPEF=$(BREAKDOWN_SIGNOFF)/parasitics/slow_1p08V_125C.spef CLOCK_PORTS="clk hclk" \
+	  TABLE=$(BREAKDOWN_REPORT:.txt=_cells.tsv) $(PNR_RUN) scripts/power_breakdown.tcl \
+	  > $(BREAKDOWN_REPORT:.txt=.log) 2>&1 || { tail -5 $(BREAKDOWN_REPORT:.txt=.log); exit 1; }
+	python3 scripts/power_breakdown.py $(BREAKDOWN_SIGNOFF) $(BREAKDOWN_REPORT:.txt=_cells.tsv) > $(BREAKDOWN_REPORT) \
+	  || { cat $(BREAKDOWN_REPORT); exit 1; }
+	@sed -n '1,8p' $(BREAKDOWN_REPORT)
+
 # The grade's sign-off: its GDS with feed points, hand-off views and reports, the whole sign-off run
 # and the project's own checks, the macro places against the base's routed layout among them.
 GRADE_SIGNOFF_CONFIG ?= signoff/occ_135.toml
