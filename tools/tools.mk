@@ -25,10 +25,10 @@ endif
 SYNTH_INPUTS = $(RTL_FILES) $(filter-out constraints/occ_eco_% constraints/occ_135_%,$(wildcard constraints/*.sdc)) \
                tools/synth.tcl tools/tools.mk $(SYNTH_EXTRA_INPUTS)
 # A variant names its own constraints (SYNTH_SDC, SYNTH_EXTRA_INPUTS) and effort; the base leaves the
-# effort to the script's default.
+# effort to the script's default. A variant whose RTL make writes names that step in SYNTH_PREREQUISITES.
 SYNTH_EFFORT ?=
 
-$(BUILD_DIR)/synth.md5: FORCE
+$(BUILD_DIR)/synth.md5: $(SYNTH_PREREQUISITES) FORCE
 	@mkdir -p $(@D)
 	@md5sum $(SYNTH_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -94,6 +94,6 @@ export POST_SYNTH_TCL = $(abspath tools/router_settings.tcl)
 # spend skew on timing unless bounded. It builds the register
 # tree alone, since flow/pre_cts.tcl takes the SRAM clock pins off the tree.
 FLOW_SETTING = $(shell sed -n 's/^export $(1) = *//p' $(FLOW_CONFIG) flow/config.mk | head -1)
-CTS_MAX_SKEW ?= 0.15
+CTS_MAX_SKEW ?= $(or $(call FLOW_SETTING,CTS_MAX_SKEW),0.15)
 export CTS_ARGS := -sink_clustering_size $(call FLOW_SETTING,CTS_CLUSTER_SIZE) \
                    -distance_between_buffers $(call FLOW_SETTING,CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
