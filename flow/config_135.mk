@@ -16,7 +16,19 @@ export SDC_FILE = $(CONSTRAINTS_DIR)/occ_135_func.sdc
 export SETUP_SLACK_MARGIN = 0.15
 export SLEW_MARGIN = 10
 
+# POWER RECOVERY
+# 38,251 of the 40,839 timed logic cells have over 1 ns of setup slack (run 15), so every path with
+# positive slack may be slowed. The recovery keeps only a token slack and ignores transitions, so
+# flow/post_global_route.tcl repairs transitions and setup again after it with the margins above. The
+# flow's own recovery step (RECOVER_POWER) stops at its power report when several corners are loaded,
+# so the hook runs it.
+export POWER_RECOVERY = 100
+
 # CLOCK TREE
+# The skew bound follows from what setup and hold need at 7.407 ns: a routed skew within the 0.2 ns aim,
+# with the 0.06 ns by which the base's tree overran its bound of 0.15 ns.
+export CTS_MAX_SKEW = 0.14
+
 # The register tree comes out about 0.04 ns later than the base's, which took the SRAM lead to
 # 0.92 ns at the slow corner with the base's trim buffer. An sg13g2_buf_1 ahead of the branch's root
 # brings it to 0.85 ns (0.36 ns at the fast corner), inside 0.7 to 0.9 ns.
