@@ -448,22 +448,26 @@ signoff-eco: eco
 
 # SPEED GRADE AT 135 MHz
 # The grade is a variant of the flow in a build folder of its own, with its own constraints
-# (constraints/occ_135_*.sdc) and settings (flow/config_135.mk, and the synthesis effort and tree skew
-# bound here), made from the same RTL, floorplan script, outline, pins and macro places.
+# (constraints/occ_135_*.sdc) and settings (flow/config_135.mk, and the synthesis effort here), made
+# from the same floorplan script, outline, pins and macro places. Its RTL is the released RTL with the
+# patch patches/occ_135_clock_gates.patch, applied to a copy that designs/occ_135.json names.
 # 'make grade-TARGET' makes any target of this file for the grade, such as grade-final.
 GRADE_DIR ?= build/occ_135
+GRADE_RTL_DIR = build/rtl_135
+GRADE_RTL_PATCH = patches/occ_135_clock_gates.patch
+GRADE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/occ_135.json"))["files"]))')
 GRADE_MODES = func shift capture atspeed
 GRADE_SDC = $(GRADE_MODES:%=constraints/occ_135_%.sdc) constraints/occ_common.sdc constraints/occ_test.sdc \
   constraints/occ_shift.sdc constraints/occ_capture.sdc
 GRADE_VARIABLES = BUILD_DIR=$(GRADE_DIR) FLOW_CONFIG=flow/config_135.mk SYNTH_SDC=constraints/occ_135_func.sdc \
-  SYNTH_EFFORT=high CTS_MAX_SKEW=0.1 SYNTH_EXTRA_INPUTS="$(GRADE_SDC)" BASE_SDC="$(GRADE_SDC)" \
+  RTL_FILES="$(GRADE_RTL_FILES)" SYNTH_PREREQUISITES=$(GRADE_RTL_DIR)/patched SYNTH_EFFORT=high SYNTH_EXTRA_INPUTS="$(GRADE_SDC)" BASE_SDC="$(GRADE_SDC)" \
   REFERENCE_DEF=$(GRADE_REFERENCE_DEF) SDC_PREFIX=occ_135_ REVISION_SDC="$(GRADE_SDC)" HANDOFF_MODES="$(GRADE_MODES)" \
   REPORT_RUNS="$(GRADE_REPORT_RUNS)" CENSUS_SDC=constraints/occ_135_func.sdc \
   CENSUS_SPEF=$(SIGNOFF_OUT)/occ_135/parasitics/slow_1p08V_125C.spef \
   SCAN_TRANSITION_LIMIT=0.8 SCAN_TRANSITION_LAYOUT=$(SIGNOFF_OUT)/occ_135/layout/final.def \
   SCAN_TRANSITION_SPEF_DIR=$(SIGNOFF_OUT)/occ_135/parasitics SCAN_TRANSITION_SDC=constraints/occ_135_func.sdc \
   CLOCK_REPORT_SDC=constraints/occ_135_func.sdc CLOCK_REPORT_FINAL_SPEF_DIR=$(SIGNOFF_OUT)/occ_135/parasitics \
-  MODEL_CHECK_PERIODS="clk 7.407 hclk 20"
+  MODEL_CHECK_PERIODS="clk 7.407 hclk 20" ENABLE_CENSUS_DESIGN=designs/occ_135.json
 GRADE_REPORT_RUNS = func_slow_1p08V_125C func_fast_1p32V_m40C atspeed_slow_1p08V_125C atspeed_fast_1p32V_m40C \
   shift_fast_1p32V_m40C capture_fast_1p32V_m40C
 # The grade keeps the base's macro places: the floorplan check compares them with the base's routed
@@ -472,6 +476,29 @@ GRADE_REFERENCE_DEF ?= $(BUILD_DIR)/final.def
 
 grade-%: FORCE
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) $*
+
+# The copy is written again when the released RTL or the patch changes, and a patch that does not apply
+# cleanly stops the build.
+$(GRADE_RTL_DIR)/sources.md5: FORCE
+	$(call STAMP,$(sort $(wildcard rtl/*.sv)) $(GRADE_RTL_PATCH))
+
+$(GRADE_RTL_DIR)/patched: $(GRADE_RTL_DIR)/sources.md5
+	@rm -rf $(GRADE_RTL_DIR)/rtl $@
+	@cp -r rtl $(GRADE_RTL_DIR)/rtl
+	patch -p1 -d $(GRADE_RTL_DIR) --no-backup-if-mismatch --reject-file=- --forward < $(GRADE_RTL_PATCH)
+	@touch $@
+
+.PHONY: grade-rtl grade-bench grade-function
+grade-rtl: $(GRADE_RTL_DIR)/patched
+
+# The sign-off's function checks on the grade's RTL, and the locked testbench on it, every run of its
+# design file.
+grade-function: $(GRADE_RTL_DIR)/patched
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_135
+
+# The locked testbench on the grade's RTL, every run of its design file.
+grade-bench: $(GRADE_RTL_DIR)/patched
+	DESIGN_JSON=designs/occ_135.json TB_BUILD=$(abspath $(GRADE_RTL_DIR))/tb tb/run.sh verilator
 
 # ENDPOINT CENSUS
 # Setup endpoints under CENSUS_SLACK by unit and path kind, at the slow corner, on a routed database
@@ -493,6 +520,14 @@ census:
 trial:
 	@$(MAKE) --no-print-directory census CENSUS_DB=$(BUILD_DIR)/final.odb CENSUS_SDC=constraints/occ_135_func.sdc \
 	  CENSUS_REPORT=$(GRADE_DIR)/trial/census_$(CENSUS_SLACK).rpt
+
+# ENABLE CENSUS
+# Load enables and memory accesses, counted in an RTL run of the workload (scripts/enable_census.sh).
+ENABLE_CENSUS_DESIGN ?= design.json
+
+.PHONY: enable-census
+enable-census: $(SYNTH_PREREQUISITES)
+	CENSUS_DESIGN=$(ENABLE_CENSUS_DESIGN) CENSUS_BUILD=$(BUILD_DIR)/census scripts/enable_census.sh
 
 # POWER BREAKDOWN
 # A sign-off run's power by group, unit, clock level, register group and SRAM bank, with each cell's setup
@@ -563,7 +598,7 @@ gds-checksum-selftest:
 # Each step stops the run on failure, so reaching the last line means that all passed. The grade's
 # macro places are compared with the base's placed layout, which is the only one built here.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS = model-test function formal-handshake place equiv-layout equiv-selftest early check-floorplan check-floorplan-selftest \
+CI_STEPS = model-test function grade-function formal-handshake place equiv-layout equiv-selftest early check-floorplan check-floorplan-selftest \
   grade-place grade-equiv-layout grade-check-floorplan grade-check-floorplan-macro-selftest
 
 ci:

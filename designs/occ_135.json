@@ -1,25 +1,25 @@
 {
   "top": "occ_top",
   "files": [
-    "rtl/occ_pkg.sv",
-    "rtl/sync_2ff.sv",
-    "rtl/reset_sync.sv",
-    "rtl/clock_gate.sv",
-    "rtl/handshake_sender.sv",
-    "rtl/handshake_receiver.sv",
-    "rtl/ahb_regs.sv",
-    "rtl/frame_ctrl.sv",
-    "rtl/sram_sp_512x64.sv",
-    "rtl/sram_tp_512x32.sv",
-    "rtl/field_writer.sv",
-    "rtl/field_mem.sv",
-    "rtl/vec_upconv.sv",
-    "rtl/projector.sv",
-    "rtl/hitmap.sv",
-    "rtl/rt_checker.sv",
-    "rtl/classifier.sv",
-    "rtl/occ_out.sv",
-    "rtl/occ_top.sv"
+    "build/rtl_135/rtl/occ_pkg.sv",
+    "build/rtl_135/rtl/sync_2ff.sv",
+    "build/rtl_135/rtl/reset_sync.sv",
+    "build/rtl_135/rtl/clock_gate.sv",
+    "build/rtl_135/rtl/handshake_sender.sv",
+    "build/rtl_135/rtl/handshake_receiver.sv",
+    "build/rtl_135/rtl/ahb_regs.sv",
+    "build/rtl_135/rtl/frame_ctrl.sv",
+    "build/rtl_135/rtl/sram_sp_512x64.sv",
+    "build/rtl_135/rtl/sram_tp_512x32.sv",
+    "build/rtl_135/rtl/field_writer.sv",
+    "build/rtl_135/rtl/field_mem.sv",
+    "build/rtl_135/rtl/vec_upconv.sv",
+    "build/rtl_135/rtl/projector.sv",
+    "build/rtl_135/rtl/hitmap.sv",
+    "build/rtl_135/rtl/rt_checker.sv",
+    "build/rtl_135/rtl/classifier.sv",
+    "build/rtl_135/rtl/occ_out.sv",
+    "build/rtl_135/rtl/occ_top.sv"
   ],
   "inc": [],
   "clocks": [
