@@ -86,13 +86,64 @@ checker stages, classifier) change in 8 to 19% of cycles per bit and load
 in most cycles. The field banks' read registers load every cycle by
 design.
 
+The enables themselves were then counted in an RTL run of the same
+workload at 7.407 ns (``make grade-enable-census``, scripts/enable_census.sh,
+which binds a counter to each enable and fails on a missing, unparsed or
+empty count, a counter bound to a misspelt signal, or a bank whose
+requesters don't add up):
+
+=====================================  =====  ===================  =========
+group                                  flops  enable               share
+=====================================  =====  ===================  =========
+upconverter ``current``, ``previous``  640    ``transfer``         5.18%
+upconverter ``next_top``               256    any ``dest_top``     5.18%
+upconverter ``next_bottom``            256    any ``dest_bottom``  5.18%
+writers' low halves                    64     accepted even beat   0.65%
+writers' words and addresses           148    accepted odd beat    0.65%
+output FIFO                            264    ``push``             0
+configuration shadow                   77     ``config_take``      3 cycles
+status held data                       70     ``launch``           2 cycles
+``act``                                76     ``start``            1 cycle
+``status``                             70     start or finish      2 cycles
+upconverter stages u1 to u3            1,140  ``advance``          86 to 97%
+checker stages c1, c2                  256    ``advance``          86%
+=====================================  =====  ===================  =========
+
+The output FIFO never loads because ``occ_ready`` stays high in the
+workload, so every beat goes straight to the output register.
+
 SRAMs
 -----
 
 The macros' power is conditioned on their enables. At the workload each
 field bank has ``A_MEN`` high 53% of the time (reads 52.7%, writes 0.3%),
 and each hit-map bank reads on port A 45% and writes on port B 43% of the
-time. A field bank draws 2.63 mW and a hit-map bank 2.07 mW.
+time. A field bank draws 2.63 mW and a hit-map bank 2.07 mW. The
+macros' Liberty gives a read 68.9 pJ (field) and 36.0 pJ (hit map), and
+the power check weighs it by the product of the enable pins' high
+shares, so a hit-map bank's reads count 36.0 pJ x 135 MHz x 0.449 x 0.449
+= 0.98 mW.
+
+Counted in the same RTL run, per bank and cycle:
+
+=========================  ======  ======  ===========================================
+bank                       reads   writes  use of the reads
+=========================  ======  ======  ===========================================
+field banks (4)            0.527   0.003   upconverters 0.103, opposite checker 0.423;
+                                           all used
+hit-map banks (4)          0.449   0.427   projector 0.423, classifier 0.026; of the
+                                           projector's, 0.395 are discarded by the
+                                           merge, which takes a newer value
+=========================  ======  ======  ===========================================
+
+93.5% of the projector's hit-map reads return a word that the merge
+never uses: its own previous result, or a port B write seen since the
+read was issued, replaces it. Those are reads that the function does not
+use. Two other redundancies are used reads and stay: the opposite
+checker reads a word that the bank's read register still holds in about
+two thirds of its reads (reusing it would rely on the macro's output
+holding between reads), and the upconverters and the classifier read the
+same words again on every pixel line (removing that needs row buffers).
 
 Slack
 -----
@@ -136,10 +187,14 @@ lever                       basis                                         estima
                             with over 1 ns of slack
 3. clock gates              1,921 flops x 5.0 uW x (1 - load share),      9.1 mW
                             less 21 gates x 6 uW
+3. hit-map reads not        port A enable 0.449 to 0.054 a bank:           3.9 mW
+   issued                   4 x 4.86 mW x (0.449² - 0.054²)
 ==========================  ============================================  ========
 
 The 7.2 mW are assigned as 0.6 mW to lever 1, 0.3 mW to lever 2 and the
-other 6.3 mW to lever 3. Not counted: buffers that balance each gate's
+other 6.3 mW to lever 3, whose gates alone were estimated to cover it.
+The hit-map reads were counted after the gates had been reviewed, and
+were added to lever 3 as a third attempt (run 18). Not counted: buffers that balance each gate's
 own delay in the tree, and switching at the gated flops' data pins once
 their hold multiplexers are gone.
 
