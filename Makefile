@@ -450,11 +450,11 @@ signoff-eco: eco
 # The grade is a variant of the flow in a build folder of its own, with its own constraints
 # (constraints/occ_135_*.sdc) and settings (flow/config_135.mk, and the synthesis effort here), made
 # from the same floorplan script, outline, pins and macro places. Its RTL is the released RTL with the
-# patch patches/occ_135_clock_gates.patch, applied to a copy that designs/occ_135.json names.
+# patch patches/occ_135_power.patch, applied to a copy that designs/occ_135.json names.
 # 'make grade-TARGET' makes any target of this file for the grade, such as grade-final.
 GRADE_DIR ?= build/occ_135
 GRADE_RTL_DIR = build/rtl_135
-GRADE_RTL_PATCH = patches/occ_135_clock_gates.patch
+GRADE_RTL_PATCH = patches/occ_135_power.patch
 GRADE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/occ_135.json"))["files"]))')
 GRADE_MODES = func shift capture atspeed
 GRADE_SDC = $(GRADE_MODES:%=constraints/occ_135_%.sdc) constraints/occ_common.sdc constraints/occ_test.sdc \
