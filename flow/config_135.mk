@@ -25,14 +25,16 @@ export SLEW_MARGIN = 10
 export POWER_RECOVERY = 100
 
 # CLOCK TREE
-# The skew bound follows from what setup and hold need at 7.407 ns: a routed skew within the 0.2 ns aim,
-# with the 0.06 ns by which the base's tree overran its bound of 0.15 ns.
-export CTS_MAX_SKEW = 0.14
+# The skew bound follows from what setup and hold need at 7.407 ns: a routed register skew within the
+# 0.2 ns aim. With the clock gates a bound of 0.14 ns came out at 0.21 ns (run 17), and at global route
+# the ungated registers spread by 0.19 ns at 0.14 and by 0.15 ns at 0.10 (run 18).
+export CTS_MAX_SKEW = 0.10
 
-# The register tree comes out about 0.04 ns later than the base's, which took the SRAM lead to
-# 0.92 ns at the slow corner with the base's trim buffer. An sg13g2_buf_1 ahead of the branch's root
-# brings it to 0.85 ns (0.36 ns at the fast corner), inside 0.7 to 0.9 ns.
-export SRAM_CLOCK_TRIM = sg13g2_buf_1
+# The gates put two or three levels more into the register tree, which took the SRAM lead to 0.91 ns at
+# global route with an sg13g2_buf_1 ahead of the branch's root (run 18), and routing adds about 0.04 ns.
+# A delay cell there is 0.11 ns slower than that buffer at the slow corner, which brings the lead to
+# about 0.84 ns (and 0.33 ns at the fast corner), inside 0.7 to 0.9 ns.
+export SRAM_CLOCK_TRIM = sg13g2_dlygate4sd1_1
 
 # The two gate copies of each direction take their enable over up to 1,100 um, which extraction read
 # at 0.23 pF and 0.79 ns at the slow corner where the router's estimate read 0.15 pF and 0.50 ns. An
