@@ -467,7 +467,8 @@ GRADE_VARIABLES = BUILD_DIR=$(GRADE_DIR) FLOW_CONFIG=flow/config_135.mk SYNTH_SD
   SCAN_TRANSITION_LIMIT=0.8 SCAN_TRANSITION_LAYOUT=$(SIGNOFF_OUT)/occ_135/layout/final.def \
   SCAN_TRANSITION_SPEF_DIR=$(SIGNOFF_OUT)/occ_135/parasitics SCAN_TRANSITION_SDC=constraints/occ_135_func.sdc \
   CLOCK_REPORT_SDC=constraints/occ_135_func.sdc CLOCK_REPORT_FINAL_SPEF_DIR=$(SIGNOFF_OUT)/occ_135/parasitics \
-  MODEL_CHECK_PERIODS="clk 7.407 hclk 20" ENABLE_CENSUS_DESIGN=designs/occ_135.json
+  MODEL_CHECK_PERIODS="clk 7.407 hclk 20" ENABLE_CENSUS_DESIGN=designs/occ_135.json \
+  GATE_ENABLE_SPEF_DIR=$(SIGNOFF_OUT)/occ_135/parasitics GATE_ENABLE_SDC=constraints/occ_135_func.sdc
 GRADE_REPORT_RUNS = func_slow_1p08V_125C func_fast_1p32V_m40C atspeed_slow_1p08V_125C atspeed_fast_1p32V_m40C \
   shift_fast_1p32V_m40C capture_fast_1p32V_m40C
 # The grade keeps the base's macro places: the floorplan check compares them with the base's routed
@@ -529,6 +530,23 @@ ENABLE_CENSUS_DESIGN ?= design.json
 enable-census: $(SYNTH_PREREQUISITES)
 	CENSUS_DESIGN=$(ENABLE_CENSUS_DESIGN) CENSUS_BUILD=$(BUILD_DIR)/census scripts/enable_census.sh
 
+# CLOCK GATE ENABLES
+# Setup and hold slack of every clock gate's enable, at the slow and fast corners, on the routed database
+# with the sign-off command's parasitics (scripts/gate_enables.tcl).
+GATE_ENABLE_SPEF_DIR ?= $(SIGNOFF_OUT)/occ/parasitics
+GATE_ENABLE_SDC ?= constraints/occ_func.sdc
+GATE_ENABLE_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+
+.PHONY: gate-enables
+gate-enables: $(GATE_ENABLE_CORNERS:%=$(LAYOUT_DIR)/gate_enables/%.rpt)
+
+$(LAYOUT_DIR)/gate_enables/%.rpt: scripts/gate_enables.tcl FORCE
+	@mkdir -p $(@D)
+	@env DB=$(LAYOUT_DIR)/final.odb LIB_FILES="$(call handoff_libs,$*)" SPEF=$(GATE_ENABLE_SPEF_DIR)/$*.spef \
+	  SDC=$(GATE_ENABLE_SDC) CORNER=$* REPORT=$@ $(PNR_RUN) scripts/gate_enables.tcl > $(@:.rpt=.log) 2>&1 \
+	  || { tail -5 $(@:.rpt=.log); exit 1; }
+	@tail -1 $(@:.rpt=.log)
+
 # POWER BREAKDOWN
 # A sign-off run's power by group, unit, clock level, register group and SRAM bank, with each cell's setup
 # slack from its routed database at the slow corner (scripts/power_breakdown.tcl and .py).
@@ -551,7 +569,7 @@ power-breakdown:
 # and the project's own checks, the macro places against the base's routed layout among them.
 GRADE_SIGNOFF_CONFIG ?= signoff/occ_135.toml
 GRADE_CHECKS = check-floorplan check-floorplan-routed scan-shift xprop hold-share scan-transition clock-report-final \
-  model-check
+  model-check gate-enables
 
 .PHONY: signoff-grade
 signoff-grade: FORCE
