@@ -312,3 +312,133 @@ figures. The ids below are this review's own.
      - ``make model-check`` in make signoff for all three revisions, and
        ``make model-check-selftest`` (a swapped corner, one arc 0.2 ns
        faster, a renamed pin).
+
+Power recovery review
+---------------------
+
+After release 1.1 the hand-off was read again and the plan's section on
+the grade's power recovery was reviewed by reading, against the
+requirements and run 13's figures (P1 to P6). Before the RTL was written,
+the two parts of the RTL change (clock gates, C1 to C4, and the hit-map
+reads that are not issued, H1 to H3) were each reviewed once more by a
+reviewer given only the requirements and the plan with the change. The
+ids are this review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - The flow's power recovery keeps only a token slack and ignores
+       transitions, so a driver on a path with slack to spare can go from
+       ``buf_4`` to ``buf_1`` and leave its net near 1 ns with no repair
+       after it.
+     - serious
+     - Transition repair (10% margin) and setup repair (0.15 ns margin)
+       run again after recovery (flow/post_global_route.tcl), and the
+       setting stands only if sign-off setup keeps the floor of +0.20 ns
+       stated before the first attempt (run 15).
+     - Each attempt's sign-off slack and electrical checks (runs 16 to 18).
+   * - P2
+     - The clock lever can't give back the 2.9 mW of clock power within
+       the skew aim: the base's bound of 0.15 ns came out at 0.212 ns.
+     - minor
+     - A bound of 0.14 ns, counted at 0.6 mW from the breakdown, and the
+       rest of the 7.2 mW assigned to sizing and gating before any run.
+     - Run 15's estimates and each attempt's clock tree report.
+   * - P3
+     - With the change in a patched copy, a design file that lists
+       ``rtl/*.sv`` would let the sign-off's RTL, bench, coverage and
+       mutant checks, and CI's equivalence, judge the released RTL.
+     - minor
+     - designs/occ_135.json names the copy, which make writes from
+       patches/ before synthesis.
+     - ``make grade-function`` and ``make grade-equiv-layout`` in CI, and
+       the grade's whole sign-off.
+   * - P4
+     - The specification said ``test_mode`` opens the clock gates in the
+       at-speed mode, which would hold the gates' enable paths out of
+       at-speed test.
+     - minor
+     - Paragraph corrected: the test enable is ``scan_en``. Every new gate
+       takes ``scan_en``.
+     - The specification, and the scan shift simulation through every
+       chain.
+   * - P5
+     - The model check's tolerance of 10 ps was set after the base's
+       largest difference (9.4 ps) had been seen.
+     - minor
+     - The difference comes from the context in which the model writer
+       times each input; the check now times inputs in that context and
+       holds the rest to 5 ps, from the size of each remaining term
+       (scripts/model_check.tcl).
+     - ``make model-check`` and its self-test on each revision.
+   * - P6
+     - The grade's static drop (0.219%) was 2.4 times the base's for 1.22
+       times the power.
+     - minor
+     - Located in run 15: a rail end fed from one side by the macro edge,
+       a large clock buffer at its far end, and the solver's sliver
+       resistances.
+     - Run 15's record, and each attempt's sign-off drop.
+   * - C1
+     - The proposal's table gave how often each register's output changes,
+       not how often it loads, so the rule of loads in well under half of
+       the cycles was not shown.
+     - minor
+     - Each enable counted in an RTL run of the workload
+       (scripts/enable_census.sh): words 5.2%, writers 0.65%, the others
+       a few times a frame pair.
+     - ``make grade-enable-census`` (run 15).
+   * - C2
+     - The saving was overstated: 1,921 flops, not 2,000, at about
+       5.0 uW, and the leaf buffers' share is in the clock network that
+       lever 1 also counts.
+     - minor
+     - Estimate counted with the flops alone, 9.1 mW, and the costs not
+       counted are named.
+     - Run 15's estimates against each attempt's measured groups.
+   * - C3
+     - The change left out the plan's SRAM reads that the function does
+       not use, with no reason.
+     - minor
+     - Counted in the census and answered by the hit-map change (H1 to
+       H3).
+     - Runs 15 and 18.
+   * - C4
+     - No slack was stated for the enables, which a gate's early clock
+       can cost about 0.6 ns, inside the setup repair margin.
+     - minor
+     - Each gate's enable read at both corners with the sign-off
+       parasitics (``make grade-gate-enables``): worst setup +0.96 ns,
+       worst hold +0.38 ns.
+     - Run 18.
+   * - H1
+     - A projector read dropped because the merge result two ahead would be
+       written next cycle is wrong if a clear holds port B through that
+       cycle.
+     - serious, as reviewed
+     - Can't occur: a grant needs ``clearing`` low, so only a clear starting
+       next cycle can take port B, and ``clear_req`` excludes that term.
+       The reasoning is in the RTL's comment and the specification.
+     - The read check assertion below, in every testbench run.
+   * - H2
+     - The new terms feed only the macro's enables, which scan can't
+       observe, so a stuck-at fault in them passes production test.
+     - minor
+     - Not changed: every macro input's logic (addresses, enables) is in
+       the same class in the released design. Listed as a test gap.
+     - None.
+   * - H3
+     - Eleven identical testbench logs don't show that no used read is
+       dropped, since a stale count may not change a class.
+     - minor
+     - An RTL assertion in the hit map: the merge takes the read register
+       only for a read issued two cycles before. It fired on a copy that
+       drops reads of the word in flight for any address.
+     - Every testbench run on the grade's RTL.
