@@ -610,17 +610,27 @@ synthesis effort             medium      high          deeper search on the miss
 setup repair margin          0           0.15 ns       the router's estimate read the base's
                                                        setup 0.11 ns better than sign-off
 transition repair margin     0           10%           sign-off's parasitics read slews higher
-tree skew bound              0.15 ns     0.10 ns       the base came out at 0.21 ns, against
-                                                       an aim of 0.2 ns
-SRAM branch trim buffer      buf_4       buf_1         the register tree came out 0.04 ns later,
-                                                       which took the lead to 0.92 ns
+tree skew bound              0.15 ns     0.10 ns       the base came out at 0.21 ns, and the
+                                                       grade's gated tree at 0.21 ns with 0.14 ns,
+                                                       against an aim of 0.2 ns
+SRAM branch trim cell        buf_4       dlygate4sd1   the gates add two or three levels to the
+                                                       register tree, which took the lead to
+                                                       0.91 ns with a ``buf_1``
+power recovery               none        every path    38,251 of 40,839 logic cells had over 1 ns
+                                         with slack    of slack; drivers of nets over 250 um keep
+                                                       their size, and transition and setup are
+                                                       repaired again after it
 gate-copy enable buffer      none        buf_8         the enables of the hit-map banks' gate
                                                        copies run up to 1,100 um, and extraction
                                                        read them at 0.79 ns
 ===========================  ==========  ============  ========================================
 
-No RTL change was needed. The checker's one spare cycle (11 of the 12
-that the requirements allow, section Pipeline and latency) stays unused.
+No RTL change was needed for timing. The checker's one spare cycle (11
+of the 12 that the requirements allow, section Pipeline and latency)
+stays unused. The grade's RTL is the released RTL with the power patch
+of section Power at 135 MHz, which make applies to a copy
+(patches/occ_135_power.patch, build/rtl_135) that the grade's design file
+names.
 
 At-speed test
 ~~~~~~~~~~~~~
@@ -642,35 +652,117 @@ SDC is part of the hand-off.
 Results
 ~~~~~~~
 
-The grade's whole sign-off (run 13, ``make signoff-grade``) against the
-base's (run 09), at the slow corner unless named otherwise:
+The grade's whole sign-off (run 18 with its power patch, as released in
+1.2) against the base's (run 09) and the grade as first released (run 13),
+at the slow corner unless named otherwise:
 
-=================================  ===================  ===================
-figure                             base, run 09         grade, run 13
-=================================  ===================  ===================
-``clk`` period                     8.695 ns             7.407 ns
-setup, function (and at-speed)     +0.972 ns            +0.417 ns
-setup, shift and capture           +26.1 ns             +25.8 ns
-hold, fast corner, every mode      +0.079 ns at 40 ps   +0.064 ns at 60 ps
-hold, slow corner, every mode      +0.228 ns at 40 ps   +0.247 ns at 60 ps
-worst transition                   1.165 ns (1.2)       0.691 ns (0.8)
-``scan_en``, ``test_mode``         0.722, 0.044 ns      0.411, 0.045 ns
-register skew                      0.212 ns             0.108 ns
-``clk`` latency, slow / fast       1.86 / 0.76 ns       1.88 / 0.79 ns
-SRAM lead, slow / fast             0.88 / 0.34 ns       0.85 / 0.36 ns
-hold buffers, share of cell area   0.29%                0.47%
-workload power, typical            58.8 mW              71.7 mW
-clock power, typical               12.0 mW              17.0 mW
-static drop                        0.091% (1.10 mV)     0.219% (2.63 mV)
-cells after synthesis (logic)      39,624 (37,579)      39,386 (37,618)
-placed standard-cell area          785,178 um2          788,990 um2
-=================================  ===================  ===================
+=================================  ===================  ===================  ===================
+figure                             base, run 09         grade, run 13        grade, run 18
+=================================  ===================  ===================  ===================
+``clk`` period                     8.695 ns             7.407 ns             7.407 ns
+setup, function (and at-speed)     +0.972 ns            +0.417 ns            +0.444 ns
+setup, shift and capture           +26.1 ns             +25.8 ns             +25.3 ns
+hold, fast corner, every mode      +0.079 ns at 40 ps   +0.064 ns at 60 ps   +0.055 ns at 60 ps
+hold, slow corner, every mode      +0.228 ns at 40 ps   +0.247 ns at 60 ps   +0.271 ns at 60 ps
+worst transition                   1.165 ns (1.2)       0.691 ns (0.8)       0.789 ns (0.8)
+``scan_en``, ``test_mode``         0.722, 0.044 ns      0.411, 0.045 ns      0.613, 0.047 ns
+register skew                      0.212 ns             0.108 ns             0.154 ns
+``clk`` latency, slow / fast       1.86 / 0.76 ns       1.88 / 0.79 ns       1.96 / 0.82 ns
+SRAM lead, slow / fast             0.88 / 0.34 ns       0.85 / 0.36 ns       0.84 / 0.35 ns
+hold buffers, share of cell area   0.29%                0.47%                0.57%
+workload power, typical            58.8 mW              71.7 mW              54.4 mW
+clock power, typical               12.0 mW              17.0 mW              13.5 mW
+static drop                        0.091% (1.10 mV)     0.219% (2.63 mV)     0.091% (1.09 mV)
+cells after synthesis (logic)      39,624 (37,579)      39,386 (37,618)      35,719 (34,398)
+placed standard-cell area          785,178 um2          788,990 um2          769,997 um2
+=================================  ===================  ===================  ===================
 
-No endpoint of the grade comes within 0.4 ns of its limit. The worst
-paths are the forward checker's round take (+0.417 ns) and the backward
-hit map's SRAM reads (+0.442 ns); ports keep +0.608 ns. The lead is the
-clock tree report's (``make grade-clock-report-final``), and the other
-timing figures are the sign-off command's.
+No endpoint of the grade comes within 0.44 ns of its limit. The lead is
+the clock tree report's (``make grade-clock-report-final``), and the
+other timing figures are the sign-off command's.
+
+Power at 135 MHz
+~~~~~~~~~~~~~~~~
+
+The grade's power budget is 64.5 mW at the typical corner with the
+workload, 10% under run 13's 71.7 mW, at the same function, limits and
+outline. We split run 13's sign-off power before changing anything
+(run 15):
+
+=============  =======  =============================================
+group          mW       what draws it
+=============  =======  =============================================
+registers      32.1     6,262 scan flops, about 5 uW each of clock-pin
+                        power whether they load or hold
+macros         18.8     four field banks at 2.63 mW, four hit-map
+                        banks at 2.07 mW
+clock network  17.0     11 levels; 119 ``buf_16``, 346 ``buf_8`` and
+                        648 ``buf_4``, sized for a bound of 0.10 ns
+logic          3.8      38,251 of 40,839 cells with over 1 ns of slack
+=============  =======  =============================================
+
+Counting the enables in an RTL run of the workload gave the register
+groups that load in a small share of cycles, and counting the hit-map
+reads showed that the merge discards 93.5% of the projector's reads in
+favour of a newer value. Each lever was estimated before any run, and
+measured in the runs that followed (runs 16 to 18):
+
+================================  =========  =========  ==========================================
+lever                             estimate   measured   notes
+================================  =========  =========  ==========================================
+tree skew bound 0.14 ns           0.6 mW     2.75 mW    routed skew 0.211 ns once the gates were
+                                                        in, so the bound stayed 0.10 ns
+power recovery                    0.3 mW     none       the repairs after it spent what it took
+clock gates (21)                  9.1 mW     13.1 mW    registers 9.6 mW, clock network 3.2 mW
+hit-map reads not issued          3.9 mW     3.9 mW     port A enabled 5.4% of cycles, not 45%
+================================  =========  =========  ==========================================
+
+The gates are ``clock_gate`` wrappers whose enable is the condition that
+loaded the registers before, and whose test enable is ``scan_en``. In
+function and at-speed modes each gate follows its enable, and in shift
+every gate is open. Every register loads in the same cycles as before.
+
+==============================================  =====  ========================  =====
+registers (gates)                               flops  enable                    share
+==============================================  =====  ========================  =====
+upconverter ``current_*``, ``previous_*`` (4)   640    ``transfer``              5.2%
+upconverter ``next_top`` (4)                    256    a word lands for the top  5.2%
+upconverter ``next_bottom`` (4)                 256    a word lands for the      5.2%
+                                                       bottom
+writers' low halves (2)                         64     an even beat is taken     0.65%
+writers' words, addresses, banks (2)            148    an odd beat is taken      0.65%
+output FIFO (1)                                 264    ``push``                  0
+configuration shadow (1)                        77     ``config_take``           3 cycles
+status sender's held data (1)                   70     its ``launch``            2 cycles
+``act`` (1)                                     76     ``start``                 1 cycle
+``status`` (1)                                  70     ``start`` or ``finish``   2 cycles
+==============================================  =====  ========================  =====
+
+A gate's clock arrives about 0.8 ns before its registers' at the slow
+corner, so its enable has that much less time; the worst enable keeps
++0.96 ns (the backward writer's word gate, from the ``bwd_valid`` port),
+and the upconverters' ``transfer`` gates +1.15 to +1.80 ns (run 18,
+``make grade-gate-enables``). The gates put two or three levels more into
+the register tree (13), and the SRAM branch's trim is a delay cell to
+keep the lead within 0.7 to 0.9 ns.
+
+A projector read of a hit-map bank is not issued when, at issue, the
+merge is already known to take a newer value than the read: a port B
+write to the same word in that cycle, the request ahead to the same word
+(``merge_own``), or the merge result of the request two ahead, which port
+B writes in the next cycle (``flight_match``). A grant needs ``clearing``
+low, so only a clear that starts in the next cycle can take port B from
+that result, and a pending ``clear_req`` leaves the third case out. The
+projector is never granted while a clear runs. An assertion in the hit
+map checks in every simulation that the merge takes the read register
+only for a read that was issued.
+
+The grade's static drop fell from 2.63 to 1.09 mV. Run 13's worst spot was
+a ``buf_16`` of the backward direction's tree at the far end of a rail
+that the grid feeds from one side only, where the rows stop at
+``u_bwd_field.u_bank1``; about 1.9 mV of it came from the drop solver's
+narrow slices where pin shapes of adjacent rows nearly meet. The rail
+ends at both macro edges are unchanged.
 
 Units
 -----
