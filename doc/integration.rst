@@ -52,15 +52,16 @@ for VDD straps at y = 37.5 + 150 k um and VSS straps at y = 112.5 + 150 k um
 the chip's own grid above them belongs to the chip's budget.
 
 At the typical corner the workload draws about 59 mW, of which 16 mW in the
-SRAMs and 12 mW in the clock trees (run 09). The 135 MHz grade draws about
-72 mW, of which 19 mW in the SRAMs and 17 mW in the clock trees (run 13).
+SRAMs and 12 mW in the clock trees (run 09). The 135 MHz grade draws
+54.4 mW, of which 14.9 mW in the SRAMs and 13.5 mW in the clock trees
+(run 18); release 1.1's grade drew 71.7 mW (run 13).
 
 Clocks and resets
 -----------------
 
 ``clk`` (8.695 ns, 7.407 ns in the 135 MHz grade) and ``hclk`` (20 ns) are
 asynchronous. The block's own trees give these mean latencies from the pins
-to the registers (the sign-off command's figures of runs 09 and 13), the
+to the registers (the sign-off command's figures of runs 09 and 18), the
 same in the base and the ECO revision, since the ECO touched no clock cell:
 
 =================  ========  ========  ========
@@ -68,8 +69,8 @@ clock              slow      typical   fast
 =================  ========  ========  ========
 ``clk``, base      1.86 ns   1.16 ns   0.76 ns
 ``hclk``, base     0.63 ns   0.39 ns   0.26 ns
-``clk``, grade     1.88 ns   1.18 ns   0.79 ns
-``hclk``, grade    0.72 ns   0.45 ns   0.31 ns
+``clk``, grade     1.96 ns   1.23 ns   0.82 ns
+``hclk``, grade    0.73 ns   0.46 ns   0.32 ns
 =================  ========  ========  ========
 
 The port budgets of the stream and AHB interfaces count from the mean
@@ -77,7 +78,7 @@ clock arrival at the registers, so the chip's clock tree must balance the
 block's ``clk`` pin against the interpolator's and the estimator's
 registers with these latencies included. The SRAM clock pins are clocked
 0.88 ns (slow) and 0.34 ns (fast) ahead of the registers inside the block
-(0.85 and 0.36 ns in the grade), which the chip does not see.
+(0.84 and 0.35 ns in the grade), which the chip does not see.
 
 ``rst_n`` may be asserted at any time. It is released inside the block
 through a two-stage synchronizer on ``clk``. ``hresetn`` must be released
@@ -101,13 +102,22 @@ tester must hold ``rst_n`` high from the last shift cycle through the
 capture pulse, since with ``test_mode`` high it reaches the core
 registers directly.
 
+Since release 1.2 the grade has 21 more clock gates (specification, Power
+at 135 MHz). Their test enable is ``scan_en``, as for the three gates
+before them, so shift clocks every register. In capture and at-speed
+mode ``scan_en`` is low and each gate follows its own enable, so a
+pattern loads a gated register only where its enable is set in the
+pattern, and the enables' paths are tested at speed. The chains, their
+lengths and the ports are unchanged.
+
 Revisions
 ---------
 
 Three revisions of the block are delivered. They have the same outline,
 pins, pin order, macro places and function. The base and the ECO revision
 also share their clock tree and nearly every cell, while the 135 MHz grade
-is built afresh from synthesis and drops into the same place in the chip:
+is built afresh from synthesis, with an RTL patch of its own for power
+since release 1.2, and drops into the same place in the chip:
 
 ===========  ===================================  ======================================
 revision     for                                  limits
