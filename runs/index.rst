@@ -24,6 +24,11 @@ run  date        commit    stage reached  WNS (ns)   TNS (ns)  hold (ns)  overfl
 12   2026-12-21  3f8665a   trial, 7.407   -0.317     -0.975    --         --        --   --
 13   2026-12-21  58f1b4e   135 sign-off   +0.417     0.000     +0.064     0         0    788,990
 14   2026-12-21  efad51e   release, all   as 09-13   0.000     as 09-13   0         0    as 09-13
+15   2026-12-21  3c62302   power          --         --        --         --        --   --
+16   2026-12-21  5ba4fad   135 attempt 1  +0.364     0.000     +0.068     0         --   --
+17   2026-12-21  edbbebe   135 attempt 2  +0.482     0.000     +0.065     0         0    752,394
+18   2026-12-21  4e413e4   135 sign-off   +0.444     0.000     +0.055     0         0    769,997
+19   2026-12-21  187ac9e   release 1.2    as 09-18   0.000     as 09-18   0         0    as 09-18
 ===  ==========  ========  =============  =========  ========  =========  ========  ===  ==========
 
 From run 04 on, WNS, TNS and hold are the sign-off command's, with
@@ -34,8 +39,9 @@ parasitics (hold with 0.06 ns of uncertainty). Run 10 is the ECO revision
 of run 09's base, with its own limits. Run 12 times run 09's routed base at the 135
 MHz grade's period, and run 13 is the grade (level ``occ_135``, 7.407 ns,
 the production limits), built afresh and signed off. runs/signoff.csv
-holds the main figures of runs 09 (``occ``), 10 (``occ_eco``) and 13
-(``occ_135``) for the sign-off command's record check. Run 14 rebuilt and
+holds the main figures of runs 09 (``occ``), 10 (``occ_eco``) and 18
+(``occ_135``, run 13's until run 18) for the sign-off command's record
+check. Run 14 rebuilt and
 signed off all three for release 1.1, with the figures of runs 09, 10 and
 13.
 
@@ -43,4 +49,13 @@ Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_row_budget.rst, r04_first_route.rst, r05_signoff.rst, r06_freeze.rst,
 r07_eco_trial.rst, r08_clock_tree.rst, r09_base_closure.rst,
 r10_eco_revision.rst, r11_release.rst, r12_grade_trial.rst,
-r13_grade_closure.rst, r14_release.rst.
+r13_grade_closure.rst, r14_release.rst, r15_power_breakdown.rst,
+r16_power_sizing_tree.rst, r17_power_gates.rst, r18_power_closure.rst,
+r19_release.rst.
+
+Run 15 splits run 13's sign-off power by group, unit, clock level and
+register group, with the enables counted in an RTL run. Runs 16 to 18 are
+the three attempts at the grade's power goal: run 16 judged by the
+sign-off's slack, electrical, clocks, power and IR checks, runs 17 and 18
+by whole sign-offs. Run 19 rebuilt and signed off all three revisions for
+release 1.2, the grade with run 18's figures.
