@@ -12,7 +12,8 @@ from run 17's reports:
   register only for an issued read. On a copy that dropped every read
   behind a request in flight, whatever its address, it fired in the
   smoke, merge and workload runs; on the patch, all eleven runs passed
-  with 1,250,856 cycles a frame pair.
+  with 1,250,856 cycles a frame pair, in Verilator (``make grade-bench``)
+  and in the simulator with four states.
 - The drivers of nets over 250 um keep their size through power
   recovery (run 17's one net over the transition limit).
 - Tree skew bound 0.10 ns and an ``sg13g2_dlygate4sd1_1`` as the SRAM
@@ -40,7 +41,8 @@ synthesis) and signed off whole with ``make signoff-grade`` (28 minutes):
 ``SIGNOFF FAIL occ_135`` with 31 checks passed and only the record
 failing, because runs/signoff.csv still held run 13's figures. They were
 renewed from this run (commit 187ac9e), and the release run (run 19)
-gave ``SIGNOFF PASS`` on the same layout. The project's own checks all
+gave ``SIGNOFF PASS occ_135`` on a rebuild with the same DEF and GDS
+checksums. The project's own checks all
 passed: floorplan and macro places against the base's routed DEF, scan
 chains and the scan enable tree, scan shift through all eight chains,
 the four-state reset check on the synthesized and routed netlists,
