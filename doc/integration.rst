@@ -148,9 +148,15 @@ Hand-off views
 (``make grade-handoff``). Each set is checked against itself (ports, pins,
 arcs and the order of the corners), and each timing model against flat
 timing of its routed block at its corner (``make model-check``: input
-setup and hold and clock to output of every timed port within 10 ps; the
-largest difference is 9.4 ps, the base's ``haddr[10]`` setup at the slow
-corner, and 6.0 and 5.2 ps in the ECO revision and the grade).
+setup and hold and clock to output of every timed port within 5 ps, with
+each input timed in the context in which the model writer times it, the
+other inputs at the design's transition limit for setup and at 0 for
+hold). The largest differences are 2.4, 2.4 and 2.1 ps at the slow corner
+in the base, the ECO revision and the grade (release 1.2). That context
+raises the models' setup requirements of the AHB address inputs by up to
+9.1 ps (``haddr[10]``, base) over a drive of ``sg13g2_buf_4``, since their
+decode shares gates, so for a sharper drive the models are up to
+9.1 ps pessimistic.
 
 ==============================  ==========================================================
 view                            contents
