@@ -22,7 +22,7 @@ RTL_FILES ?= rtl/occ_pkg.sv $(filter-out rtl/occ_pkg.sv,$(sort $(wildcard rtl/*.
 endif
 
 # The netlist is rebuilt when the content of its inputs changes, not their dates.
-SYNTH_INPUTS = $(RTL_FILES) $(filter-out constraints/occ_eco_% constraints/occ_135_%,$(wildcard constraints/*.sdc)) \
+SYNTH_INPUTS = $(RTL_FILES) $(filter-out constraints/occ_eco_% constraints/occ_135_% constraints/occ_compact_%,$(wildcard constraints/*.sdc)) \
                tools/synth.tcl tools/tools.mk $(SYNTH_EXTRA_INPUTS)
 # A variant names its own constraints (SYNTH_SDC, SYNTH_EXTRA_INPUTS) and effort; the base leaves the
 # effort to the script's default. A variant whose RTL make writes names that step in SYNTH_PREREQUISITES.
