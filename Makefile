@@ -20,11 +20,13 @@ all: place
 # inputs and is rewritten only when they differ.
 # The base reads the base's constraints alone, so that the ECO revision's and the speed grade's files
 # never rebuild it.
-BASE_SDC = $(filter-out constraints/occ_eco_% constraints/occ_135_%,$(wildcard constraints/*.sdc))
+BASE_SDC = $(filter-out constraints/occ_eco_% constraints/occ_135_% constraints/occ_compact_%,$(wildcard constraints/*.sdc))
+# A level with spare cells names their script in FLOORPLAN_EXTRA_INPUTS.
+FLOORPLAN_EXTRA_INPUTS ?=
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(BASE_SDC) tools/tools.mk tools/router_settings.tcl flow/config.mk \
                    $(filter-out flow/config.mk,$(FLOW_CONFIG)) \
                    flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
-                   flow/scan_swap.tcl flow/pdn.tcl flow/capture.tcl
+                   flow/scan_swap.tcl flow/pdn.tcl flow/capture.tcl $(FLOORPLAN_EXTRA_INPUTS)
 PLACE_INPUTS = $(BUILD_DIR)/floorplan.md5 flow/scan_stitch.tcl flow/release.tcl flow/report_place.tcl
 
 define STAMP
@@ -51,7 +53,7 @@ $(BUILD_DIR)/floorplan.def: $(BUILD_DIR)/floorplan.md5
 	$(call RUN_LOGGED,$(BUILD_DIR)/floorplan.log,$(FLOW) 2_floorplan.odb.def)
 	cp $(FLOW_RESULTS)/2_floorplan.odb $(BUILD_DIR)/floorplan.odb
 	cp $(FLOW_RESULTS)/2_floorplan.odb.def $@
-	@grep -h '^Outline:\|^Floorplan:\|^Scan swap:\|^Read registers:' $(FLOW_LOGS)/2_*.log
+	@grep -h '^Outline:\|^Floorplan:\|^Scan swap:\|^Read registers:\|^Spare cells:\|^Power grid:' $(FLOW_LOGS)/2_*.log
 
 # PLACEMENT
 place: $(BUILD_DIR)/place.def
@@ -332,7 +334,9 @@ $(BUILD_DIR)/congestion.png: $(BUILD_DIR)/final.def flow/picture_congestion.tcl
 # FLOORPLAN CHECK
 # REFERENCE_DEF, where set, names the layout whose macro places a revision must keep.
 REFERENCE_DEF ?=
-CHECK_FLOORPLAN = LEF_FILES="$(LAYOUT_LEFS)" CONFIG=flow/config.mk NETLIST=$(SYNTH_NETLIST) REFERENCE_DEF=$(REFERENCE_DEF) \
+# The check reads the level's own settings (FLOOR_CONFIG, the level's flow configuration unless named).
+FLOOR_CONFIG ?= $(FLOW_CONFIG)
+CHECK_FLOORPLAN = LEF_FILES="$(LAYOUT_LEFS)" CONFIG=$(FLOOR_CONFIG) NETLIST=$(SYNTH_NETLIST) REFERENCE_DEF=$(REFERENCE_DEF) \
   $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD_DIR)/place.def
@@ -426,6 +430,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	exit $$status
 
 signoff-base: final power-sources handoff reports
@@ -582,10 +587,79 @@ signoff-grade: FORCE
 	done; \
 	exit $$status
 
+# COMPACT DERIVATIVE
+# The derivative is a variant of the flow in a build folder of its own, from the released RTL without a
+# patch, with its own constraints (constraints/occ_compact_*.sdc, the production limits) and settings
+# (flow/config_compact.mk): its own outline, band and channels, power grid and spare cells, and the
+# base's pins, pin order, macro rows, scan and SRAM clock branch. 'make compact-TARGET' makes any target
+# of this file for it, such as compact-final.
+COMPACT_DIR ?= build/occ_compact
+COMPACT_MODES = func shift capture
+COMPACT_SDC = $(COMPACT_MODES:%=constraints/occ_compact_%.sdc) constraints/occ_func.sdc constraints/occ_shift.sdc \
+  constraints/occ_capture.sdc constraints/occ_common.sdc constraints/occ_test.sdc
+COMPACT_VARIABLES = BUILD_DIR=$(COMPACT_DIR) FLOW_CONFIG=flow/config_compact.mk SYNTH_SDC=constraints/occ_compact_func.sdc \
+  SYNTH_EXTRA_INPUTS="$(COMPACT_SDC)" BASE_SDC="$(COMPACT_SDC)" FLOORPLAN_EXTRA_INPUTS=flow/spare_cells.tcl \
+  SDC_PREFIX=occ_compact_ REVISION_SDC="$(COMPACT_SDC)" HANDOFF_MODES="$(COMPACT_MODES)" \
+  CENSUS_SDC=constraints/occ_compact_func.sdc CENSUS_SPEF=$(SIGNOFF_OUT)/occ_compact/parasitics/slow_1p08V_125C.spef \
+  SCAN_TRANSITION_LIMIT=0.8 SCAN_TRANSITION_LAYOUT=$(SIGNOFF_OUT)/occ_compact/layout/final.def \
+  SCAN_TRANSITION_SPEF_DIR=$(SIGNOFF_OUT)/occ_compact/parasitics SCAN_TRANSITION_SDC=constraints/occ_compact_func.sdc \
+  CLOCK_REPORT_SDC=constraints/occ_compact_func.sdc CLOCK_REPORT_FINAL_SPEF_DIR=$(SIGNOFF_OUT)/occ_compact/parasitics \
+  GATE_ENABLE_SPEF_DIR=$(SIGNOFF_OUT)/occ_compact/parasitics GATE_ENABLE_SDC=constraints/occ_compact_func.sdc \
+  BREAKDOWN_SIGNOFF=$(SIGNOFF_OUT)/occ_compact BREAKDOWN_SDC=constraints/occ_compact_func.sdc
+
+compact-%: FORCE
+	@$(MAKE) --no-print-directory $(COMPACT_VARIABLES) $*
+
+# REGION CENSUS
+# Cell area by unit and region, and routed wires across each region, of a layout (scripts/region_census.py):
+# the figures from which the derivative's band and channels are sized.
+REGION_DEF ?= $(LAYOUT_DIR)/final.def
+
+.PHONY: region-census
+region-census:
+	@mkdir -p $(LAYOUT_DIR)/census
+	python3 scripts/region_census.py $(REGION_DEF) --lefs $(LAYOUT_LEFS) > $(LAYOUT_DIR)/census/regions.txt \
+	  || { cat $(LAYOUT_DIR)/census/regions.txt; exit 1; }
+	@cat $(LAYOUT_DIR)/census/regions.txt
+
+# The floorplan check reads each level's targets from that level's settings, so the base's placed layout
+# must fail under the derivative's settings and the derivative's under the base's.
+.PHONY: check-floorplan-level-selftest
+check-floorplan-level-selftest:
+	@mkdir -p $(COMPACT_DIR)/checks
+	@if $(MAKE) --no-print-directory check-floorplan FLOOR_CONFIG=flow/config_compact.mk \
+	  > $(COMPACT_DIR)/checks/level_base.log 2>&1; then \
+	  echo "check-floorplan-level-selftest: the base passed the derivative's targets"; exit 1; fi
+	@grep '^FAIL utilization\|^FAIL fixed outline' $(COMPACT_DIR)/checks/level_base.log \
+	  || { tail -5 $(COMPACT_DIR)/checks/level_base.log; exit 1; }
+	@if $(MAKE) --no-print-directory $(COMPACT_VARIABLES) check-floorplan FLOOR_CONFIG=flow/config.mk \
+	  > $(COMPACT_DIR)/checks/level_compact.log 2>&1; then \
+	  echo "check-floorplan-level-selftest: the derivative passed the base's targets"; exit 1; fi
+	@grep '^FAIL utilization\|^FAIL fixed outline' $(COMPACT_DIR)/checks/level_compact.log \
+	  || { tail -5 $(COMPACT_DIR)/checks/level_compact.log; exit 1; }
+	@echo "check-floorplan-level-selftest: each level's layout was refused under the other level's targets"
+
+# The derivative's sign-off: its GDS with feed points, hand-off views and reports, the whole sign-off run
+# and the project's own checks, the spare-cell census among them.
+COMPACT_SIGNOFF_CONFIG ?= signoff/occ_compact.toml
+COMPACT_CHECKS = check-floorplan check-floorplan-routed scan-shift xprop hold-share scan-transition clock-report-final \
+  model-check spare-census
+
+.PHONY: signoff-compact
+signoff-compact: FORCE
+	@status=0; \
+	$(MAKE) --no-print-directory final || status=1; \
+	$(MAKE) --no-print-directory $(COMPACT_VARIABLES) final power-sources handoff reports || exit 1; \
+	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/occ_compact || status=1; \
+	for check in $(COMPACT_CHECKS); do \
+	  $(MAKE) --no-print-directory $(COMPACT_VARIABLES) $$check || status=1; \
+	done; \
+	exit $$status
+
 # CHECKSUMS
 # Each revision's final DEF, and its GDS with the date stamps of the library and cell headers left out,
 # so that a rebuild can be compared with a release.
-REVISION_DIRS = $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR)
+REVISION_DIRS = $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR) $(COMPACT_DIR)
 GDS_CHECKSUM = python3 scripts/gds_checksum.py
 
 .PHONY: checksums gds-checksum-selftest

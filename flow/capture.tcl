@@ -1,8 +1,8 @@
 # READ REGISTERS
 # Every SRAM read lands in a register at the macro's pin edge, because clock to DOUT leaves about
 # 1.2 ns of the cycle. The register on each DOUT pin is put in the rows next to the pins, in pin
-# order, and held there (FIRM) through placement. Beyond these rows a partial blockage keeps sites
-# free for the revision's hold buffers on the SRAM inputs.
+# order, and held there (FIRM) through placement. Where the level keeps ECO room (ECO_ROOM), a partial
+# blockage beyond these rows keeps sites free for a revision's hold buffers on the SRAM inputs.
 set block [ord::get_db_block]
 set placed 0
 set eco_depth [ord::microns_to_dbu 30.0]
@@ -74,6 +74,8 @@ foreach macro [$block getInsts] {
   } else {
     set eco_box [list [$box xMin] [$far_row yMax] [$box xMax] [expr {[$far_row yMax] + $eco_depth}]]
   }
-  create_blockage -region [lmap value $eco_box { ord::dbu_to_microns $value }] -max_density 50
+  if {$::env(ECO_ROOM)} {
+    create_blockage -region [lmap value $eco_box { ord::dbu_to_microns $value }] -max_density 50
+  }
 }
 puts "Read registers: $placed placed at their macros' pins"

@@ -43,6 +43,18 @@ export OR_SEED = 1
 export DIE_AREA = 0 0 2215.20 1583.82
 export CORE_AREA = 16.32 11.34 2198.88 1572.48
 export KEEPOUT_SIZE = 200
+# The floorplan check holds a level to its own starting utilization (scripts/check_floorplan.tcl).
+export START_UTILIZATION = 54
+# Band and channels (flow/floorplan.tcl): a band of 490 um, and channels of at least 60 um for the
+# hit-map logic. ECO_ROOM keeps sites free for a revision's repeaters and hold buffers. The south pins
+# have clk at the die's middle, with the bus west of it and test east.
+export BAND_HEIGHT = 490
+export CHANNEL_FLOOR = 60
+export ECO_ROOM = 1
+export SOUTH_PIN_GROUP = clocks_at_middle
+# No spare cells at this level.
+export SPARE_PITCH = 0
+export SPARE_CELLS =
 # The rows end MACRO_HALO (x, y in um) short of every macro. The macro step gets no halo, because it
 # would otherwise fill the channels between macro rows with soft blockages.
 export MACRO_HALO = 4 8
@@ -56,6 +68,8 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 # SCAN, POWER GRID AND READ REGISTERS
 export PRE_PDN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# TopMetal1 strap pitch and offset (flow/pdn.tcl).
+export PDN_STRAPS = 75.6 30.0
 export POST_PDN_TCL = $(FLOW_DIR)/capture.tcl
 
 # PLACEMENT

@@ -55,13 +55,15 @@ set hitmap_height [ord::dbu_to_microns [[$fwd_hitmap0 getMaster] getHeight]]
 # ROWS
 # Four macro rows, north to south: forward hit map, forward field, backward field, backward hit map.
 # Every macro has its pins on its bottom edge, so the north rows stay R0 and the south rows are
-# mirrored: the field banks face the centre band and the hit maps face the channels. The band keeps
-# its height and the two channels share what is left.
-set band_height 490.0
+# mirrored: the field banks face the centre band and the hit maps face the channels. The band takes
+# the level's height (BAND_HEIGHT) and the two channels share what is left, each at least CHANNEL_FLOOR.
+set band_height $::env(BAND_HEIGHT)
+set channel_floor $::env(CHANNEL_FLOOR)
 set core_height [expr {$core_top - $core_bottom}]
 set channel_height [expr {($core_height - 2 * $field_height - 2 * $hitmap_height - $band_height) / 2}]
-if {$channel_height < 60.0} {
-  error [format "floorplan: the channels are %.1f um high, too low for the hit-map logic" $channel_height]
+if {$channel_height < $channel_floor} {
+  error [format "floorplan: the channels are %.1f um high, under the floor of %.1f um for the hit-map logic" \
+    $channel_height $channel_floor]
 }
 
 set north_outer [expr {$core_top - $hitmap_height}]
@@ -120,16 +122,19 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 
 # ECO ROOM
-# Partial blockages keep sites free where the revision's repeaters will go: along the middle of the
-# centre band, where the opposite-field data crosses between the two halves, and down the corridor.
-# The room at the macro pins is left beyond the read registers, once they are placed.
-set crossing_strip 20.0
-set band_middle [expr {($band_bottom + $band_top) / 2}]
-create_blockage -region [list $core_left [expr {$band_middle - $crossing_strip / 2}] \
-  $core_right [expr {$band_middle + $crossing_strip / 2}]] -max_density 30
-set core_middle [expr {($core_left + $core_right) / 2}]
-create_blockage -region [list [expr {$core_middle - $crossing_strip / 2}] $core_bottom \
-  [expr {$core_middle + $crossing_strip / 2}] $north_inner] -max_density 30
+# Where the level keeps ECO room (ECO_ROOM), partial blockages keep sites free where a revision's
+# repeaters will go: along the middle of the centre band, where the opposite-field data crosses between
+# the two halves, and down the corridor. The room at the macro pins is left beyond the read registers,
+# once they are placed.
+if {$::env(ECO_ROOM)} {
+  set crossing_strip 20.0
+  set band_middle [expr {($band_bottom + $band_top) / 2}]
+  create_blockage -region [list $core_left [expr {$band_middle - $crossing_strip / 2}] \
+    $core_right [expr {$band_middle + $crossing_strip / 2}]] -max_density 30
+  set core_middle [expr {($core_left + $core_right) / 2}]
+  create_blockage -region [list [expr {$core_middle - $crossing_strip / 2}] $core_bottom \
+    [expr {$core_middle + $crossing_strip / 2}] $north_inner] -max_density 30
+}
 
 # PINS
 # Field streams enter the centre band from the west, the forward one in its north half, and the
@@ -186,11 +191,37 @@ place_column $west_north $side_layer 0 [expr {$band_top - $band_quarter}] $side_
 place_column $west_south $side_layer 0 [expr {$band_bottom + $band_quarter}] $side_pitch $side_track $pin_length $pin_width
 place_column $east $side_layer $die_right [expr {($band_bottom + $band_top) / 2}] $side_pitch $side_track $pin_length $pin_width
 
-set die_middle [expr {$die_right / 2}]
+# The south group is bus, clocks and test, 20 um apart, with clk at the anchor. SOUTH_PIN_GROUP puts the
+# anchor at the die's middle (clocks_at_middle), or centres the whole group on the corridor between the
+# south hit-map banks (centred), which keeps every pin clear of the banks and their halos on a narrower die.
 set group_gap 20.0
 set bus [lsort -dictionary $bus]
-place_row $bus $south_layer [expr {$die_middle - $group_gap - [llength $bus] * $south_pitch}] \
+switch -- $::env(SOUTH_PIN_GROUP) {
+  clocks_at_middle {
+    set anchor [expr {$die_right / 2}]
+  }
+  centred {
+    set corridor_middle [expr {([ord::dbu_to_microns [[$bwd_hitmap0 getBBox] xMax]] + \
+      [ord::dbu_to_microns [[$bwd_hitmap1 getBBox] xMin]]) / 2}]
+    set group_first [expr {-$group_gap - [llength $bus] * $south_pitch}]
+    set group_last [expr {$group_gap + ([llength $test] - 1) * $south_pitch}]
+    set anchor [expr {$corridor_middle - ($group_first + $group_last) / 2}]
+  }
+  default {
+    error "floorplan: SOUTH_PIN_GROUP is $::env(SOUTH_PIN_GROUP), not clocks_at_middle or centred"
+  }
+}
+place_row $bus $south_layer [expr {$anchor - $group_gap - [llength $bus] * $south_pitch}] \
   $south_pitch $south_track $pin_length $pin_width
-place_row [lsort $clocks] $south_layer $die_middle $south_pitch $south_track $pin_length $pin_width
-place_row [lsort -dictionary $test] $south_layer [expr {$die_middle + $group_gap}] \
+place_row [lsort $clocks] $south_layer $anchor $south_pitch $south_track $pin_length $pin_width
+place_row [lsort -dictionary $test] $south_layer [expr {$anchor + $group_gap}] \
   $south_pitch $south_track $pin_length $pin_width
+puts [format "Floorplan: south pins from %.2f to %.2f um, clk at %.2f um" \
+  [expr {$anchor - $group_gap - [llength $bus] * $south_pitch}] \
+  [expr {$anchor + $group_gap + ([llength $test] - 1) * $south_pitch}] $anchor]
+
+# SPARE CELLS
+# A level with spare cells (SPARE_PITCH above 0) places its clusters here, fixed before placement.
+if {$::env(SPARE_PITCH) > 0} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}

@@ -1,11 +1,9 @@
 # TARGETS
-set target_utilization 54.0
+# The outline, the keep-out and the starting utilization are the level's own settings (below); the
+# shape, the layers and the chains are every level's.
 set utilization_tolerance 1.0
-set target_die "0 0 2215.20 1583.82"
-set target_core "16.32 11.34 2198.88 1572.48"
 set target_aspect 1.4
 set aspect_tolerance 0.01
-set target_keepout 200.0
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set supply_pin_layer TopMetal1
 set core_chains 7
@@ -48,21 +46,28 @@ foreach name {DEF_FILE LEF_FILES CONFIG NETLIST} {
 }
 
 # SETTINGS
-# Every line of the flow's settings must be read, so that a setting the check cannot see is a miss.
-set config_file [open $::env(CONFIG)]
+# Every line of the flow's settings must be read, so that a setting the check cannot see is a miss. A
+# variant's configuration includes the base's (include $(dir $(DESIGN_CONFIG))config.mk), which is read
+# first where the include stands, and the variant's own settings then take its place.
 set settings {}
-set line_number 0
-while {[gets $config_file line] >= 0} {
-  incr line_number
-  set text [string trim [regsub {#.*$} $line {}]]
-  if {$text eq ""} continue
-  if {[regexp {^(export\s+)?([A-Z_][A-Z0-9_]*)\s*(\?|:|\+)?=\s*(.*)$} $text -> export name kind value]} {
-    dict set settings $name [string trim $value]
-  } else {
-    stop "$::env(CONFIG):$line_number cannot be read: $line"
+proc read_settings {path} {
+  if {[catch {open $path} config_file]} { stop "the settings cannot be read: $config_file" }
+  set line_number 0
+  while {[gets $config_file line] >= 0} {
+    incr line_number
+    set text [string trim [regsub {#.*$} $line {}]]
+    if {$text eq ""} continue
+    if {[regexp {^include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)$} $text -> included]} {
+      read_settings [file join [file dirname $path] $included]
+    } elseif {[regexp {^(export\s+)?([A-Z_][A-Z0-9_]*)\s*(\?|:|\+)?=\s*(.*)$} $text -> export name kind value]} {
+      dict set ::settings $name [string trim $value]
+    } else {
+      stop "$path:$line_number cannot be read: $line"
+    }
   }
+  close $config_file
 }
-close $config_file
+read_settings $::env(CONFIG)
 
 proc setting {name} {
   if {![dict exists $::settings $name]} {
@@ -71,10 +76,12 @@ proc setting {name} {
   dict get $::settings $name
 }
 
-result [expr {[setting DIE_AREA] eq $target_die}] "outline setting" "DIE_AREA [setting DIE_AREA], target $target_die"
-result [expr {[setting CORE_AREA] eq $target_core}] "core setting" "CORE_AREA [setting CORE_AREA], target $target_core"
-result [expr {[setting KEEPOUT_SIZE] == $target_keepout}] "keep-out setting" \
-  "KEEPOUT_SIZE [setting KEEPOUT_SIZE] um, target $target_keepout um"
+set target_die [setting DIE_AREA]
+set target_core [setting CORE_AREA]
+set target_keepout [setting KEEPOUT_SIZE]
+set target_utilization [setting START_UTILIZATION]
+puts "Targets from $::env(CONFIG): die $target_die, core $target_core, keep-out $target_keepout um, starting utilization $target_utilization%"
+result [expr {$target_keepout == 200}] "keep-out setting" "KEEPOUT_SIZE $target_keepout um, the plan's 200 um"
 result [expr {[setting MAX_ROUTING_LAYER] eq [lindex $signal_layers end]}] "routing layer setting" \
   "MAX_ROUTING_LAYER [setting MAX_ROUTING_LAYER], target [lindex $signal_layers end]"
 
@@ -250,6 +257,13 @@ if {$routed_nets > 0 && [llength $blocked] == 0} {
 # Field streams on the west, classes on the east, everything else on the south; supplies on TopMetal1.
 set wrong {}
 set pins 0
+set halo_x [lindex [setting MACRO_HALO] 0]
+set south_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [um [[$inst getBBox] yMin]] <= $core_bottom + 0.01} {
+    lappend south_macros [list [$inst getName] [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]]]
+  }
+}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
@@ -278,6 +292,15 @@ foreach bterm [$block getBTerms] {
       if {[$box yMin] == [$die yMin]} { lappend found south }
       if {[$box yMax] == [$die yMax]} { lappend found north }
       if {$found ne $side} { lappend wrong "$name on [expr {$found eq {} ? {no edge} : $found}], not $side" }
+      # A south pin must come up between the south hit-map banks, clear of each bank and its halo.
+      if {$side eq "south"} {
+        foreach macro $south_macros {
+          lassign $macro macro_name macro_left macro_right
+          if {[um [$box xMax]] > $macro_left - $halo_x && [um [$box xMin]] < $macro_right + $halo_x} {
+            lappend wrong "$name under $macro_name or its halo"
+          }
+        }
+      }
     }
   }
 }

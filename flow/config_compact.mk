@@ -1,0 +1,45 @@
+# COMPACT DERIVATIVE
+# The production stepping's cost-down revision: the frozen RTL, built afresh from synthesis, at the
+# production limits (constraints/occ_compact_*.sdc) in an outline at most 80% of the base's. Pins, pin
+# order, interface edges, macro rows, scan, the SRAM clock branch and the flow's steps come from
+# flow/config.mk; each setting below is derived in the specification (Compact derivative, Outline and
+# floorplan) from the base's routed layout (runs/r20).
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# CONSTRAINTS
+export SDC_FILE = $(CONSTRAINTS_DIR)/occ_compact_func.sdc
+
+# OUTLINE
+# 368 rows of 4,067 sites with the base's margins: 1,984.80 x 1,413.72 um (2,805,951 um2, 1.404:1).
+# The freeze netlist's cells and macros fill 67.9% of the core less the keep-out.
+export DIE_AREA = 0 0 1984.80 1413.72
+export CORE_AREA = 16.32 11.34 1968.48 1402.38
+export START_UTILIZATION = 68
+
+# BAND AND CHANNELS
+# The 568.8 um that the macro rows leave: channels of about 94 um carry the hit-map rows' horizontal
+# wires (127 of them across the north channel in the base, 56% of the tracks on Metal5 here), and the
+# band takes the rest, 380 um, which is above the 277 um that the west and east pin columns need.
+export BAND_HEIGHT = 380
+# No ECO room: a metal-only change cannot use an empty site; spare clusters and decap take that room.
+export ECO_ROOM = 0
+# The south group is centred on the corridor between the south hit-map banks, in the base's order.
+export SOUTH_PIN_GROUP = centred
+
+# POWER GRID
+# TopMetal1 pairs placed so that each rail that ends at a macro's halo is fed from both sides.
+export PDN_STRAPS = rail_ends
+
+# SPARE CELLS
+# 1% of the cell area in clusters on a grid of 175 um. Each cluster: two inverters, NAND, NOR, an AND-OR,
+# a multiplexer, a long-net driver, a delay cell and a scan flip-flop, with a tie-high and a tie-low cell.
+export SPARE_PITCH = 175
+export SPARE_CELLS = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21o_1 sg13g2_mux2_1 sg13g2_buf_8 sg13g2_dlygate4sd3_1 sg13g2_sdfrbpq_1
+
+# PLACEMENT
+# About 54% of the standard-cell room is taken, against 36% in the base.
+export PLACE_DENSITY = 0.64
+
+# REPAIR
+# Transitions are repaired 10% under the 0.8 ns limit, as at the grade, so that extraction keeps a margin.
+export SLEW_MARGIN = 10
