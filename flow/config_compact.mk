@@ -36,10 +36,23 @@ export PDN_STRAPS = rail_ends
 export SPARE_PITCH = 175
 export SPARE_CELLS = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21o_1 sg13g2_mux2_1 sg13g2_buf_8 sg13g2_dlygate4sd3_1 sg13g2_sdfrbpq_1
 
+# CLOCK TREE
+# The register tree of the smaller die comes out at 1.65 ns at the slow corner, only 0.57 ns behind the
+# SRAM branch (0.24 ns at the fast corner), and routing added 0.05 ns (run 21). A buffer ahead of the
+# register tree's roots brings the lead to 0.78 ns slow and 0.33 ns fast at the tree stage, about 0.83
+# and 0.34 ns routed. A delay cell there (sg13g2_dlygate4sd1_1) gave 0.90 ns before routing.
+export REGISTER_CLOCK_DELAY = sg13g2_buf_1
+
 # PLACEMENT
 # About 54% of the standard-cell room is taken, against 36% in the base.
 export PLACE_DENSITY = 0.64
 
 # REPAIR
-# Transitions are repaired 10% under the 0.8 ns limit, as at the grade, so that extraction keeps a margin.
-export SLEW_MARGIN = 10
+# Extraction read three nets over 0.8 ns that the router's estimate had within 10% under it (run 22): a
+# nand3_1 driving 228 um (0.86 ns) and a repair buffer's input (0.81 ns), 1.19 and 1.13 times the
+# estimate. Transitions are repaired 25% under the limit.
+export SLEW_MARGIN = 25
+
+# The two gate copies of each direction take their enable over up to 900 um, which extraction read at
+# 0.84 ns (run 22). As at the grade, an sg13g2_buf_8 beside the enable's driver takes that wire.
+export SRAM_GATE_ENABLE_BUFFER = sg13g2_buf_8

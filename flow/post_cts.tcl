@@ -1,3 +1,20 @@
+# REGISTER TREE DELAY
+# A level whose register tree comes out too early against the SRAM branch puts a delay cell between the
+# clock port and the tree's roots (REGISTER_CLOCK_DELAY), which sets the SRAM lead and leaves the tree
+# as built.
+if {[info exists ::env(REGISTER_CLOCK_DELAY)] && $::env(REGISTER_CLOCK_DELAY) ne ""} {
+  set clock_port_net [get_nets -of_objects [get_ports clk]]
+  set tree_roots [get_pins -of_objects $clock_port_net -filter "direction == input"]
+  # The cell stands beside the first root, so that it drives a short wire and the port the long one.
+  set root_inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [lindex $tree_roots 0]]]]
+  lassign [$root_inst getLocation] root_x root_y
+  insert_buffer -buffer_cell $::env(REGISTER_CLOCK_DELAY) -load_pins $tree_roots \
+    -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
+    -buffer_name register_clock_delay -net_name register_clock_delayed
+  set_dont_touch [get_cells register_clock_delay*]
+  puts "Register tree delay: $::env(REGISTER_CLOCK_DELAY) ahead of [llength $tree_roots] tree roots"
+}
+
 # SRAM CLOCK BRANCH
 # The 12 macro clock pins that flow/pre_cts.tcl took off the register tree get a branch of their own: a
 # spine up the corridor from a root buffer beside the clock port, one junction buffer for each row of
