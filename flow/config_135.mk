@@ -17,12 +17,8 @@ export SETUP_SLACK_MARGIN = 0.15
 export SLEW_MARGIN = 10
 
 # POWER RECOVERY
-# 38,251 of the 40,839 timed logic cells have over 1 ns of setup slack (run 15), so every path with
-# positive slack may be slowed. The recovery keeps only a token slack and ignores transitions, so
-# flow/post_global_route.tcl repairs transitions and setup again after it with the margins above. The
-# flow's own recovery step (RECOVER_POWER) stops at its power report when several corners are loaded,
-# so the hook runs it.
-export POWER_RECOVERY = 100
+# None. The grade built without it drew 54.35 mW against 54.40 mW with it (run 23), under its 0.3 mW
+# estimate, and kept 0.38 ns of setup slack.
 
 # CLOCK TREE
 # The skew bound follows from what setup and hold need at 7.407 ns: a routed register skew within the
