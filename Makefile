@@ -5,6 +5,7 @@ SIGNOFF_OUT = build/signoff
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/model_check.mk
+include scripts/spare_census.mk
 
 OPENROAD ?= openroad
 FLOW_VALUE = $(shell $(FLOW) print-$(1) | sed 's/^[A-Z_]*: //')
@@ -93,7 +94,7 @@ $(BUILD_DIR)/cts.def: $(BUILD_DIR)/cts.md5
 	$(call RUN_LOGGED,$(BUILD_DIR)/cts.log,$(FLOW) 4_cts.odb.def)
 	cp $(FLOW_RESULTS)/4_cts.odb $(BUILD_DIR)/cts.odb
 	cp $(FLOW_RESULTS)/4_cts.odb.def $@
-	@grep -h '^SRAM clock pins:\|^SRAM clock branch:\|CTS-0901\|RSZ-0032\|^Reset delay:' $(FLOW_LOGS)/4_1_cts.log
+	@grep -h '^Register tree delay:\|^SRAM clock pins:\|^SRAM clock branch:\|CTS-0901\|RSZ-0032\|^Reset delay:' $(FLOW_LOGS)/4_1_cts.log
 
 # GLOBAL ROUTE
 GRT_INPUTS = $(BUILD_DIR)/cts.md5 flow/post_global_route.tcl
@@ -639,6 +640,24 @@ check-floorplan-level-selftest:
 	  || { tail -5 $(COMPACT_DIR)/checks/level_compact.log; exit 1; }
 	@echo "check-floorplan-level-selftest: each level's layout was refused under the other level's targets"
 
+# The spare census and its self-test on the placed database, which continuous integration builds.
+.PHONY: spare-census-placed
+spare-census-placed:
+	@$(MAKE) --no-print-directory spare-census spare-census-selftest SPARE_CENSUS_DB=$(BUILD_DIR)/place.odb
+
+# A copy of the placed layout with haddr[0] under the west south hit-map bank must be refused.
+.PHONY: check-floorplan-pin-selftest
+check-floorplan-pin-selftest: $(BUILD_DIR)/place.def
+	@awk '/^ *- haddr\[0\] \+ NET/ { pin = 1 } pin && /\+ (FIXED|PLACED) \( [0-9]+ [0-9]+ \)/ { \
+	  sub(/\( [0-9]+ /, "( 600000 "); pin = 0; moved = 1; print "moved: haddr[0]" > "/dev/stderr" } { print } \
+	  END { if (!moved) exit 1 }' $< > $(BUILD_DIR)/selftest_pin.def || { echo "check-floorplan-pin-selftest: no haddr[0]"; exit 1; }
+	@if DEF_FILE=$(BUILD_DIR)/selftest_pin.def $(CHECK_FLOORPLAN) > $(BUILD_DIR)/selftest_pin.log 2>&1; then \
+	  echo "check-floorplan-pin-selftest: the moved pin passed"; exit 1; fi
+	@grep '^FAIL' $(BUILD_DIR)/selftest_pin.log
+	@grep -q '^FAIL pin sides: .*haddr\[0\] under u_bwd_hitmap.u_bank0.u_macro or its halo' $(BUILD_DIR)/selftest_pin.log \
+	  || { tail -5 $(BUILD_DIR)/selftest_pin.log; exit 1; }
+	@echo "check-floorplan-pin-selftest: the pin under the hit-map bank was refused"
+
 # The derivative's sign-off: its GDS with feed points, hand-off views and reports, the whole sign-off run
 # and the project's own checks, the spare-cell census among them.
 COMPACT_SIGNOFF_CONFIG ?= signoff/occ_compact.toml
@@ -691,7 +710,9 @@ gds-checksum-selftest:
 # macro places are compared with the base's placed layout, which is the only one built here.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS = model-test function grade-function formal-handshake place equiv-layout equiv-selftest early check-floorplan check-floorplan-selftest \
-  grade-place grade-equiv-layout grade-check-floorplan grade-check-floorplan-macro-selftest
+  grade-place grade-equiv-layout grade-check-floorplan grade-check-floorplan-macro-selftest \
+  compact-place compact-equiv-layout compact-check-floorplan check-floorplan-level-selftest compact-check-floorplan-pin-selftest \
+  compact-spare-census-placed
 
 ci:
 	@for step in $(CI_STEPS); do \
