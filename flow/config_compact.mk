@@ -48,11 +48,19 @@ export REGISTER_CLOCK_DELAY = sg13g2_buf_1
 export PLACE_DENSITY = 0.64
 
 # REPAIR
-# Extraction read three nets over 0.8 ns that the router's estimate had within 10% under it (run 22): a
+# Extraction read two nets over 0.8 ns that the router's estimate had within 10% under it (run 22): a
 # nand3_1 driving 228 um (0.86 ns) and a repair buffer's input (0.81 ns), 1.19 and 1.13 times the
-# estimate. Transitions are repaired 25% under the limit.
-export SLEW_MARGIN = 25
+# estimate. Transitions are repaired 10% under the limit up to the tree, as at the grade, and 25% under
+# it once more on the global routes: a margin of 25% from placement on built a tree of 12 levels
+# instead of 10, which took the lead to 1.06 ns and the register skew to 0.235 ns (run 22).
+export SLEW_MARGIN = 10
+export GRT_SLEW_MARGIN = 25
 
-# The two gate copies of each direction take their enable over up to 900 um, which extraction read at
-# 0.84 ns (run 22). As at the grade, an sg13g2_buf_8 beside the enable's driver takes that wire.
-export SRAM_GATE_ENABLE_BUFFER = sg13g2_buf_8
+# The two gate copies of each direction stand at the two ends of their hit-map row, up to 1,600 um of
+# wire from the enable's driver. Extraction read their enable at 0.84 ns with a buf_8 beside the driver,
+# at 0.91 ns on another placement, and at 1.02 ns with a buffer beside each copy, where the router's
+# estimate read 0.50 ns (run 22). Each copy's enable gets a buffer beside it and a repeater every 300 um
+# back along its path.
+export SRAM_GATE_ENABLE_BUFFER = sg13g2_buf_4
+export SRAM_GATE_ENABLE_PLACE = gates
+export SRAM_GATE_ENABLE_STEP = 300
