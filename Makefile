@@ -598,8 +598,12 @@ COMPACT_DIR ?= build/occ_compact
 COMPACT_MODES = func shift capture
 COMPACT_SDC = $(COMPACT_MODES:%=constraints/occ_compact_%.sdc) constraints/occ_func.sdc constraints/occ_shift.sdc \
   constraints/occ_capture.sdc constraints/occ_common.sdc constraints/occ_test.sdc
+COMPACT_CLOSING_DIR = $(COMPACT_DIR)/closing
 COMPACT_VARIABLES = BUILD_DIR=$(COMPACT_DIR) FLOW_CONFIG=flow/config_compact.mk SYNTH_SDC=constraints/occ_compact_func.sdc \
   SYNTH_EXTRA_INPUTS="$(COMPACT_SDC)" BASE_SDC="$(COMPACT_SDC)" FLOORPLAN_EXTRA_INPUTS=flow/spare_cells.tcl \
+  LAYOUT_DIR=$(COMPACT_CLOSING_DIR) CLOSING_DIR=$(COMPACT_CLOSING_DIR) CLOSING_MODES="$(COMPACT_MODES)" \
+  CLOSING_SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) SCAN_NETLIST=$(COMPACT_CLOSING_DIR)/final.v \
+  HOLD_DEF=$(COMPACT_CLOSING_DIR)/final.def HOLD_LOGS="$(wildcard $(addprefix $(COMPACT_DIR)/,cts.log grt.log route.log final.log)) $(COMPACT_CLOSING_DIR)/eco.log" \
   SDC_PREFIX=occ_compact_ REVISION_SDC="$(COMPACT_SDC)" HANDOFF_MODES="$(COMPACT_MODES)" \
   CENSUS_SDC=constraints/occ_compact_func.sdc CENSUS_SPEF=$(SIGNOFF_OUT)/occ_compact/parasitics/slow_1p08V_125C.spef \
   SCAN_TRANSITION_LIMIT=0.8 SCAN_TRANSITION_LAYOUT=$(SIGNOFF_OUT)/occ_compact/layout/final.def \
@@ -610,6 +614,45 @@ COMPACT_VARIABLES = BUILD_DIR=$(COMPACT_DIR) FLOW_CONFIG=flow/config_compact.mk 
 
 compact-%: FORCE
 	@$(MAKE) --no-print-directory $(COMPACT_VARIABLES) $*
+
+# CLOSING ECO
+# Extraction reads some nets in the derivative's fuller rows far above the router's estimate (an
+# o21ai_1 on 187 um at 0.87 ns, estimated at 0.57 ns, run 22), which no repair margin before routing
+# covers. The routed layout therefore gets a closing ECO on its own sign-off parasitics, with the ECO
+# revision's script (flow/eco.tcl): transitions are mended within 5% of the limit, hold with 0.02 ns in
+# hand, and setup keeps 0.1 ns. The parasitics come from a sign-off run of the parasitics check alone on
+# the layout before the ECO, and the ECO writes its database, DEF, netlist and GDS into CLOSING_DIR.
+CLOSING_DIR ?= $(BUILD_DIR)/closing
+CLOSING_MODES ?= func shift capture
+CLOSING_SIGNOFF_CONFIG ?=
+CLOSING_PARASITICS = $(SIGNOFF_OUT)/$(notdir $(BUILD_DIR))_before_closing
+
+.PHONY: closing
+closing: $(CLOSING_DIR)/final.def
+
+$(CLOSING_PARASITICS)/parasitics.md5: $(BUILD_DIR)/final.def $(CLOSING_SIGNOFF_CONFIG)
+	@test -n "$(CLOSING_SIGNOFF_CONFIG)" || { echo "closing: CLOSING_SIGNOFF_CONFIG is not set"; exit 1; }
+	@rm -f $@
+	$(SIGNOFF) run $(CLOSING_SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --only parasitics --out $(CLOSING_PARASITICS) \
+	  > $(CLOSING_PARASITICS).log 2>&1 || { tail -20 $(CLOSING_PARASITICS).log; exit 1; }
+	@grep -q '^PASS  parasitics' $(CLOSING_PARASITICS).log || { tail -20 $(CLOSING_PARASITICS).log; exit 1; }
+	cd $(CLOSING_PARASITICS)/parasitics && md5sum $(HANDOFF_CORNERS:%=%.spef) > parasitics.md5
+
+$(CLOSING_DIR)/final.def: $(BUILD_DIR)/final.def $(CLOSING_PARASITICS)/parasitics.md5 flow/eco.tcl $(REVISION_SDC)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@env BASE_DB=$(BUILD_DIR)/final.odb BASE_SPEF_DIR=$(CLOSING_PARASITICS)/parasitics ECO_DIR=$(CLOSING_DIR) \
+	  CORNER_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) {$(call handoff_libs,$(corner))})" \
+	  ECO_MODE_SDC="$(foreach mode,$(CLOSING_MODES),$(mode) constraints/$(SDC_PREFIX)$(mode).sdc)" \
+	  SLEW_MARGIN=5 HOLD_MARGIN=0.02 SETUP_MARGIN=0.1 \
+	  TECH_LEF=$(call FLOW_VALUE,TECH_LEF) SET_RC_TCL=$(call FLOW_VALUE,PLATFORM_DIR)/setRC.tcl \
+	  RCX_RULES=$(call FLOW_VALUE,RCX_RULES) FILL_CELLS="$(call FLOW_VALUE,FILL_CELLS)" ANTENNA_CELL=sg13g2_antennanp \
+	  PLATFORM_DIR=$(call FLOW_VALUE,PLATFORM_DIR) UTILS_DIR=$(call FLOW_VALUE,UTILS_DIR) \
+	  KLAYOUT_TECH_FILE=$(call FLOW_VALUE,KLAYOUT_TECH_FILE) LEF_FILES="$(LAYOUT_LEFS)" \
+	  GDS_FILES="$(call FLOW_VALUE,GDS_FILES)" GDS_ALLOW_EMPTY='$(call FLOW_VALUE,GDS_ALLOW_EMPTY)' \
+	  PYTHON_EXE=$(or $(PYTHON_EXE),python3) \
+	  $(PNR_RUN) flow/eco.tcl > $(CLOSING_DIR)/eco.log 2>&1 || { tail -30 $(CLOSING_DIR)/eco.log; rm -f $@; exit 1; }
+	@grep '^ECO' $(CLOSING_DIR)/eco.log
 
 # REGION CENSUS
 # Cell area by unit and region, and routed wires across each region, of a layout (scripts/region_census.py):
@@ -668,7 +711,7 @@ COMPACT_CHECKS = check-floorplan check-floorplan-routed scan-shift xprop hold-sh
 signoff-compact: FORCE
 	@status=0; \
 	$(MAKE) --no-print-directory final || status=1; \
-	$(MAKE) --no-print-directory $(COMPACT_VARIABLES) final power-sources handoff reports || exit 1; \
+	$(MAKE) --no-print-directory $(COMPACT_VARIABLES) final closing power-sources handoff reports || exit 1; \
 	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/occ_compact || status=1; \
 	for check in $(COMPACT_CHECKS); do \
 	  $(MAKE) --no-print-directory $(COMPACT_VARIABLES) $$check || status=1; \
@@ -678,7 +721,7 @@ signoff-compact: FORCE
 # CHECKSUMS
 # Each revision's final DEF, and its GDS with the date stamps of the library and cell headers left out,
 # so that a rebuild can be compared with a release.
-REVISION_DIRS = $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR) $(COMPACT_DIR)
+REVISION_DIRS = $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR) $(COMPACT_CLOSING_DIR)
 GDS_CHECKSUM = python3 scripts/gds_checksum.py
 
 .PHONY: checksums gds-checksum-selftest

@@ -165,8 +165,8 @@ clock-report: $(CLOCK_REPORT_CORNERS:%=$(CLOCK_REPORT_DIR)/%.rpt)
 
 # The routed tree, with the sign-off command's parasitics of each corner.
 clock-report-final:
-	@$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(BUILD_DIR)/final.odb \
-	  CLOCK_REPORT_SPEF_DIR=$(CLOCK_REPORT_FINAL_SPEF_DIR) CLOCK_REPORT_DIR=$(BUILD_DIR)/clock_report_final
+	@$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(LAYOUT_DIR)/final.odb \
+	  CLOCK_REPORT_SPEF_DIR=$(CLOCK_REPORT_FINAL_SPEF_DIR) CLOCK_REPORT_DIR=$(LAYOUT_DIR)/clock_report_final
 
 $(CLOCK_REPORT_DIR)/%.rpt: scripts/clock_tree_report.tcl FORCE
 	@mkdir -p $(@D)

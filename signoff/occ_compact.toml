@@ -4,14 +4,16 @@ name = "occ_compact"
 # outline of its own with spare cells, in a build folder of its own.
 design = "designs/occ_compact.json"
 
+# The layout is the closing ECO's; '-D layout=build/occ_compact' names the routed layout before it.
 [vars]
 base = "build/occ"
 compact = "build/occ_compact"
+layout = "build/occ_compact/closing"
 
 [files]
 synth = "$compact/synth.v"
-def = "$compact/final.def"
-gds = "$compact/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # The derivative's own outline and power grid give its own feed points under the chip's straps.
 [[rebuilt]]
