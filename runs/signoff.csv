@@ -14,19 +14,19 @@ occ,synth_cells,39624
 occ,timed_endpoints,42730
 occ,wire_length_um,2.95654e+06
 occ_135,bench_frame_cycles,1.25086e+06
-occ_135,cell_area_um2,769997
+occ_135,cell_area_um2,767342
 occ_135,core_area_um2,3.40728e+06
 occ_135,die_area_um2,3.50848e+06
 occ_135,excepted_endpoints,1742
 occ_135,exceptions,14
-occ_135,hold_slack_ns,0.054959
+occ_135,hold_slack_ns,0.056038
 occ_135,max_delays_ns,67.407
 occ_135,period_ns,7.407
-occ_135,power_mw,54.4008
-occ_135,setup_slack_ns,0.443936
+occ_135,power_mw,54.3531
+occ_135,setup_slack_ns,0.381465
 occ_135,synth_cells,35719
 occ_135,timed_endpoints,56186
-occ_135,wire_length_um,2.64527e+06
+occ_135,wire_length_um,2.64431e+06
 occ_eco,bench_frame_cycles,1.25086e+06
 occ_eco,cell_area_um2,785261
 occ_eco,core_area_um2,3.40728e+06
