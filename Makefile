@@ -636,7 +636,7 @@ $(CLOSING_PARASITICS)/parasitics.md5: $(BUILD_DIR)/final.def $(CLOSING_SIGNOFF_C
 	$(SIGNOFF) run $(CLOSING_SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --only parasitics --out $(CLOSING_PARASITICS) \
 	  > $(CLOSING_PARASITICS).log 2>&1 || { tail -20 $(CLOSING_PARASITICS).log; exit 1; }
 	@grep -q '^PASS  parasitics' $(CLOSING_PARASITICS).log || { tail -20 $(CLOSING_PARASITICS).log; exit 1; }
-	cd $(CLOSING_PARASITICS)/parasitics && md5sum $(HANDOFF_CORNERS:%=%.spef) > parasitics.md5
+	cd $(CLOSING_PARASITICS)/parasitics && md5sum $(HANDOFF_CORNERS:%=%.spef) > $(abspath $@)
 
 $(CLOSING_DIR)/final.def: $(BUILD_DIR)/final.def $(CLOSING_PARASITICS)/parasitics.md5 flow/eco.tcl $(REVISION_SDC)
 	@mkdir -p $(@D)

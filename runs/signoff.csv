@@ -27,6 +27,20 @@ occ_135,setup_slack_ns,0.381465
 occ_135,synth_cells,35719
 occ_135,timed_endpoints,56186
 occ_135,wire_length_um,2.64431e+06
+occ_compact,bench_frame_cycles,1.25086e+06
+occ_compact,cell_area_um2,814459
+occ_compact,core_area_um2,2.71553e+06
+occ_compact,die_area_um2,2.80595e+06
+occ_compact,excepted_endpoints,1308
+occ_compact,exceptions,11
+occ_compact,hold_slack_ns,0.074793
+occ_compact,max_delays_ns,68.695
+occ_compact,period_ns,8.695
+occ_compact,power_mw,59.6105
+occ_compact,setup_slack_ns,1.03425
+occ_compact,synth_cells,39624
+occ_compact,timed_endpoints,42898
+occ_compact,wire_length_um,3.08301e+06
 occ_eco,bench_frame_cycles,1.25086e+06
 occ_eco,cell_area_um2,785261
 occ_eco,core_area_um2,3.40728e+06
