@@ -442,3 +442,108 @@ ids are this review's own.
        only for a read issued two cycles before. It fired on a copy that
        drops reads of the word in flight for any address.
      - Every testbench run on the grade's RTL.
+
+Compact derivative review
+-------------------------
+
+After release 1.2 the hand-off (README, records of runs 15 to 19, the
+grade's settings and patch, the layout picture) was read again, and the
+plan's section on the compact derivative was reviewed once by reading,
+against the requirements, the flow's scripts, the SRAM LEFs and the
+proposed limits file. R1 and R2 come from reading release 1.2, D1 to D8
+from the plan. The ids are this review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The grade keeps power recovery with no measured gain, while it
+       took the worst transition from 0.691 to 0.798 ns (run 16) on the
+       revision with the least transition margin.
+     - minor
+     - The released grade built once without it (same gates, reads and
+       tree bound): 54.35 mW against 54.40 mW with it, worst transition
+       0.605 against 0.789 ns, setup +0.381 against +0.444 ns. It saves
+       less than its 0.3 mW estimate, so it was removed from the grade
+       and the flow, and the grade signed off again.
+     - Run 23.
+   * - R2
+     - The README named a release by a tag that only the release clone
+       has.
+     - minor
+     - The README names each release by its commit.
+     - The README, read from a fresh clone.
+   * - D1
+     - A spare flip-flop outside the chains stops the stitch, or, added as
+       a plain flop after the swap, leaves a register stage without scan.
+     - serious
+     - Spare flip-flops are ``sg13g2_sdfrbpq_1`` on ``clk`` with their
+       scan enable on ``scan_en``, D and reset tied high, placed before
+       the stitch, which puts them in the chains by location like every
+       other register.
+     - The floorplan check's chain item (6,318 scan flops, 56 of them
+       spares, in eight chains), the scan shift simulation through every
+       chain, and the spare-cell census.
+   * - D2
+     - A spare flop with a tied clock can't be clocked later, since the
+       leaves are full and a metal-only change can't add a clock buffer.
+     - serious
+     - As D1: each spare flop's clock pin is on ``clk`` before the tree
+       is built, so the tree builder counts it within the fanout limit.
+     - The sign-off's electrical check (fanout at most 8), the clock tree
+       report, and the census, which names each spare flop's leaf buffer
+       and its sink count.
+   * - D3
+     - The floorplan check holds 54% starting utilization, which the
+       derivative's outline (68%) fails at every landing.
+     - serious
+     - The check reads the outline, keep-out and starting utilization of
+       each level from that level's settings (``START_UTILIZATION``, 54 in
+       flow/config.mk, 68 in flow/config_compact.mk).
+     - ``make check-floorplan`` and ``make compact-check-floorplan`` in
+       CI, and ``make check-floorplan-level-selftest``, in which each
+       level's placed layout is refused under the other's settings.
+   * - D4
+     - The spare mix can't make the fixes this block has needed: the ECO
+       revision added buffers and resized long-net drivers, and a
+       metal-only change can neither place nor resize a cell.
+     - serious
+     - Every cluster has an ``sg13g2_buf_8`` and an
+       ``sg13g2_dlygate4sd3_1`` besides two inverters, NAND, NOR, AND-OR,
+       a multiplexer and a scan flop.
+     - The spare-cell census on the routed database.
+   * - D5
+     - Started 20 um west of the die's middle, the south bus group would
+       put ``haddr[0]`` to ``haddr[4]`` under the west hit-map bank.
+     - minor
+     - The whole south group, in the base's order, is centred on the
+       corridor between the south hit-map banks.
+     - The floorplan check's pin item, which refuses a south pin under a
+       bank or its halo (``make compact-check-floorplan-pin-selftest``),
+       and the sign-off's frozen pin order.
+   * - D6
+     - The plan's die of 1,982 x 1,416 um is 2,806,512 um2, over the goal.
+     - minor
+     - 368 rows of 4,067 sites: 1,984.80 x 1,413.72 um, 2,805,951 um2.
+     - The sign-off's die area goal.
+   * - D7
+     - A slow lead of 0.70 ns gives 0.27 to 0.30 ns at the fast corner,
+       under 0.31 ns.
+     - minor
+     - The slow lead is aimed at 0.80 to 0.90 ns, by a buffer ahead of
+       the register tree's roots.
+     - The clock tree report at both corners (``make
+       compact-clock-report-final``).
+   * - D8
+     - The ECO room (two strips at 30%) serves no metal-only change and
+       holds 2.7% of the room out of the most crowded regions.
+     - minor
+     - No ECO room at this level; the sites go to spare clusters and
+       decap.
+     - The placed and routed density by region (runs 20 to 22).
