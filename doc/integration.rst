@@ -54,14 +54,14 @@ the chip's own grid above them belongs to the chip's budget.
 At the typical corner the workload draws about 59 mW, of which 16 mW in the
 SRAMs and 12 mW in the clock trees (run 09). The 135 MHz grade draws
 54.4 mW, of which 14.9 mW in the SRAMs and 13.5 mW in the clock trees
-(run 18); release 1.1's grade drew 71.7 mW (run 13).
+(run 23); release 1.1's grade drew 71.7 mW (run 13).
 
 Clocks and resets
 -----------------
 
 ``clk`` (8.695 ns, 7.407 ns in the 135 MHz grade) and ``hclk`` (20 ns) are
 asynchronous. The block's own trees give these mean latencies from the pins
-to the registers (the sign-off command's figures of runs 09 and 18), the
+to the registers (the sign-off command's figures of runs 09 and 23), the
 same in the base and the ECO revision, since the ECO touched no clock cell:
 
 =================  ========  ========  ========
@@ -69,7 +69,7 @@ clock              slow      typical   fast
 =================  ========  ========  ========
 ``clk``, base      1.86 ns   1.16 ns   0.76 ns
 ``hclk``, base     0.63 ns   0.39 ns   0.26 ns
-``clk``, grade     1.96 ns   1.23 ns   0.82 ns
+``clk``, grade     1.97 ns   1.23 ns   0.82 ns
 ``hclk``, grade    0.73 ns   0.46 ns   0.32 ns
 =================  ========  ========  ========
 
@@ -113,8 +113,10 @@ lengths and the ports are unchanged.
 Revisions
 ---------
 
-Three revisions of the block are delivered. They have the same outline,
-pins, pin order, macro places and function. The base and the ECO revision
+Four revisions of the block are delivered. The first three have the same
+outline, pins, pin order, macro places and function; the fourth, the
+compact derivative, keeps the function, pins and pin order in a smaller
+outline (section Compact derivative). The base and the ECO revision
 also share their clock tree and nearly every cell, while the 135 MHz grade
 is built afresh from synthesis, with an RTL patch of its own for power
 since release 1.2, and drops into the same place in the chip:
@@ -129,6 +131,8 @@ ECO          the production stepping              hold uncertainty 0.06 ns, tran
 135 MHz      the production stepping's faster     ``clk`` at 7.407 ns, hold uncertainty
 grade        grade                                0.06 ns, transition 0.8 ns, at-speed
                                                   test mode
+compact      the production stepping's cost-down  as the ECO revision, in 80% of the
+             derivative                           base's die, with spare cells
 ===========  ===================================  ======================================
 
 The ECO revision is the base with 10 buffers added and 6 drivers resized
@@ -138,6 +142,56 @@ base only around those 16 cells. Both were timed and signed off with the
 kit's standard-cell Liberty, revision 0.1.4, and the kit's SRAM Liberty,
 which the chip's timing must read too: the flow platform's older copy
 (0.1.3) reads fast-corner hold about 0.1 ns better.
+
+Compact derivative
+------------------
+
+The fourth revision, ``occ_compact``, is the production stepping's
+cost-down derivative: the same function, ports, pin order, interface
+edges, limits and modes as the ECO revision in a die of 1,984.80 x
+1,413.72 um (2,805,951 um2, 80% of the base's), with spare cells for
+metal-only changes. It does not drop into the base's place: the chip
+places it anew.
+
+=================  ============================================================
+item               derivative
+=================  ============================================================
+die                1,984.80 x 1,413.72 um, origin at the lower left corner
+keep-out           the core's northeast 200 x 200 um with the die margin
+                   beside it (x from 1,768.48 um, y from 1,202.38 um)
+west pins          Metal3, 4.2 um pitch: ``bwd_*`` from y = 541.80 to
+                   680.40 um, ``fwd_*`` from 731.64 to 870.24 um
+east pins          Metal3, 4.2 um pitch: ``occ_*`` from y = 636.72 to
+                   775.32 um
+south pins         Metal2, 2.88 um pitch, in the base's order, from x =
+                   808.32 to 1,176.48 um; ``clk`` at 1,107.84 um
+supply straps      TopMetal1, 40 of each net, VSS centred at x = 43.04 +
+                   48.48 k um and VDD 8 um east of it (k = 0 to 39)
+=================  ============================================================
+
+The chip's TopMetal2 straps are as for the other revisions (at most
+150 um apart for each net), and the static drop was measured with feed
+points at their crossings with the block's straps, VDD at y = 37.5 + 150
+k um and VSS at y = 112.5 + 150 k um (signoff/occ_compact_sources.toml):
+0.045% on VDD. At the typical corner the workload draws 59.6 mW, of which
+16.0 mW in the SRAMs and 12.1 mW in the clock trees (run 22).
+
+The mean clock latencies are 1.81, 1.14 and 0.76 ns for ``clk`` and 0.63,
+0.39 and 0.26 ns for ``hclk`` at the slow, typical and fast corners, and
+the SRAM pins are clocked 0.83 ns (slow) and 0.34 ns (fast) ahead of the
+registers. The chains are those of the other revisions with the 56 spare
+flip-flops added by location: chains 0 to 5 hold 856 flip-flops, chain 6
+holds 857 and chain 7 holds 325. ``make compact-handoff`` writes the views
+of section Hand-off views from the closed layout into
+``build/occ_compact/closing/handoff``.
+
+A later fix on this revision may change Metal1 to TopMetal1 and the vias
+between them only (specification, Compact derivative). It needs this
+revision's routed database and final DEF as its start, the spare-cell
+census to find the nearest cluster of each kind, and a sign-off
+configuration whose [frozen] table keeps ``base_layers`` against this
+revision's final DEF. The chip sees the changed revision through the same
+outline, pins and straps, and new timing views.
 
 Hand-off views
 --------------

@@ -616,10 +616,9 @@ tree skew bound              0.15 ns     0.10 ns       the base came out at 0.21
 SRAM branch trim cell        buf_4       dlygate4sd1   the gates add two or three levels to the
                                                        register tree, which took the lead to
                                                        0.91 ns with a ``buf_1``
-power recovery               none        every path    38,251 of 40,839 logic cells had over 1 ns
-                                         with slack    of slack; drivers of nets over 250 um keep
-                                                       their size, and transition and setup are
-                                                       repaired again after it
+power recovery               none        none          a build with it on every path with slack
+                                                       drew 0.05 mW more, and left 0.18 ns less
+                                                       transition margin (run 23)
 gate-copy enable buffer      none        buf_8         the enables of the hit-map banks' gate
                                                        copies run up to 1,100 um, and extraction
                                                        read them at 0.79 ns
@@ -652,32 +651,34 @@ SDC is part of the hand-off.
 Results
 ~~~~~~~
 
-The grade's whole sign-off (run 18 with its power patch, as released in
-1.2) against the base's (run 09) and the grade as first released (run 13),
-at the slow corner unless named otherwise:
+The grade's whole sign-off (run 23, with its power patch and without power
+recovery, as released in 1.3) against the base's (run 09) and the grade as
+first released (run 13), at the slow corner unless named otherwise. Run 18,
+released in 1.2 with power recovery, had setup +0.444 ns, a worst
+transition of 0.789 ns and 54.40 mW (runs/r23):
 
 =================================  ===================  ===================  ===================
-figure                             base, run 09         grade, run 13        grade, run 18
+figure                             base, run 09         grade, run 13        grade, run 23
 =================================  ===================  ===================  ===================
 ``clk`` period                     8.695 ns             7.407 ns             7.407 ns
-setup, function (and at-speed)     +0.972 ns            +0.417 ns            +0.444 ns
-setup, shift and capture           +26.1 ns             +25.8 ns             +25.3 ns
-hold, fast corner, every mode      +0.079 ns at 40 ps   +0.064 ns at 60 ps   +0.055 ns at 60 ps
-hold, slow corner, every mode      +0.228 ns at 40 ps   +0.247 ns at 60 ps   +0.271 ns at 60 ps
-worst transition                   1.165 ns (1.2)       0.691 ns (0.8)       0.789 ns (0.8)
-``scan_en``, ``test_mode``         0.722, 0.044 ns      0.411, 0.045 ns      0.613, 0.047 ns
-register skew                      0.212 ns             0.108 ns             0.154 ns
-``clk`` latency, slow / fast       1.86 / 0.76 ns       1.88 / 0.79 ns       1.96 / 0.82 ns
+setup, function (and at-speed)     +0.972 ns            +0.417 ns            +0.381 ns
+setup, shift and capture           +26.1 ns             +25.8 ns             +25.2 ns
+hold, fast corner, every mode      +0.079 ns at 40 ps   +0.064 ns at 60 ps   +0.056 ns at 60 ps
+hold, slow corner, every mode      +0.228 ns at 40 ps   +0.247 ns at 60 ps   +0.275 ns at 60 ps
+worst transition                   1.165 ns (1.2)       0.691 ns (0.8)       0.605 ns (0.8)
+``scan_en``, ``test_mode``         0.722, 0.044 ns      0.411, 0.045 ns      0.586, 0.047 ns
+register skew                      0.212 ns             0.108 ns             0.150 ns
+``clk`` latency, slow / fast       1.86 / 0.76 ns       1.88 / 0.79 ns       1.97 / 0.82 ns
 SRAM lead, slow / fast             0.88 / 0.34 ns       0.85 / 0.36 ns       0.84 / 0.35 ns
-hold buffers, share of cell area   0.29%                0.47%                0.57%
+hold buffers, share of cell area   0.29%                0.47%                0.56%
 workload power, typical            58.8 mW              71.7 mW              54.4 mW
 clock power, typical               12.0 mW              17.0 mW              13.5 mW
 static drop                        0.091% (1.10 mV)     0.219% (2.63 mV)     0.091% (1.09 mV)
 cells after synthesis (logic)      39,624 (37,579)      39,386 (37,618)      35,719 (34,398)
-placed standard-cell area          785,178 um2          788,990 um2          769,997 um2
+placed standard-cell area          785,178 um2          788,990 um2          767,342 um2
 =================================  ===================  ===================  ===================
 
-No endpoint of the grade comes within 0.44 ns of its limit. The lead is
+No endpoint of the grade comes within 0.38 ns of its limit. The lead is
 the clock tree report's (``make grade-clock-report-final``), and the
 other timing figures are the sign-off command's.
 
@@ -712,7 +713,8 @@ lever                             estimate   measured   notes
 ================================  =========  =========  ==========================================
 tree skew bound 0.14 ns           0.6 mW     2.75 mW    routed skew 0.211 ns once the gates were
                                                         in, so the bound stayed 0.10 ns
-power recovery                    0.3 mW     none       the repairs after it spent what it took
+power recovery                    0.3 mW     none       removed in run 23, which drew 0.05 mW
+                                                        less without it
 clock gates (21)                  9.1 mW     13.1 mW    registers 9.6 mW, clock network 3.2 mW
 hit-map reads not issued          3.9 mW     3.9 mW     port A enabled 5.4% of cycles, not 45%
 ================================  =========  =========  ==========================================
@@ -763,6 +765,234 @@ that the grid feeds from one side only, where the rows stop at
 ``u_bwd_field.u_bank1``; about 1.9 mV of it came from the drop solver's
 narrow slices where pin shapes of adjacent rows nearly meet. The rail
 ends at both macro edges are unchanged.
+
+Compact derivative
+------------------
+
+The production stepping has a cost-down derivative: the same function in
+a die of at most 2,806,000 um2, 80% of the base's. It is a fourth
+revision (sign-off level ``occ_compact``, ``make compact-final``, build
+folder ``build/occ_compact``), built afresh from synthesis to GDS from the
+frozen RTL without a patch, so its netlist is the base's function. It is
+held to the production limits at 115 MHz (constraints/occ_compact_*.sdc:
+the base's constraints with 60 ps of hold uncertainty and 0.8 ns of
+transition, as for the ECO revision) in the modes ``func``, ``shift`` and
+``capture``. It keeps the base's ports, pin order and interface edges, the
+1.4:1 shape and the 200 x 200 um keep-out at the northeast corner, and it
+is the first revision with spare cells, so that a later fix can change
+metal only.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The die is taken on the row and site grid with the base's margins (16.32
+um each side, 11.34 um top and bottom): 368 rows of 4,067 sites, 1,984.80 x
+1,413.72 um (2,805,951 um2, 1.404:1), with a core of 1,952.16 x 1,391.04
+um. The freeze netlist's cells and macros fill 67.95% of the core less the
+keep-out. The 54% rule of the requirements sets the outline of the other
+three revisions. This one is set by its area goal, so 68% is its own
+starting utilization, which the floorplan check reads from the level's
+settings (``START_UTILIZATION``).
+
+The macro rows are the base's, in the same order and orientations, flush
+with the core's edges, and they take 822.22 um of the core's height. The
+rest, 568.82 um against 739 um in the base, is split between the centre
+band and the two channels from the base's routed layout (run 20, ``make
+region-census``):
+
+- Filled to the same density, the strips would give a band of 414 um and
+  channels of 76 and 80 um. The north channel would then carry the 127
+  Metal5 wires that cross it in the base on 180 tracks, 71% of them.
+- The channels were sized by their wires instead: 94.4 um keeps the north
+  channel's Metal5 at about 56% of its tracks. The band takes the rest,
+  380 um (``BAND_HEIGHT``), where the opposite-field crossing's 461 Metal5
+  wires use 51% of the tracks, and which is above the 277 um that the west
+  and east pin columns need. At the base's cell area the band with the
+  field corridors fills 58% of its room and the two channel strips 47%
+  and 49%.
+
+There is no ECO room at this level, because a metal-only change can't use
+an empty site; its 2.7% of the room goes to spare clusters and decap. The
+south pins keep the base's order, and the whole group (bus, clocks and
+test, 20 um apart) is centred on the corridor between the south hit-map
+banks, from 808.24 to 1,176.56 um, clear of both banks and their halos.
+The west and east columns keep their pitch and stand at the band's
+quarter points. The corridor between the field banks narrows to 383 um
+and carries the vertical traffic between the band and the north channel,
+whose Metal4 runs at 62% of its tracks in the routed layout.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the base's layers: Metal1 rails under the rows, TopMetal1
+straps as the supply pins, and Metal5 straps over the SRAMs. The rows stop
+at each macro's halo and at the keep-out, and such a rail end fed from one
+side held the grade's worst drop (section Power at 135 MHz). The TopMetal1
+pitch and offset are therefore chosen by flow/pdn.tcl from the rows' ends
+(``PDN_STRAPS = rail_ends``): pairs every 48.48 um from an offset of
+26.72 um, which puts a VSS and VDD pair within 13.68 um of each of the six
+rail ends (three west, three east), so every rail is fed from both sides.
+There are 40 straps of each net, VSS centred at x = 43.04 + 48.48 k um and
+VDD 8 um east.
+
+Clock tree
+~~~~~~~~~~
+
+The tree has the base's structure: a balanced register tree built by the
+tree builder, with the kit's fanout limit of 8, and the SRAM branch of
+section Clock tree. On the smaller die the register tree came out at 1.65
+ns at the slow corner, 0.57 ns behind the SRAM branch (0.24 ns at the fast
+corner), and routing added 0.05 ns (run 21). The fast lead has been 0.39
+to 0.43 times the slow one, so the slow lead is aimed at 0.80 to 0.90 ns,
+which keeps the fast one above 0.31 ns. An ``sg13g2_buf_1`` between the
+clock port and the register tree's roots (``REGISTER_CLOCK_DELAY``) gives
+that without touching the tree, with 10 to 11 levels to every register.
+A delay cell there gave 0.90 and 0.98 ns at the tree stage, and a
+transition margin of 25% from placement on made the tree builder build 12
+levels, with 1.06 ns of lead and 0.235 ns of skew (run 22).
+
+Spare cells
+~~~~~~~~~~~
+
+Spare clusters stand on a 175 um grid over the standard-cell room
+(flow/spare_cells.tcl, ``SPARE_PITCH``). Each grid point takes the nearest
+place in a row that holds a whole cluster, at least 20 um from a macro's
+pin edge, where the read registers go. A point whose nearest place is more
+than half a pitch away, or within half a pitch of another cluster, gets
+none. The clusters are placed before global placement, fixed, and out of
+the keep-out, which has no rows. There are 56 clusters.
+
+Each cluster is one row of eleven cells, 46.08 um long:
+
+==========================  ======  ==================================================
+cell                        count   use
+==========================  ======  ==================================================
+``sg13g2_tiehi``            1       ties the AND-OR's and the multiplexer's inputs,
+                                    and the flip-flop's D and reset
+``sg13g2_tielo``            1       ties every other spare input
+``sg13g2_inv_1``            2       inverting a signal
+``sg13g2_nand2_1``          1       gating
+``sg13g2_nor2_1``           1       gating
+``sg13g2_a21o_1``           1       an AND-OR term
+``sg13g2_mux2_1``           1       selecting between two signals
+``sg13g2_buf_8``            1       driving a long net, the size that repair uses
+``sg13g2_dlygate4sd3_1``    1       a hold fix
+``sg13g2_sdfrbpq_1``        1       one register stage
+==========================  ======  ==================================================
+
+No tie drives more than 8 pins, and every combinational output is open.
+The combinational and tie cells are kept from repair (dont_touch). The
+flip-flop is a scan flip-flop whose clock is on ``clk`` and whose scan
+enable is on ``scan_en`` from the start, with D and reset tied high. The
+stitch puts it in a chain by location like every other register, and the
+tree builder counts it as a sink within the fanout limit, so a register
+made from it later keeps full scan and a clock. The clusters take 9,754
+um2, 1.2% of the placed cell area. The spare-cell census (``make
+compact-spare-census``, scripts/spare_census.tcl) reads the routed database
+and checks every cluster's mix and place, the largest distance from a
+standard-cell site to the nearest cluster's middle (212.8 um, at the
+core's east edge above ``u_bwd_field.u_bank1``, against a bound of 215
+um), every tie-off and open output, and each spare flip-flop's scan
+enable, its place in a chain and its leaf buffer.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A change on this revision may alter Metal1 to TopMetal1 and the vias
+between them (Via1 to TopVia1). Every layer below Metal1, contacts
+included, stays, as do the cells' places and masters, fill and decap. A
+spare cell is used in place:
+
+- A spare input is cut from its tie net in Metal1 or a via and joined to
+  the signal. The tie cell stays, with one load fewer.
+- A spare output, open until then, is wired to its new loads, whose old
+  connections are cut.
+- A spare flip-flop is used by wiring its D to the new logic and its Q to
+  the new loads. Its clock, scan enable and place in the chain stay, so
+  the part keeps full scan, and its Q still feeds the next scan input.
+  Its reset stays tied high unless the new register needs the core reset,
+  which is then wired to it.
+- The ``sg13g2_buf_8`` can take over a long net at a point of the
+  change's choosing, and the delay cell can be put ahead of a pin that
+  misses hold.
+
+The change is an ECO on the routed database in the router: incremental
+global routing, the spares reconnected, the touched nets' wires destroyed
+and routed again, and a new GDS. Its sign-off configuration holds
+``base_layers`` in its [frozen] table against this revision's final DEF,
+so every cell, place and fill cell is compared, and the logic and
+equivalence checks compare the changed netlist with its RTL.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The derivative's settings (flow/config_compact.mk, which includes the
+base's flow/config.mk) and why each differs from the base's:
+
+===========================  ==============  ====================  ========================================
+setting                      base            derivative            reason
+===========================  ==============  ====================  ========================================
+outline                      2,215.20 x      1,984.80 x            the area goal, on the row and site grid
+                             1,583.82 um     1,413.72 um
+starting utilization         54%             68%                   the outline's, not a target
+band, channels               490, 124.5 um   380, 94.4 um          run 20's derivation
+ECO room                     yes             none                  a metal-only change can't use it
+south pins                   clocks at the   group centred on the  the hit-map banks' halos
+                             die's middle    corridor
+TopMetal1 pairs              75.6 um         48.48 um              every rail end fed from both sides
+spare cells                  none            56 clusters           metal-only changes
+placement density            0.60            0.64                  about 54% of the room taken
+transition repair margin     0               10%, and 25% at       the derivative's rows read slews over
+                                             global route          the estimate after extraction
+register tree delay          none            ``buf_1``             SRAM lead of 0.80 to 0.90 ns slow
+gate-copy enables            none            a buffer at each      extraction read 1.02 ns where the
+                                             copy, a repeater      estimate read 0.50 ns
+                                             every 300 um
+closing ECO                  none            transitions 5%,       extraction read some nets up to 1.5
+                                             hold 0.02 ns          times the estimate
+===========================  ==============  ====================  ========================================
+
+The closing ECO runs the ECO revision's script (flow/eco.tcl) on the
+routed layout with its own sign-off parasitics (``make compact-closing``),
+which ``signoff run`` gives with the parasitics check alone. In run 22 it
+resized one driver and added three buffers, and added no delay cell.
+No power recovery runs at this level.
+
+Results
+~~~~~~~
+
+The derivative's whole sign-off (run 22) against the ECO revision's (run
+10), at the production limits in every mode, at the slow corner unless
+named otherwise:
+
+=====================================  =======================  =======================
+figure                                 ECO revision, run 10     derivative, run 22
+=====================================  =======================  =======================
+die                                    3,508,478 um2            2,805,951 um2 (80.0%)
+starting utilization                   53.99%                   67.95%
+setup, function                        +1.010 ns                +1.034 ns
+setup, shift and capture               +26.1 ns                 +25.3 ns
+hold, fast / slow, every mode          +0.060 / +0.210 ns       +0.075 / +0.157 ns
+worst transition (0.8 ns)              0.771 ns                 0.687 ns
+``scan_en``, ``test_mode``             0.722, 0.044 ns          0.670, 0.047 ns
+register skew                          0.212 ns                 0.170 ns
+``clk`` latency, slow / fast           1.86 / 0.76 ns           1.81 / 0.76 ns
+SRAM lead, slow / fast                 0.88 / 0.34 ns           0.83 / 0.34 ns
+hold buffers, share of cell area       0.29%                    0.53%
+workload power, typical                58.8 mW                  59.6 mW
+clock power, typical                   12.0 mW                  12.1 mW
+static drop, VDD                       0.091% (1.10 mV)         0.045% (0.54 mV)
+decap, typical                         2.44 nF                  1.13 nF
+placed standard-cell area              785,261 um2              814,459 um2
+spare cells                            none                     56 clusters, 9,754 um2
+=====================================  =======================  =======================
+
+The lead and the skew are the clock tree report's (``make
+compact-clock-report-final``), the worst transition the project's report
+on the hand-off SPEF, and the other figures the sign-off command's. The
+decap is 29,721 ``sg13g2_decap_8`` and 4,365 ``sg13g2_decap_4`` cells
+(1.08 nF slow, 1.18 nF fast). The die is 0.2% under its goal, and no
+endpoint comes within 0.07 ns of its limit.
 
 Units
 -----
