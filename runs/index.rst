@@ -29,6 +29,10 @@ run  date        commit    stage reached  WNS (ns)   TNS (ns)  hold (ns)  overfl
 17   2026-12-21  edbbebe   135 attempt 2  +0.482     0.000     +0.065     0         0    752,394
 18   2026-12-21  4e413e4   135 sign-off   +0.444     0.000     +0.055     0         0    769,997
 19   2026-12-21  187ac9e   release 1.2    as 09-18   0.000     as 09-18   0         0    as 09-18
+20   2026-12-21  0fead34   floorplan      --         --        --         --        --   --
+21   2026-12-21  0fead34   compact, GDS   +0.827     0.000     +0.064     0         --   815,020
+22   2026-12-21  dce5523   compact sign.  +1.034     0.000     +0.075     0         0    814,459
+23   2026-12-21  dce5523   135 sign-off   +0.381     0.000     +0.056     0         0    767,342
 ===  ==========  ========  =============  =========  ========  =========  ========  ===  ==========
 
 From run 04 on, WNS, TNS and hold are the sign-off command's, with
@@ -51,7 +55,8 @@ r07_eco_trial.rst, r08_clock_tree.rst, r09_base_closure.rst,
 r10_eco_revision.rst, r11_release.rst, r12_grade_trial.rst,
 r13_grade_closure.rst, r14_release.rst, r15_power_breakdown.rst,
 r16_power_sizing_tree.rst, r17_power_gates.rst, r18_power_closure.rst,
-r19_release.rst.
+r19_release.rst, r20_compact_floorplan.rst, r21_compact_first_layout.rst,
+r22_compact_closure.rst, r23_grade_without_recovery.rst.
 
 Run 15 splits run 13's sign-off power by group, unit, clock level and
 register group, with the enables counted in an RTL run. Runs 16 to 18 are
@@ -59,3 +64,12 @@ the three attempts at the grade's power goal: run 16 judged by the
 sign-off's slack, electrical, clocks, power and IR checks, runs 17 and 18
 by whole sign-offs. Run 19 rebuilt and signed off all three revisions for
 release 1.2, the grade with run 18's figures.
+
+Run 20 derives the compact derivative's outline and floorplan from run
+09's routed layout (level ``occ_compact``, 80% of the base's die, the
+production limits). Run 21 is its first layout, judged by the sign-off's
+slack, electrical, clocks, placement, power and IR checks and the clock
+tree report, and run 22 its closure, signed off whole. Run 23 is the
+grade rebuilt without power recovery and signed off whole. runs/signoff.csv
+holds run 22's figures for ``occ_compact`` and run 23's for ``occ_135``
+since then.
