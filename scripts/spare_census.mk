@@ -21,6 +21,7 @@ endef
 spare-census:
 	@test "$(call FLOW_SETTING,SPARE_PITCH)" != 0 \
 	  || { echo "spare-census: $(FLOW_CONFIG) places no spare cells (SPARE_PITCH 0)"; exit 1; }
+	@mkdir -p $(LAYOUT_DIR)
 	@env DB=$(SPARE_CENSUS_DB) REPORT=$(LAYOUT_DIR)/spare_census.txt EXPECTED_CELLS="$(call FLOW_SETTING,SPARE_CELLS)" \
 	  MAX_DISTANCE=$(SPARE_MAX_DISTANCE) $(PNR_RUN) scripts/spare_census.tcl
 
