@@ -198,15 +198,17 @@ Hand-off views
 
 ``make handoff`` builds the base's views from its routed database into
 ``build/occ/handoff``, and ``make signoff`` builds the ECO revision's into
-``build/occ/eco/handoff`` and the grade's into ``build/occ_135/handoff``
-(``make grade-handoff``). Each set is checked against itself (ports, pins,
+``build/occ/eco/handoff``, the grade's into ``build/occ_135/handoff``
+(``make grade-handoff``) and the compact derivative's into
+``build/occ_compact/closing/handoff`` (``make compact-handoff``). Each set is checked against itself (ports, pins,
 arcs and the order of the corners), and each timing model against flat
 timing of its routed block at its corner (``make model-check``: input
 setup and hold and clock to output of every timed port within 5 ps, with
 each input timed in the context in which the model writer times it, the
 other inputs at the design's transition limit for setup and at 0 for
-hold). The largest differences are 2.4, 2.4 and 2.1 ps at the slow corner
-in the base, the ECO revision and the grade (release 1.2). That context
+hold). The largest differences are 2.4, 2.4, 2.1 and 2.2 ps at the slow
+corner in the base, the ECO revision, the grade and the derivative
+(release 1.3). That context
 raises the models' setup requirements of the AHB address inputs by up to
 9.1 ps (``haddr[10]``, base) over a drive of ``sg13g2_buf_4``, since their
 decode shares gates, so for a sharper drive the models are up to

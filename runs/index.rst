@@ -32,7 +32,8 @@ run  date        commit    stage reached  WNS (ns)   TNS (ns)  hold (ns)  overfl
 20   2026-12-21  0fead34   floorplan      --         --        --         --        --   --
 21   2026-12-21  0fead34   compact, GDS   +0.827     0.000     +0.064     0         --   815,020
 22   2026-12-21  dce5523   compact sign.  +1.034     0.000     +0.075     0         0    814,459
-23   2026-12-21  dce5523   135 sign-off   +0.381     0.000     +0.056     0         0    767,342
+23   2026-12-21  f689a80   135 sign-off   +0.381     0.000     +0.056     0         0    767,342
+24   2026-12-21  3d32953   release 1.3    as 09-23   0.000     as 09-23   0         0    as 09-23
 ===  ==========  ========  =============  =========  ========  =========  ========  ===  ==========
 
 From run 04 on, WNS, TNS and hold are the sign-off command's, with
@@ -56,7 +57,7 @@ r10_eco_revision.rst, r11_release.rst, r12_grade_trial.rst,
 r13_grade_closure.rst, r14_release.rst, r15_power_breakdown.rst,
 r16_power_sizing_tree.rst, r17_power_gates.rst, r18_power_closure.rst,
 r19_release.rst, r20_compact_floorplan.rst, r21_compact_first_layout.rst,
-r22_compact_closure.rst, r23_grade_without_recovery.rst.
+r22_compact_closure.rst, r23_grade_without_recovery.rst, r24_release.rst.
 
 Run 15 splits run 13's sign-off power by group, unit, clock level and
 register group, with the enables counted in an RTL run. Runs 16 to 18 are
@@ -72,4 +73,5 @@ slack, electrical, clocks, placement, power and IR checks and the clock
 tree report, and run 22 its closure, signed off whole. Run 23 is the
 grade rebuilt without power recovery and signed off whole. runs/signoff.csv
 holds run 22's figures for ``occ_compact`` and run 23's for ``occ_135``
-since then.
+since then. Run 24 rebuilt and signed off all four
+revisions for release 1.3.
