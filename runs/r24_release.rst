@@ -83,6 +83,7 @@ derivative's GDS of run 22, whose sums equal the release's (``signoff run
 signoff/occ_drc.toml --only drc -D layout=build/occ_compact/closing``):
 ``PASS drc 3 of 3 items``, 862 rules, no marker, 2,324 s. The base and the
 ECO revision are unchanged since release 1.0, whose runs of these rules
-stand for them. The grade's layout changed with run 23, and these rules
-were not run on its new GDS: release 1.2's run (3,115 s, no marker) was
-on the build with power recovery.
+stand for them. The grade's layout changed with run 23, so the rules ran
+again on its new GDS, whose sums equal the release's (``-D
+layout=build/occ_135``): ``PASS drc 3 of 3 items``, 862 rules, no marker,
+1,835 s, after the release run.
