@@ -1,24 +1,11 @@
-# SPARE CELLS
-# Sourced by flow/floorplan.tcl at a level with spare cells (SPARE_PITCH above 0), once the macros, rows,
-# keep-out and pins are in place. Clusters stand on a square grid of SPARE_PITCH um over the standard-cell
-# room. Each grid point takes the nearest place in a row that holds the whole cluster, clear of the macro
-# pin edges, where the read registers go; a point whose nearest place is more than half a pitch away, or
-# within half a pitch of a cluster already placed, gets none.
-#
-# Spare cells are LOCKED (FIXED in DEF). A cluster is one row of cells, in this order: a tie-high and a tie-low cell, then SPARE_CELLS. Every
-# combinational input is tied: the tie-low cell takes the inputs of the cells named before the AND-OR
-# (inverters, NAND, NOR) and of the long-net driver and the delay cell, the tie-high cell those of the
-# AND-OR and the multiplexer, and the flip-flop's D and reset, so that no tie drives more than 8 pins.
-# Outputs stay open. The flip-flop is a scan flip-flop on clk with its scan enable on scan_en: the stitch
-# puts it in a chain by location and the tree builder counts it as a sink. Spare cells are FIXED, and the
-# combinational and tie cells are kept from repair (dont_touch); the flip-flops are not, since the stitch
-# and the tree builder must connect them.
+# SETTINGS
 set block [ord::get_db_block]
 set db [ord::get_db]
 set pitch $::env(SPARE_PITCH)
 set spare_masters $::env(SPARE_CELLS)
 set pin_clearance 20.0
 
+# MASTERS AND CLUSTER WIDTH
 proc spare_master {name} {
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} { error "spare cells: no master $name" }
@@ -31,8 +18,8 @@ foreach name $masters {
   set cluster_width [expr {$cluster_width + [ord::dbu_to_microns [[spare_master $name] getWidth]]}]
 }
 
-# Rows that may hold a cluster: not within pin_clearance of a macro's pin edge (every macro has its pins
-# on its bottom edge, which faces down in R0 and up in MX).
+# ROWS THAT HOLD A CLUSTER
+# Every macro has its pins on its bottom edge, which faces down in R0 and up in MX.
 set pin_edges {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -58,6 +45,7 @@ foreach row [$block getRows] {
   if {$clear} { lappend rows $row }
 }
 
+# CORE AND SITE
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
@@ -65,6 +53,7 @@ set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set site_width [ord::dbu_to_microns [[[lindex $rows 0] getSite] getWidth]]
 
+# CELLS AND TIE NETS
 proc make_cell {master_name name x y orient} {
   set inst [odb::dbInst_create [ord::get_db_block] [spare_master $master_name] $name]
   $inst setOrient $orient
@@ -81,10 +70,12 @@ proc tie_net {inst pin net_name} {
   return $net
 }
 
+# CLOCK AND SCAN ENABLE
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 if {$clock_net eq "NULL" || $scan_enable_net eq "NULL"} { error "spare cells: clk or scan_en has no net" }
 
+# CLUSTERS ON THE GRID
 set placed {}
 set clusters 0
 set half [expr {$pitch / 2.0}]
@@ -133,7 +124,8 @@ for {set gy [expr {$core_bottom + $half}]} {$gy < $core_top} {set gy [expr {$gy 
         [$inst findITerm SCE] connect $scan_enable_net
         [$inst findITerm D] connect $high
         [$inst findITerm RESET_B] connect $high
-        # SCD is left to the stitch
+        # SCD is left to the stitch. The flop is not dont_touch, since the stitch and the tree builder
+        # must connect it.
       } else {
         if {[string match *a21o* $name] || [string match *mux2* $name]} { set tied_high 1 }
         foreach iterm [$inst getITerms] {
