@@ -1,10 +1,3 @@
-"""Routing of a metal-only change's new connections with every kept wire held.
-
-'prepare' writes the DEF that the router sees: the nets that keep wires above Metal3 are taken out,
-their shapes become blockages, and each of their new pins gets a net of its own to a pin drawn on the
-nearest point of the kept wire on Metal2 or Metal3. 'merge' puts the kept wires back, less the vias onto
-pins that the nets lost, and joins each new branch to its net.
-"""
 import argparse
 import json
 import re
@@ -332,7 +325,7 @@ def merge(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Routing of a metal-only change's new connections with every kept wire held.")
     commands = parser.add_subparsers(dest="command", required=True)
     first = commands.add_parser("prepare")
     first.add_argument("--edited", required=True)

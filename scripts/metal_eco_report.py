@@ -1,8 +1,7 @@
-"""Report of a metal-only change against its start layout."""
 import argparse
 import re
 import sys
-from collections import Counter, defaultdict
+from collections import defaultdict
 
 
 def read_def(path):
@@ -26,7 +25,7 @@ def read_def(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Report of a metal-only change against its start layout.")
     parser.add_argument("--base", required=True)
     parser.add_argument("--eco", required=True)
     parser.add_argument("--layers", required=True, help="the layer comparison's report")

@@ -1,4 +1,3 @@
-"""Bound on the wire that a change may add to each existing driver, against the length it added."""
 import argparse
 import re
 import sys
@@ -78,7 +77,7 @@ def routed_lengths(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Bound on the wire that a change may add to each existing driver, against the length it added.")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--spef", required=True, help="the start layout's extraction at the same corner")
     parser.add_argument("--before", required=True, help="DEF of the start layout")
