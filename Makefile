@@ -6,6 +6,9 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/model_check.mk
 include scripts/spare_census.mk
+include scripts/layer_compare.mk
+include scripts/a1_function.mk
+include scripts/estimate_gap.mk
 
 OPENROAD ?= openroad
 FLOW_VALUE = $(shell $(FLOW) print-$(1) | sed 's/^[A-Z_]*: //')
@@ -432,6 +435,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory signoff-a1 || status=1; \
 	exit $$status
 
 signoff-base: final power-sources handoff reports
@@ -718,10 +722,173 @@ signoff-compact: FORCE
 	done; \
 	exit $$status
 
+# METAL REVISION OF THE COMPACT DERIVATIVE
+# The revision's RTL, model and testbench are the released ones with the patches in eco/, applied to
+# copies that designs/occ_compact_a1.json names; rtl/, tb/ and model/ stay as released. A patch that
+# does not apply cleanly stops the build.
+A1_COPY_DIR = build/rtl_a1
+A1_PATCHES = $(sort $(wildcard eco/occ_compact_a1_*.patch))
+
+$(A1_COPY_DIR)/sources.md5: FORCE
+	$(call STAMP,$(sort $(wildcard rtl/*.sv tb/*.sv model/*.py)) $(A1_PATCHES))
+
+$(A1_COPY_DIR)/patched: $(A1_COPY_DIR)/sources.md5
+	@rm -rf $(A1_COPY_DIR)/rtl $(A1_COPY_DIR)/tb $(A1_COPY_DIR)/model $@
+	@cp -r rtl tb model $(A1_COPY_DIR)/
+	@for patch in $(A1_PATCHES); do \
+	  patch -p1 -d $(A1_COPY_DIR) --no-backup-if-mismatch --reject-file=- --forward < $$patch || exit 1; \
+	done
+	@touch $@
+
+# The revision's own build folder holds the patched RTL's netlist, the reference of the equivalence
+# check, and the ECO stage's layout. 'make a1-TARGET' makes a target of this file for it.
+A1_DIR ?= build/occ_compact_a1
+A1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/occ_compact_a1.json"))["files"]))')
+A1_ECO_DIR = $(A1_DIR)/metal
+A1_SIGNOFF = $(SIGNOFF_OUT)/occ_compact_a1
+A1_VARIABLES = $(COMPACT_VARIABLES) BUILD_DIR=$(A1_DIR) RTL_FILES="$(A1_RTL_FILES)" \
+  SYNTH_PREREQUISITES=$(A1_COPY_DIR)/patched LAYOUT_DIR=$(A1_ECO_DIR) CHECKS_DIR=$(A1_ECO_DIR)/checks \
+  CLOSING_DIR=$(A1_DIR)/closing \
+  SCAN_NETLIST=$(A1_ECO_DIR)/final.v HOLD_DEF=$(A1_ECO_DIR)/final.def \
+  HOLD_LOGS="$(wildcard $(addprefix $(COMPACT_DIR)/,cts.log grt.log route.log final.log)) $(COMPACT_CLOSING_DIR)/eco.log $(A1_ECO_DIR)/eco.log" \
+  CENSUS_SPEF=$(A1_SIGNOFF)/parasitics/slow_1p08V_125C.spef SCAN_TRANSITION_LAYOUT=$(A1_SIGNOFF)/layout/final.def \
+  SCAN_TRANSITION_SPEF_DIR=$(A1_SIGNOFF)/parasitics CLOCK_REPORT_FINAL_SPEF_DIR=$(A1_SIGNOFF)/parasitics \
+  GATE_ENABLE_SPEF_DIR=$(A1_SIGNOFF)/parasitics BREAKDOWN_SIGNOFF=$(A1_SIGNOFF) SPARE_USED="$(A1_SPARES)" \
+  LAYER_GDS=$(A1_ECO_DIR)/final.gds LAYER_REFERENCE_GDS=$(COMPACT_CLOSING_DIR)/final.gds \
+  LAYER_ALLOWED="$(A1_CHANGED_LAYERS)"
+
+.PHONY: a1-rtl
+a1-rtl: $(A1_COPY_DIR)/patched
+
+a1-%: FORCE
+	@$(MAKE) --no-print-directory $(A1_VARIABLES) $*
+
+# METAL ECO
+# The change is made on the derivative's routed database (its closing ECO's) by flow/metal_eco.tcl,
+# which uses spare cells in place and routes only the touched nets. The layer comparison with the
+# derivative's GDS then stops the stage where a layer outside A1_CHANGED_LAYERS changed: the change
+# keeps the grid's layers, TopVia1 upward (specification, Metal revision).
+A1_CHANGED_LAYERS = Metal1 Via1 Metal2 Via2 Metal3
+A1_SPARES = spare_24_inv_1_0 spare_24_inv_1_1 spare_24_nand2_1_2 spare_24_nor2_1_3 spare_24_a21o_1_4 \
+  spare_24_mux2_1_5 spare_24_buf_8_6 spare_25_inv_1_0 spare_25_a21o_1_4 spare_25_mux2_1_5
+
+.PHONY: metal-eco
+metal-eco: $(A1_ECO_DIR)/final.def
+
+$(A1_ECO_DIR)/final.def: $(COMPACT_CLOSING_DIR)/final.def flow/metal_eco.tcl flow/metal_splice.py flow/metal_eco_route.tcl \
+    flow/metal_eco_finish.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@env BASE_DB=$(COMPACT_CLOSING_DIR)/final.odb ECO_DIR=$(A1_ECO_DIR) $(PNR_RUN) flow/metal_eco.tcl > $(A1_ECO_DIR)/eco.log 2>&1 || { tail -30 $(A1_ECO_DIR)/eco.log; exit 1; }
+	python3 flow/metal_splice.py prepare --edited $(A1_ECO_DIR)/edited.def --plan $(A1_ECO_DIR)/plan.json \
+	  --lef $(call FLOW_VALUE,TECH_LEF) --routing $(A1_ECO_DIR)/routing.def --state $(A1_ECO_DIR)/splice.json \
+	  | tee $(A1_ECO_DIR)/splice.log
+	@env LEF_FILES="$(LAYOUT_LEFS)" ROUTING_DEF=$(A1_ECO_DIR)/routing.def ROUTED_DEF=$(A1_ECO_DIR)/routed.def \
+	  ECO_DIR=$(A1_ECO_DIR) $(PNR_RUN) flow/metal_eco_route.tcl > $(A1_ECO_DIR)/route.log 2>&1 \
+	  || { tail -30 $(A1_ECO_DIR)/route.log; exit 1; }
+	python3 flow/metal_splice.py merge --edited $(A1_ECO_DIR)/edited.def --routed $(A1_ECO_DIR)/routed.def \
+	  --state $(A1_ECO_DIR)/splice.json --final $(A1_ECO_DIR)/merged.def | tee -a $(A1_ECO_DIR)/splice.log
+	@env LEF_FILES="$(LAYOUT_LEFS)" MERGED_DEF=$(A1_ECO_DIR)/merged.def ECO_DIR=$(A1_ECO_DIR) \
+	  PLATFORM_DIR=$(call FLOW_VALUE,PLATFORM_DIR) UTILS_DIR=$(call FLOW_VALUE,UTILS_DIR) \
+	  KLAYOUT_TECH_FILE=$(call FLOW_VALUE,KLAYOUT_TECH_FILE) \
+	  GDS_FILES="$(call FLOW_VALUE,GDS_FILES)" GDS_ALLOW_EMPTY='$(call FLOW_VALUE,GDS_ALLOW_EMPTY)' \
+	  PYTHON_EXE=$(or $(PYTHON_EXE),python3) \
+	  $(PNR_RUN) flow/metal_eco_finish.tcl > $(A1_ECO_DIR)/finish.log 2>&1 || { tail -30 $(A1_ECO_DIR)/finish.log; rm -f $@; exit 1; }
+	@grep -h '^ECO' $(A1_ECO_DIR)/eco.log $(A1_ECO_DIR)/route.log $(A1_ECO_DIR)/finish.log
+	@$(MAKE) --no-print-directory $(A1_VARIABLES) layer-compare || { rm -f $@; exit 1; }
+
+# ECO REPORT
+# Cells added, removed, resized and moved against the derivative (all must be none), the spares used,
+# the nets made, cut and rerouted, the changed layers, and the class registers' slack and the changed
+# nets' transitions on both layouts with their sign-off parasitics (scripts/changed_paths.tcl).
+A1_ENDPOINTS = u_classifier.pix_data[0]$$_DFF_P_/D u_classifier.pix_data[1]$$_DFF_P_/D \
+  u_classifier.pix_data[8]$$_DFF_P_/D u_classifier.pix_data[9]$$_DFF_P_/D
+A1_REPORT_DIR = $(A1_ECO_DIR)/report
+
+.PHONY: a1-eco-report
+a1-eco-report: $(A1_ECO_DIR)/final.def
+	@mkdir -p $(A1_REPORT_DIR)
+	@nets="$$(sed -n 's/^ECO nets touched: [0-9]* (\(.*\))$$/\1/p' $(A1_ECO_DIR)/eco.log | tr -d ',')"; \
+	test -n "$$nets" || { echo "a1-eco-report: no touched nets in the ECO log"; exit 1; }; \
+	for side in before after; do \
+	  if [ $$side = before ]; then db=$(COMPACT_CLOSING_DIR)/final.odb; spef=$(SIGNOFF_OUT)/occ_compact/parasitics; \
+	  else db=$(A1_ECO_DIR)/final.odb; spef=$(A1_SIGNOFF)/parasitics; fi; \
+	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    if [ $$corner = slow_1p08V_125C ]; then libs="$(call handoff_libs,slow_1p08V_125C)"; \
+	    else libs="$(call handoff_libs,fast_1p32V_m40C)"; fi; \
+	    env DB=$$db SPEF=$$spef/$$corner.spef LIB_FILES="$$libs" SDC=constraints/occ_compact_func.sdc \
+	      ENDPOINTS='$(A1_ENDPOINTS)' NETS="$$nets" REPORT=$(A1_REPORT_DIR)/$${side}_$$corner.txt \
+	      $(PNR_RUN) scripts/changed_paths.tcl > $(A1_REPORT_DIR)/$${side}_$$corner.log 2>&1 \
+	      || { tail -5 $(A1_REPORT_DIR)/$${side}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	@python3 scripts/metal_eco_report.py --base $(COMPACT_CLOSING_DIR)/final.def --eco $< \
+	  --layers $(A1_ECO_DIR)/layer_compare.txt \
+	  --before $(A1_REPORT_DIR)/before_slow_1p08V_125C.txt $(A1_REPORT_DIR)/before_fast_1p32V_m40C.txt \
+	  --after $(A1_REPORT_DIR)/after_slow_1p08V_125C.txt $(A1_REPORT_DIR)/after_fast_1p32V_m40C.txt \
+	  > $(A1_REPORT_DIR)/eco_report.txt; status=$$?; \
+	cat $(A1_REPORT_DIR)/eco_report.txt; exit $$status
+
+# Each driver of a tapped or reused net: its room for added wire from its own slow-corner table, less the
+# net's extraction in the derivative, at 1.5 times the router's estimate, against the wire the change
+# added (scripts/tap_bounds.py). Lane 1's old class bits are driven by their spares after the change.
+A1_TAPS = _02685_ sg13g2_o21ai_1 Y _02588_ sg13g2_nor2_1 Y _02830_ sg13g2_o21ai_1 Y _02810_ sg13g2_nor2_1 Y \
+  _02752_ sg13g2_nand3_1 Y _02754_ sg13g2_nand2_2 Y _02836_ sg13g2_a21o_1 X _02838_ sg13g2_mux2_1 X
+
+A1_TAP_FACTOR ?= 1.5
+
+.PHONY: a1-tap-bounds
+a1-tap-bounds: $(A1_ECO_DIR)/final.def
+	python3 scripts/tap_bounds.py --liberty $(firstword $(call handoff_libs,slow_1p08V_125C)) \
+	  --spef $(SIGNOFF_OUT)/occ_compact/parasitics/slow_1p08V_125C.spef --before $(COMPACT_CLOSING_DIR)/final.def \
+	  --after $< --factor $(A1_TAP_FACTOR) \
+	  $(foreach tap,$(shell seq 1 3 $(words $(A1_TAPS))),--tap $(wordlist $(tap),$(shell expr $(tap) + 2),$(A1_TAPS)))
+
+# At ten times the router's estimate per micron every tap must be refused.
+.PHONY: a1-tap-bounds-selftest
+a1-tap-bounds-selftest: $(A1_ECO_DIR)/final.def
+	@if $(MAKE) --no-print-directory a1-tap-bounds A1_TAP_FACTOR=15 > $(A1_ECO_DIR)/tap_bounds_selftest.log 2>&1; then \
+	  echo "a1-tap-bounds-selftest: the taps passed at 15 times the estimate"; exit 1; fi
+	@grep '^tap bounds:' $(A1_ECO_DIR)/tap_bounds_selftest.log
+	@grep -q '^tap bounds: 8 taps, [1-8] over their bound' $(A1_ECO_DIR)/tap_bounds_selftest.log \
+	  || { tail -5 $(A1_ECO_DIR)/tap_bounds_selftest.log; exit 1; }
+	@echo "a1-tap-bounds-selftest: the taps were refused at 15 times the estimate"
+
+# The change's window of the layout with the touched nets highlighted (flow/picture_change.tcl).
+A1_PICTURE_AREA ?= 1095 560 1375 670
+
+.PHONY: a1-picture
+a1-picture: $(A1_ECO_DIR)/final.def flow/picture_change.tcl
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$< IMAGE=$(abspath $(A1_ECO_DIR))/change.png AREA="$(A1_PICTURE_AREA)" \
+	  NETS="$$(sed -n 's/^ECO nets touched: [0-9]* (\(.*\))$$/\1/p' $(A1_ECO_DIR)/eco.log | tr -d ',')" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/picture_change.tcl > $(A1_ECO_DIR)/picture_change.log 2>&1 \
+	  || { tail -20 $(A1_ECO_DIR)/picture_change.log; exit 1; }
+
+# The revision's sign-off: the derivative's routed layout and the patched RTL's netlist, the ECO stage
+# with its layer comparison and report, hand-off views and reports, the whole sign-off run and the
+# project's own checks, the spare census with the used spares among them.
+A1_SIGNOFF_CONFIG ?= signoff/occ_compact_a1.toml
+A1_CHECKS = check-floorplan-routed scan-shift xprop hold-share scan-transition clock-report-final model-check \
+  spare-census layer-compare layer-compare-selftest a1-tap-bounds a1-tap-bounds-selftest
+
+.PHONY: signoff-a1
+signoff-a1: FORCE
+	@status=0; \
+	$(MAKE) --no-print-directory $(COMPACT_VARIABLES) final closing || exit 1; \
+	$(MAKE) --no-print-directory $(A1_VARIABLES) synth || exit 1; \
+	$(MAKE) --no-print-directory metal-eco || exit 1; \
+	$(MAKE) --no-print-directory $(A1_VARIABLES) handoff reports || exit 1; \
+	$(SIGNOFF) run $(A1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(A1_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory a1-eco-report || status=1; \
+	for check in $(A1_CHECKS); do \
+	  $(MAKE) --no-print-directory $(A1_VARIABLES) $$check || status=1; \
+	done; \
+	exit $$status
+
 # CHECKSUMS
 # Each revision's final DEF, and its GDS with the date stamps of the library and cell headers left out,
 # so that a rebuild can be compared with a release.
-REVISION_DIRS = $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR) $(COMPACT_CLOSING_DIR)
+REVISION_DIRS = $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR) $(COMPACT_CLOSING_DIR) $(A1_ECO_DIR)
 GDS_CHECKSUM = python3 scripts/gds_checksum.py
 
 .PHONY: checksums gds-checksum-selftest
@@ -755,7 +922,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS = model-test function grade-function formal-handshake place equiv-layout equiv-selftest early check-floorplan check-floorplan-selftest \
   grade-place grade-equiv-layout grade-check-floorplan grade-check-floorplan-macro-selftest \
   compact-place compact-equiv-layout compact-check-floorplan check-floorplan-level-selftest compact-check-floorplan-pin-selftest \
-  compact-spare-census-placed
+  compact-spare-census-placed a1-function a1-bench-released
 
 ci:
 	@for step in $(CI_STEPS); do \
