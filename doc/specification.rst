@@ -889,11 +889,27 @@ tree builder counts it as a sink within the fanout limit, so a register
 made from it later keeps full scan and a clock. The clusters take 9,754
 um2, 1.2% of the placed cell area. The spare-cell census (``make
 compact-spare-census``, scripts/spare_census.tcl) reads the routed database
-and checks every cluster's mix and place, the largest distance from a
-standard-cell site to the nearest cluster's middle (212.8 um, at the
-core's east edge above ``u_bwd_field.u_bank1``, against a bound of 215
-um), every tie-off and open output, and each spare flip-flop's scan
-enable, its place in a chain and its leaf buffer.
+and checks every cluster's mix and place, the Manhattan distance from
+every standard-cell site to the nearest cluster's middle, every tie-off
+and open output, and each spare flip-flop's scan enable, its place in a
+chain and its leaf buffer.
+
+The reach bound follows from the grid. Grid points start half a pitch
+inside the core's west and south edges, so the last column stands 114.66
+um from the east edge and the last row 78.54 um from the north edge (core
+1,952.16 x 1,391.04 um, pitch 175 um). A cluster on its own grid point
+stands within one site across and half a row up of it. Every site is
+therefore within 114.66 + 87.50 + 0.48 + 1.89 = 204.53 um of a cluster's
+middle wherever its grid point got a cluster. A site beyond that is a
+hole, a place where a metal-only change has no cluster in reach. The
+derivative has one: 3 rows of 30 sites at the core's east edge, 9 um
+above ``u_bwd_field.u_bank1`` (worst 212.76 um), whose grid point lies
+over the bank and whose nearest legal place is 89.87 um away. The census
+lists it as expected and fails on any other. A cell at either end of a
+cluster can be up to 23.04 um farther than its middle. The census also
+counts the spares that a level uses (``SPARE_USED``) by cluster and cell,
+and fails on a used spare that is not listed, a listed one that is not
+used, and a partly used one.
 
 A metal-only change
 ~~~~~~~~~~~~~~~~~~~
@@ -916,12 +932,13 @@ spare cell is used in place:
   change's choosing, and the delay cell can be put ahead of a pin that
   misses hold.
 
-The change is an ECO on the routed database in the router: incremental
-global routing, the spares reconnected, the touched nets' wires destroyed
-and routed again, and a new GDS. Its sign-off configuration holds
-``base_layers`` in its [frozen] table against this revision's final DEF,
-so every cell, place and fill cell is compared, and the logic and
-equivalence checks compare the changed netlist with its RTL.
+The change is an ECO on the routed database in the router: the spares are
+reconnected in an incremental session, and only the touched nets are
+routed again, from what is left of their wires. Its sign-off configuration
+holds ``base_layers`` in its [frozen] table against this revision's final
+DEF, so every cell, place and fill cell is compared, and the equivalence
+check compares the changed netlist with the changed RTL's. The first such
+change is the metal revision below.
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -993,6 +1010,178 @@ on the hand-off SPEF, and the other figures the sign-off command's. The
 decap is 29,721 ``sg13g2_decap_8`` and 4,365 ``sg13g2_decap_4`` cells
 (1.08 nF slow, 1.18 nF fast). The die is 0.2% under its goal, and no
 endpoint comes within 0.07 ns of its limit.
+
+Metal revision of the compact derivative
+----------------------------------------
+
+The derivative's first metal revision, sign-off level ``occ_compact_a1``,
+changes the class rule, made on release 1.3's routed database of
+``occ_compact`` in metal and via layers only, with the spare cells that it
+carries. Every cell, its place and master, fill and decap, and every layer
+below Metal1 stay those of release 1.3. The base, the ECO revision, the
+grade and the derivative keep their function and their release 1.3
+layouts.
+
+Class rule of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pixel whose forward and backward round-trip checks both fail has no
+consistent vector in either direction, so this revision classes it
+unreliable whatever its hit counts. Under the rule of the other revisions
+(Class and error) such a pixel is classed covered or uncovered on the hit
+counts alone. With ``okf``, ``okb``, ``hf``, ``hb`` and ``HIT_MIN`` as in
+Class and error:
+
+=======  =============  =====================================================
+class    name           condition, tried in order
+=======  =============  =====================================================
+0        visible        ``okf and okb``
+1        covered        ``not okf and okb and hb < HIT_MIN``
+2        uncovered      ``okf and not okb and hf < HIT_MIN``
+3        unreliable     any other case, and degraded pixels
+=======  =============  =====================================================
+
+Only a pixel whose checks both fail and for which exactly one of the old
+``cov`` and ``unc`` holds changes class, from 1 or 2 to 3. The error, the
+degraded rule, ``DEGRADED``, ``DROPPED``, the registers, the stream format,
+throughput and latency are those of the other revisions.
+
+==============================================  =================================
+revision (level)                                class rule
+==============================================  =================================
+base (``occ``), ECO revision (``occ_eco``),     Class and error
+grade (``occ_135``), derivative
+(``occ_compact``)
+metal revision (``occ_compact_a1``)             this section
+==============================================  =================================
+
+In the RTL the change is one term in the classifier's C6 stage: the class
+written into each lane's output register has both bits set when ``fwd_ok``
+and ``bwd_ok`` are both low. Per lane that is a NOR of the two check
+results and an OR into each class bit. The RTL, the reference model and
+the testbench of the revision are the released ones with the patches in
+eco/ applied to copies under build/ (``make a1-rtl``); the released rtl/,
+tb/ and model/ stay as they are.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The patched RTL is synthesized as the reference of the equivalence check
+(``make a1-synth``). In the derivative's routed netlist the class
+registers keep their names (``u_classifier.pix_data[0]``, ``[1]`` for lane
+0 and ``[8]``, ``[9]`` for lane 1). Random simulation of their input cones
+named one net per check result and lane, and the sign-off's equivalence
+check of the changed layout against the patched RTL's netlist proves the
+choice (run 27):
+
+======  ============  =======================  ==================  =====================
+lane    net           carries                  driver              layers in release 1.3
+======  ============  =======================  ==================  =====================
+0       ``_02685_``   ``not fwd_ok``           ``sg13g2_o21ai_1``  Metal1 to Metal3
+0       ``_02588_``   ``bwd_ok``               ``sg13g2_nor2_1``   Metal1 to Metal3
+1       ``_02830_``   ``not fwd_ok``           ``sg13g2_o21ai_1``  Metal1 to Metal4
+1       ``_02810_``   ``bwd_ok``               ``sg13g2_nor2_1``   Metal1 to Metal4
+======  ============  =======================  ==================  =====================
+
+Both lanes' checks sit beside cluster 24 in the band. Lane 1's class
+registers are there too, but lane 0's stand 220 um east, beside cluster
+25, and their old class bits reach them on Metal5. Each class bit becomes
+the old bit OR both checks failed:
+
+- Lane 1, cluster 24: an inverter gives ``fwd_ok``, the NOR gives both
+  failed, the AND-OR (A2 on the tie-high) gives bit 0 and the multiplexer
+  (A1 on the tie-high) bit 1.
+- Lane 0: an inverter of ``bwd_ok`` and the NAND in cluster 24 give
+  "one check passed", so the weak check drivers get only short wires. The
+  cluster's ``sg13g2_buf_8`` drives it 180 um east to cluster 25, whose
+  inverter, AND-OR and multiplexer sit beside the class registers.
+
+A class bit's spare takes the old bit at the end of the old net nearer to
+it. Beside the register (lane 0) the register's D pin moves to the spare's
+output and the old net feeds the spare. Beside the old driver (lane 1) the
+driver moves to a short new net into the spare, and the spare drives the
+old net, whose wire to the register stays. Ten spares are used: both
+inverters, the NAND, the NOR, the AND-OR, the multiplexer and the
+``sg13g2_buf_8`` of cluster 24, and an inverter, the AND-OR and the
+multiplexer of cluster 25. No register is added, so no spare flip-flop is
+used and the scan chains and the clock tree are unchanged.
+
+Each driver of a tapped or reused net was bounded from its own slow-corner
+table (input transition 0.2 ns, output 0.8 ns), less the net's extracted
+capacitance in release 1.3, at 1.5 times the router's estimate of 0.176
+fF/um, against the wire that the change added (``make a1-tap-bounds``):
+
+======================  ============  =========  ==========  ========
+net (driver)            load at       now        bound       added
+                        0.8 ns
+======================  ============  =========  ==========  ========
+``_02685_`` (o21ai_1)   51.1 fF       7.4 fF     166 um      +20 um
+``_02588_`` (nor2_1)    61.8 fF       2.4 fF     225 um      +18 um
+``_02830_`` (o21ai_1)   51.1 fF       10.0 fF    156 um      +23 um
+``_02810_`` (nor2_1)    61.8 fF       2.5 fF     225 um      +20 um
+``_02752_`` (nand3_1)   58.1 fF       41.3 fF    64 um       +47 um
+``_02754_`` (nand2_2)   166.7 fF      24.0 fF    540 um      +12 um
+``_02836_`` (a21o_1)    125.6 fF      6.8 fF     450 um      -18 um
+``_02838_`` (mux2_1)    125.6 fF      9.7 fF     439 um      +12 um
+======================  ============  =========  ==========  ========
+
+The only new long wire is lane 0's 180 um, driven by the ``sg13g2_buf_8``.
+The nearest bound is that of lane 0's bit 0 (``_02752_``), whose
+``sg13g2_nand3_1`` already drives 226 um of Metal5 to the register and
+now 47 um more back to the AND-OR.
+
+ECO stage and masks
+~~~~~~~~~~~~~~~~~~~
+
+The stage (``make metal-eco``) runs in three steps on the derivative's
+routed database:
+
+1. flow/metal_eco.tcl finds the class registers, the tap nets and the
+   nearest clusters by query, cuts each spare input from its tie net and
+   joins it to the signal, gives each open spare output its net, and
+   moves the register or driver pins. It places, removes, resizes and
+   moves no cell and touches no fill or decap. It then reads each touched
+   net's layers in release 1.3.
+2. flow/metal_splice.py and flow/metal_eco_route.tcl route the change. A
+   touched net that stays below Metal4 loses its wires and is routed anew
+   on Metal2 and Metal3. One that reaches above Metal3 keeps every wire
+   but its stub to a lost pin (trimmed back from the pin's Via1 to the
+   first joint, on Metal3 or below). For the route it is taken out of the
+   layout and its shapes become blockages, and each pin that it gained
+   gets a branch net of its own to a pin drawn on the nearest vertex of
+   its kept wire on Metal2 or Metal3, with the blockage opened 0.48 um
+   around it. Every other net is held as fixed wiring, but for those with
+   Metal1 or Metal2 within 2 um of a pin being routed, which may make
+   way. The branches are then joined to their nets at those vertices.
+3. flow/metal_eco_finish.tcl reads the merged layout and stops on any
+   rule violation, wiring fault or antenna violation, or an instance
+   count other than the derivative's. The router's own antenna cure is
+   left out, since it adds diodes. It writes the database, DEF, netlist
+   and GDS, and the GDS is compared with the derivative's layer by layer
+   (scripts/layer_compare.py), which stops the stage where a layer other
+   than Metal1 to Metal3 and Via1 to Via2 differs.
+
+Three simpler ways of routing the same edits were tried first and failed
+the aim (run 27):
+
+1. Every touched net held to Metal2 and Metal3 in one incremental route.
+   The router routes anew each net that reaches above Metal3, so the old
+   class bits' Metal5 wires and the check nets' Metal4 wires are removed.
+2. Only the new nets and those below Metal4 held there, the others left
+   free. The router keeps their wires but joins a new pin to the nearest
+   point of a kept wire and trims the dead end: new via stacks from Metal5
+   over lane 0's spares, and Metal4 changes on lane 1 (Metal1 to Metal5,
+   Via1 to Via4 changed).
+3. The upper wires of the touched nets held as special wiring of their own
+   nets. The router then finds no access to their remaining pins, which
+   that wiring covers (DRT-0073).
+
+With the split route the change alters Metal1 to Metal3 and Via1 to Via2
+only, and every layer from Via3 up and below Metal1 is the derivative's.
+Three neighbouring nets (``_02803_``, ``u_fwd_checker.c4_vec[4]``,
+``u_bwd_checker.res_error[11]``) moved on Metal2 to give the spares' pins
+access.
+
 
 Units
 -----
