@@ -246,6 +246,16 @@ set plan [open $out/plan.json w]
 puts $plan "{\"strip\": \[[join $strip {, }]\], \"splice\": {[join $held {, }]}}"
 close $plan
 
+# DEF carries no dont_touch, so the kept instances and nets are listed for the finishing step.
+set kept [open $out/dont_touch.txt w]
+foreach instance [$block getInsts] {
+  if {[$instance isDoNotTouch]} { puts $kept "instance [$instance getName]" }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { puts $kept "net [$net getName]" }
+}
+close $kept
+
 write_db $out/edited.odb
 write_def $out/edited.def
 puts "ECO edited layout written to $out"

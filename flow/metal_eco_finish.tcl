@@ -7,6 +7,20 @@ read_def $::env(MERGED_DEF)
 set block [ord::get_db_block]
 set out $::env(ECO_DIR)
 
+# DONT_TOUCH
+# The derivative's kept instances and nets, spares used or not, are kept again.
+set kept [open $out/dont_touch.txt]
+set count 0
+while {[gets $kept line] >= 0} {
+  lassign $line kind name
+  set object [expr {$kind eq "instance" ? [$block findInst $name] : [$block findNet $name]}]
+  if {$object eq "NULL"} { error "metal eco: no $kind $name to keep" }
+  $object setDoNotTouch 1
+  incr count
+}
+close $kept
+puts "ECO dont_touch: $count instances and nets kept"
+
 # CHECKS
 # The rules and the connections by metal, as the router reads them, and the antenna rules; any finding
 # stops the stage. The instance count must be the derivative's.
