@@ -41,6 +41,20 @@ occ_compact,setup_slack_ns,1.03425
 occ_compact,synth_cells,39624
 occ_compact,timed_endpoints,42898
 occ_compact,wire_length_um,3.08301e+06
+occ_compact_a1,bench_frame_cycles,1.25086e+06
+occ_compact_a1,cell_area_um2,814459
+occ_compact_a1,core_area_um2,2.71553e+06
+occ_compact_a1,die_area_um2,2.80595e+06
+occ_compact_a1,excepted_endpoints,1308
+occ_compact_a1,exceptions,11
+occ_compact_a1,hold_slack_ns,0.074789
+occ_compact_a1,max_delays_ns,68.695
+occ_compact_a1,period_ns,8.695
+occ_compact_a1,power_mw,59.6109
+occ_compact_a1,setup_slack_ns,1.03425
+occ_compact_a1,synth_cells,39625
+occ_compact_a1,timed_endpoints,42898
+occ_compact_a1,wire_length_um,3.08344e+06
 occ_eco,bench_frame_cycles,1.25086e+06
 occ_eco,cell_area_um2,785261
 occ_eco,core_area_um2,3.40728e+06
