@@ -547,3 +547,102 @@ from the plan. The ids are this review's own.
      - No ECO room at this level; the sites go to spare clusters and
        decap.
      - The placed and routed density by region (runs 20 to 22).
+
+Metal revision review
+---------------------
+
+After release 1.3 the hand-off (README, records of runs 20 to 24, the
+derivative's layout and congestion pictures, its constraints, the spare-cell
+script) was read again, and the plan's section on the metal-only change
+was reviewed once by reading, against the requirements, the classifier's
+RTL, the testbench, the ECO revision's script, the flow's global-route
+settings, run 22's transition misses and the slow-corner Liberty. R3 to
+R6 come from reading release 1.3, M1 to M5 from the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R3
+     - Extraction reads some derivative nets 1.5 to 2 times over the
+       router's estimate, and the cause was not looked into.
+     - minor
+     - Compared segment by segment and layer by layer: the platform gives
+       Metal5 0.086 fF/um, a lone wire's value, where extraction gives
+       0.175 on average and 0.26 in full channels; with the slow corner's
+       scale that is the 1.9 to 2.2 times on the nets over the limit. No
+       released layout changes; a change on the derivative is judged on
+       its own extraction.
+     - Run 25 (``make estimate-gap``).
+   * - R4
+     - The spare census bound of 215 um was set from its own measurement
+       (212.76 um).
+     - minor
+     - The bound is derived from the pitch and the core's edges (204.53
+       um), and the one place beyond it, at the core's east edge above
+       ``u_bwd_field.u_bank1``, is listed as a hole with no cluster in
+       reach.
+     - The spare census against the derived bound, which fails on any
+       other hole (``make compact-spare-census``).
+   * - R5
+     - The derivative's 0.8 mW over the ECO revision is not split.
+     - minor
+     - Split by group and unit: 0.29 mW in the spare flip-flops' clock
+       pins and 0.50 mW in 14% more wire capacitance; the SRAMs are
+       equal and no unit differs by more than 0.012 mW.
+     - Run 26.
+   * - R6
+     - flow/spare_cells.tcl opens with a summary of its steps.
+     - minor
+     - Labels above the steps; the rest is in the specification.
+     - Reading the file.
+   * - M1
+     - An old driver's new wire to a spare misses the transition limit:
+       an ``o21ai_1`` reaches 0.8 ns at about 51 fF, some 175 um.
+     - serious
+     - Taps and clusters chosen from release 1.3's extraction, each
+       driver bounded from its own table at 1.5 times the estimate; lane
+       0's NAND sits beside the checks and the cluster's ``sg13g2_buf_8``
+       drives the 180 um to the far cluster.
+     - The sign-off's electrical check on the changed layout, and the tap
+       bounds (``make a1-tap-bounds``, with its self-test).
+   * - M2
+     - A normal incremental ECO route changes Metal4 upward: legs go up,
+       destroyed nets lose their upper wires, and neighbours move.
+     - serious
+     - Nets below Metal4 are routed anew on Metal2 and Metal3; nets above
+       keep every wire and get branches to a vertex of it, routed with
+       their shapes as blockages and every other net held but those
+       beside the pins. Three simpler ways were tried and failed.
+     - The layer comparison at the end of the ECO stage (Metal1 to
+       Metal3, Via1 and Via2 only) and the sign-off's frozen check on
+       Via3 to TopMetal2.
+   * - M3
+     - The patched testbench can't read patched expected outputs from a
+       copy under build/.
+     - minor
+     - The patched model writes ``NAME.a1.expected.hex`` into
+       tests/cases/ (``make a1-cases``), and the bench patch reads those.
+     - The level's bench check.
+   * - M4
+     - Simulation can't show that a net carries a check result: a
+       comparator without the outside-the-frame term agrees almost
+       always.
+     - serious
+     - Nets found by random simulation of the class registers' cones are
+       taken only as the equivalence check proves them.
+     - The sign-off's equivalence check of the changed layout against the
+       patched RTL's netlist.
+   * - M5
+     - The ECO revision's script removes fill and adds antenna diodes,
+       which change base layers.
+     - serious
+     - The stage places and removes no cell, leaves the router's antenna
+       cure out and stops on any antenna violation.
+     - The sign-off's frozen check (base layers), the antenna check, and
+       the layer comparison.

@@ -113,7 +113,7 @@ lengths and the ports are unchanged.
 Revisions
 ---------
 
-Four revisions of the block are delivered. The first three have the same
+Five revisions of the block are delivered. The first three have the same
 outline, pins, pin order, macro places and function; the fourth, the
 compact derivative, keeps the function, pins and pin order in a smaller
 outline (section Compact derivative). The base and the ECO revision
@@ -133,6 +133,9 @@ grade        grade                                0.06 ns, transition 0.8 ns, at
                                                   test mode
 compact      the production stepping's cost-down  as the ECO revision, in 80% of the
              derivative                           base's die, with spare cells
+compact,     the derivative's first metal         as the derivative; the class rule
+metal        revision                             of section Metal revision
+revision
 ===========  ===================================  ======================================
 
 The ECO revision is the base with 10 buffers added and 6 drivers resized
@@ -193,6 +196,34 @@ configuration whose [frozen] table keeps ``base_layers`` against this
 revision's final DEF. The chip sees the changed revision through the same
 outline, pins and straps, and new timing views.
 
+Metal revision
+--------------
+
+The fifth revision, ``occ_compact_a1``, is the compact derivative's first
+metal revision. It classes a pixel whose forward and backward checks both
+fail as unreliable (class 3) whatever its hit counts; the other revisions
+class such a pixel covered or uncovered on the hit counts alone (interface
+notes, Class rule by revision). The interpolator sees only that: in the
+1080p workload 628 of 2,073,600 pixels (0.03%) move from class 1 or 2 to
+3, with the same error, and everything else on ``occ_data``, the stream's
+timing, ``DEGRADED``, ``DROPPED`` and the registers is unchanged.
+
+The revision changes Metal1 to Metal3 and Via1 to Via2 of the derivative
+and nothing else: its outline, pins, keep-out, straps, cells, fill and
+clock tree are the derivative's, so it drops into the derivative's place
+with the same power feed. Its timing views differ from the derivative's
+only inside the block (the class registers' inputs, 0.36 ns less setup
+slack at worst); the ports' timing, the clock latencies and the SRAM
+lead are the derivative's, and the
+model check gives 2.2, 1.5 and 1.2 ps at the slow, typical and fast
+corners (run 27). Power at the typical corner is 59.6 mW, as the
+derivative's. ``make a1-handoff`` writes its views into
+``build/occ_compact_a1/metal/handoff``; its spares used are listed by the
+spare census (``make a1-spare-census``), so a later change knows which are
+left: 54 clusters untouched, cluster 24 with its delay cell and flip-flop
+only, and cluster 25 with an inverter, the NAND, the NOR, the
+``sg13g2_buf_8``, the delay cell and the flip-flop.
+
 Hand-off views
 --------------
 
@@ -200,15 +231,17 @@ Hand-off views
 ``build/occ/handoff``, and ``make signoff`` builds the ECO revision's into
 ``build/occ/eco/handoff``, the grade's into ``build/occ_135/handoff``
 (``make grade-handoff``) and the compact derivative's into
-``build/occ_compact/closing/handoff`` (``make compact-handoff``). Each set is checked against itself (ports, pins,
+``build/occ_compact/closing/handoff`` (``make compact-handoff``), and the
+metal revision's into ``build/occ_compact_a1/metal/handoff`` (``make
+a1-handoff``). Each set is checked against itself (ports, pins,
 arcs and the order of the corners), and each timing model against flat
 timing of its routed block at its corner (``make model-check``: input
 setup and hold and clock to output of every timed port within 5 ps, with
 each input timed in the context in which the model writer times it, the
 other inputs at the design's transition limit for setup and at 0 for
-hold). The largest differences are 2.4, 2.4, 2.1 and 2.2 ps at the slow
-corner in the base, the ECO revision, the grade and the derivative
-(release 1.3). That context
+hold). The largest differences are 2.4, 2.4, 2.1, 2.2 and 2.2 ps at the
+slow corner in the base, the ECO revision, the grade, the derivative
+(release 1.3) and the metal revision (run 27). That context
 raises the models' setup requirements of the AHB address inputs by up to
 9.1 ps (``haddr[10]``, base) over a drive of ``sg13g2_buf_4``, since their
 decode shares gates, so for a sharper drive the models are up to

@@ -63,6 +63,38 @@ bypasses the reset synchronizer), because the configuration transfer ends
 within the 330-cycle clear. ``rst_n`` acts asynchronously: in test mode even
 a pulse that no ``clk`` edge sees resets the core.
 
+Class rule by revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each pixel's byte on ``occ_data`` holds its class in bits [1:0] and its
+error in bits [7:2]. The metal revision of the compact derivative classes
+a pixel whose checks both fail as unreliable; every other revision
+classes it on the hit counts. With ``okf``, ``okb``, ``hf``, ``hb`` and
+``HIT_MIN`` as in the specification (Class and error), tried in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - class
+     - ``occ``, ``occ_eco``, ``occ_135``, ``occ_compact``
+     - ``occ_compact_a1``
+   * - 0
+     - ``okf and okb``
+     - ``okf and okb``
+   * - 1
+     - ``not okf and hb < HIT_MIN``, and not class 2's condition
+     - ``not okf and okb and hb < HIT_MIN``
+   * - 2
+     - ``not okb and hf < HIT_MIN``, and not class 1's condition
+     - ``okf and not okb and hf < HIT_MIN``
+   * - 3
+     - any other case, and degraded pixels
+     - any other case, and degraded pixels
+
+The error, the degraded rule, ``DEGRADED``, ``DROPPED``, the registers, the
+stream's format and timing are the same in every revision.
+
 Registers
 ---------
 

@@ -1182,6 +1182,38 @@ Three neighbouring nets (``_02803_``, ``u_fwd_checker.c4_vec[4]``,
 ``u_bwd_checker.res_error[11]``) moved on Metal2 to give the spares' pins
 access.
 
+Results of the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision's whole sign-off (run 27) against the derivative's (run 22),
+at the slow corner unless named otherwise:
+
+==================================  ====================  ====================
+figure                              derivative, run 22    metal revision,
+                                                          run 27
+==================================  ====================  ====================
+setup, function                     +1.034 ns             +1.034 ns
+setup, shift and capture            +25.3 ns              +25.3 ns
+hold, fast / slow, every mode       +0.075 / +0.157 ns    +0.075 / +0.157 ns
+worst transition (0.8 ns)           0.687 ns              0.687 ns
+class registers' worst setup        +2.500 ns             +2.137 ns
+changed nets' worst transition      0.630 ns              0.747 ns
+workload power, typical             59.61 mW              59.61 mW
+static drop, VDD                    0.045%                0.045%
+changed layers                      --                    Metal1 to Metal3,
+                                                          Via1, Via2
+spares used                         none                  10, clusters 24, 25
+cells added, removed, resized,      --                    0, 0, 0, 0
+moved
+==================================  ====================  ====================
+
+The class registers' slack and the changed nets' transitions are the ECO
+report's (``make a1-eco-report``) on each layout's sign-off extraction,
+the other figures the sign-off command's. The worst changed net is lane
+0's old bit 0 (``sg13g2_nand3_1``, 226 um of Metal5 and now a 47 um
+branch). The workload has 628 pixels whose class the rule changes, all
+from class 1 or 2 to 3.
+
 
 Units
 -----

@@ -34,6 +34,9 @@ run  date        commit    stage reached  WNS (ns)   TNS (ns)  hold (ns)  overfl
 22   2026-12-21  dce5523   compact sign.  +1.034     0.000     +0.075     0         0    814,459
 23   2026-12-21  f689a80   135 sign-off   +0.381     0.000     +0.056     0         0    767,342
 24   2026-12-21  3d32953   release 1.3    as 09-23   0.000     as 09-23   0         0    as 09-23
+25   2026-12-21  68a7b26   estimate gap   --         --        --         --        --   --
+26   2026-12-21  31441c1   power split    --         --        --         --        --   --
+27   2026-12-21  2efe1ff   metal sign.    +1.034     0.000     +0.075     0         0    814,459
 ===  ==========  ========  =============  =========  ========  =========  ========  ===  ==========
 
 From run 04 on, WNS, TNS and hold are the sign-off command's, with
@@ -57,7 +60,8 @@ r10_eco_revision.rst, r11_release.rst, r12_grade_trial.rst,
 r13_grade_closure.rst, r14_release.rst, r15_power_breakdown.rst,
 r16_power_sizing_tree.rst, r17_power_gates.rst, r18_power_closure.rst,
 r19_release.rst, r20_compact_floorplan.rst, r21_compact_first_layout.rst,
-r22_compact_closure.rst, r23_grade_without_recovery.rst, r24_release.rst.
+r22_compact_closure.rst, r23_grade_without_recovery.rst, r24_release.rst,
+r25_estimate_gap.rst, r26_compact_power_split.rst, r27_metal_revision.rst.
 
 Run 15 splits run 13's sign-off power by group, unit, clock level and
 register group, with the enables counted in an RTL run. Runs 16 to 18 are
@@ -75,3 +79,11 @@ grade rebuilt without power recovery and signed off whole. runs/signoff.csv
 holds run 22's figures for ``occ_compact`` and run 23's for ``occ_135``
 since then. Run 24 rebuilt and signed off all four
 revisions for release 1.3.
+
+Run 25 compares the router's wire estimate with the extraction on the
+derivative's routed layout, segment by segment and layer by layer, and run
+26 splits the derivative's power against the ECO revision's by group and
+unit; neither changed a layout. Run 27 is the derivative's metal revision
+(level ``occ_compact_a1``), built on its routed database by the ECO stage
+in four tries of routing judged by the layer comparison, and signed off
+whole. runs/signoff.csv holds its figures since then.
