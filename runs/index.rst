@@ -37,6 +37,7 @@ run  date        commit    stage reached  WNS (ns)   TNS (ns)  hold (ns)  overfl
 25   2026-12-21  68a7b26   estimate gap   --         --        --         --        --   --
 26   2026-12-21  31441c1   power split    --         --        --         --        --   --
 27   2026-12-21  2efe1ff   metal sign.    +1.034     0.000     +0.075     0         0    814,459
+28   2026-12-21  6d1cc51   release 1.4    as 09-27   0.000     as 09-27   0         0    as 09-27
 ===  ==========  ========  =============  =========  ========  =========  ========  ===  ==========
 
 From run 04 on, WNS, TNS and hold are the sign-off command's, with
@@ -61,7 +62,8 @@ r13_grade_closure.rst, r14_release.rst, r15_power_breakdown.rst,
 r16_power_sizing_tree.rst, r17_power_gates.rst, r18_power_closure.rst,
 r19_release.rst, r20_compact_floorplan.rst, r21_compact_first_layout.rst,
 r22_compact_closure.rst, r23_grade_without_recovery.rst, r24_release.rst,
-r25_estimate_gap.rst, r26_compact_power_split.rst, r27_metal_revision.rst.
+r25_estimate_gap.rst, r26_compact_power_split.rst, r27_metal_revision.rst,
+r28_release.rst.
 
 Run 15 splits run 13's sign-off power by group, unit, clock level and
 register group, with the enables counted in an RTL run. Runs 16 to 18 are
@@ -86,4 +88,5 @@ derivative's routed layout, segment by segment and layer by layer, and run
 unit; neither changed a layout. Run 27 is the derivative's metal revision
 (level ``occ_compact_a1``), built on its routed database by the ECO stage
 in four tries of routing judged by the layer comparison, and signed off
-whole. runs/signoff.csv holds its figures since then.
+whole. runs/signoff.csv holds its figures since then. Run 28 rebuilt
+and signed off all five revisions for release 1.4.
