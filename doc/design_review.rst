@@ -1,11 +1,33 @@
 Design review
 =============
 
+This document holds the findings of the reviews of the plan and the
+hand-off, one part for each stage: before any design work, after the first
+full pass, and after each of releases 1.0 to 1.3. Every finding has an id
+of one letter for its part and its number in that part's table, so that an
+id names one finding in this document:
+
+======  ==========================
+letter  part
+======  ==========================
+B       Plan review
+C       Closure and ECO review
+G       Speed grade review
+P       Power recovery review
+K       Compact derivative review
+A       Metal revision review
+======  ==========================
+
+Each row gives the failing case, its severity, what was done, and the test
+or run that covers it. Bench runs are named by their plusargs (the
+testbench notes list them).
+
+Plan review
+-----------
+
 The architecture plan was reviewed against the requirements before any
 design work, by reading and arithmetic only, and the plan was then fixed. A
-second review of the fixed plan added five more cases. Each row gives the
-failing case, its severity, what was done, and the test or run that covers
-it. Bench runs are named by their plusargs (tb/README.rst lists them).
+second review of the fixed plan added five more cases (B13 to B17).
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +38,7 @@ it. Bench runs are named by their plusargs (tb/README.rst lists them).
      - severity
      - fix, or reason for none
      - covered by
-   * - R1
+   * - B1
      - An object moves +40 px over a static background. Targets fold back
        across a column group at its edge, so one hit-map bank sees word A,
        two idle cycles, then A again (also A, B, A). The second read is
@@ -28,7 +50,7 @@ it. Bench runs are named by their plusargs (tb/README.rst lists them).
        cycle of the read (specification, Hit-map merge).
      - Bench runs ``test=merge`` (objects at +-40 px, whose model shows both
        patterns) and ``test=case`` (the model's object case).
-   * - R2
+   * - B2
      - After power-up, a mid-frame ``rst_n`` or scan, the hit maps hold old
        counts, and the first frame adds onto them.
      - serious
@@ -37,7 +59,7 @@ it. Bench runs are named by their plusargs (tb/README.rst lists them).
        each reuse.
      - Bench run ``test=core_reset``; gate-level runs from random memory
        contents.
-   * - R3
+   * - B3
      - The checker path took 13 cycles at two lanes: a beat holds four
        pixels, and with the bank chosen by column group alone both rows of
        the interpolation sat in one single-port bank.
@@ -46,7 +68,7 @@ it. Bench runs are named by their plusargs (tb/README.rst lists them).
        and of the next line's first group; 10 stages and the packing wait
        make 11 cycles.
      - Latency assertion in the RTL, active in every bench run.
-   * - R4
+   * - B4
      - ``occ_ready`` held low for 2,000 cycles after the checker starts row
        40; rows released at the pipeline's head let the projector write row
        50 into row 39's hit-map slot.
@@ -54,7 +76,7 @@ it. Bench runs are named by their plusargs (tb/README.rst lists them).
      - Rows are released at the tail: the checker has finished a row when
        its last beat is accepted (specification, Row sequencing).
      - Bench run ``test=hold``.
-   * - R5
+   * - B5
      - With the whole AHB register file gated, an interrupt-driven host that
        leaves the bus idle never sees ``irq``.
      - serious
@@ -62,51 +84,51 @@ it. Bench runs are named by their plusargs (tb/README.rst lists them).
        status and ``irq`` run on the ungated ``hclk``.
      - Bench runs ``test=registers`` (frame end on an idle bus) and
        ``test=workload`` (ended by ``irq``).
-   * - R6
+   * - B6
      - A synchronized ``hresetn`` drops a transfer in the first cycle after
        its release; a mid-handshake reset let the core take half-reset data.
      - serious
      - ``ahb_regs`` uses ``hresetn`` directly (timed as an ``hclk`` input);
        held data has no reset; level-based handshakes.
      - Bench run ``test=fabric_reset``.
-   * - R7
+   * - B7
      - A legal field with vertical vectors alternating -32 and +31.5 px puts
        both checker lanes in one bank every cycle, about 2.1M cycles a frame
        pair.
      - serious
      - A conflict budget per row; beyond it the pixel is degraded (see case
-       S1 for how the budget is counted). With the bank rule of R3 the
+       B13 for how the budget is counted). With the bank rule of B3 the
        vertical field itself never conflicts (the lanes' targets are one row
        apart, so in different banks); blocks alternating (-128, -32) and
        (+127.5, +31.5) px do, on nearly every pixel group, and are the
        tested case.
      - Bench run ``test=contention``.
-   * - M1
+   * - B8
      - Opposite-field read data crosses up to 1.4 mm; 64 bits a bank would
        miss the 0.8 ns transition of the ECO revision.
      - minor
      - Bank and vector select beside the banks, so 16 bits a lane cross.
      - Placed timing and transition report of the first full pass.
-   * - M2
+   * - B9
      - Reading on demand stalls every group crossing, about 1.3 to 1.5M
        cycles a frame pair.
      - minor
-     - Prefetch (with R3).
+     - Prefetch (with B3).
      - Bench run ``test=workload``, figure ``frame_cycles``.
-   * - M3
+   * - B10
      - Rows, channels and band summed to 1,552 of 1,554 um, leaving no room
        for halos.
      - minor
      - Channels give up what the halos need; the outline is set from the
        measured netlist at RTL freeze.
      - Floorplan check script in CI.
-   * - M4
+   * - B11
      - SRAM input setup (up to 0.97 ns) and hold (up to 1.38 ns) were
        understated.
      - minor
      - Figures corrected; the SRAM clock offset is chosen from them.
      - Slow- and fast-corner timing of the first full pass.
-   * - IR
+   * - B12
      - Proposed: tighten the block's drop limit to 2% to leave 1% to the
        chip.
      - none
@@ -114,7 +136,7 @@ it. Bench runs are named by their plusargs (tb/README.rst lists them).
        from the chip's TopMetal2 crossings; the chip's drop above them is
        the chip's budget (integration notes).
      - Static IR-drop check of the sign-off run.
-   * - S1
+   * - B13
      - A budget of all lost cycles either misses 1.6M (B = 11,428 gives
        1.88M) or, below 7,500, marks good pixels unreliable after ordinary
        refusals and output stalls, so results depend on the interpolator's
@@ -124,14 +146,14 @@ it. Bench runs are named by their plusargs (tb/README.rst lists them).
        refusals and waits never do, so results depend on the data alone.
      - Bench runs ``test=contention`` (with and without output stalls) and
        ``test=stalls``.
-   * - S2
+   * - B14
      - The backward stream pauses after row 2; the forward checker starts
        row 0 on its own projector alone and reads unwritten backward rows.
      - serious
      - A checker row waits for both projectors (row ``r+4``).
      - Bench run ``test=hold`` (each field stream paused 20,000 cycles
        after row 2).
-   * - S3
+   * - B15
      - Blocks alternating (-128, -32) and (+127.5, +31.5) px make the
        projector's lanes meet in one hit-map bank, about 1.9M cycles, and
        dropping hits silently corrupts counts.
@@ -139,7 +161,7 @@ it. Bench runs are named by their plusargs (tb/README.rst lists them).
      - A projector budget per row; beyond it hits are dropped, counted, and
        the target row is marked so that its pixels are degraded.
      - Bench run ``test=contention`` (DROPPED against the model).
-   * - S4
+   * - B16
      - A long output stall at a frame pair's end lets the next pair's
        projector count into slot 2, still owned by old row 134, which is
        later cleared.
@@ -148,7 +170,7 @@ it. Bench runs are named by their plusargs (tb/README.rst lists them).
        has been classified.
      - Bench run ``test=hold`` (``occ_ready`` low at the last rows while
        the next pair is offered).
-   * - S5
+   * - B17
      - After ``hresetn`` alone the registers show defaults while the core
        keeps 1280 x 720; resetting the core's copy moves the fault to
        ``rst_n``.
@@ -195,7 +217,7 @@ findings and what covers them:
        (``[[corner]]`` and ``[[macro]]`` entries in signoff/occ.toml).
      - The whole sign-off runs 09 and 10, whose timing scripts read the
        kit's files.
-   * - E1
+   * - C3
      - The SRAM branch has 12 sinks, the farthest about 1.3 mm from the
        root. Built like the register trunk it lands about 0.5 ns ahead at
        slow and 0.22 ns at fast, short of the 0.31 ns that the SRAM input
@@ -206,7 +228,7 @@ findings and what covers them:
        and delay cells in the field banks' legs.
      - Clock tree report at both corners; SRAM input hold report
        (``make reports``), runs 08 and 09.
-   * - E2
+   * - C4
      - ``scan_en`` and ``test_mode`` are constant in every mode's
        constraints, so no timing check sees their transition, and the ECO
        revision could pass with these nets between 0.8 and 1.2 ns.
@@ -216,7 +238,7 @@ findings and what covers them:
        ECO's transition repair runs with both ports free.
      - ``make scan-transition`` in make signoff (seen to fail on a heavy
        scan enable tree), on both revisions: 0.722 ns worst, runs 09 and 10.
-   * - C3
+   * - C5
      - The floorplan computes the outline from the netlist, so a
        resynthesis moves it after freeze.
      - minor
@@ -224,13 +246,13 @@ findings and what covers them:
        1,583.82 um) in flow/config.mk.
      - Floorplan check (fixed outline) and the locked goal on
        ``die_area_um2``.
-   * - C4
+   * - C6
      - The block has no decap, because decap broke the kit's M1.b rule.
      - minor
      - Decap is placed before detailed routing in the rows' free sites,
        outside the ECO room (flow/pre_detail_route.tcl).
      - DRC of the whole sign-off, run 09.
-   * - C5
+   * - C7
      - One mutant (the handshake receiver's copy without its acknowledge
        term) survives on reasoning alone, and two are caught only by a
        sub-cycle reset pulse in test mode.
@@ -240,10 +262,10 @@ findings and what covers them:
        reset mutants, a copy of the reset run with ``test_mode`` low passes
        with either mutant: with the synchronizer in the path both registers
        load 0 at the reset edges anyway, so no function-mode test can show
-       them (tb/README.rst, Mutants).
+       them (testbench notes, section Mutants).
      - ``make formal-handshake`` (in CI); the sign-off command's mutant
        check.
-   * - E3
+   * - C8
      - Decap has the same LEF class as fill, so an ECO that removes fill
        by class deletes every decap.
      - minor
@@ -258,7 +280,7 @@ Speed grade review
 After release 1.0 the hand-off (records, scripts, constraints and the
 layout picture) was read again, and the plan's section on the 135 MHz
 grade was reviewed by reading, against the requirements and run 09's
-figures. The ids below are this review's own.
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +316,7 @@ figures. The ids below are this review's own.
      - ``make grade-check-floorplan`` in CI and in make signoff, and
        ``make grade-check-floorplan-macro-selftest`` (in CI), which moves
        ``u_bwd_field.u_bank1`` 10 um west and must fail.
-   * - R1
+   * - G3
      - The release record gives verdicts and figures but no checksum of
        the final DEF or GDS, so a rebuild can't be compared with a release.
      - minor
@@ -302,7 +324,7 @@ figures. The ids below are this review's own.
        its GDS with the date stamps of the library and cell headers left
        out (scripts/gds_checksum.py, with ``make gds-checksum-selftest``).
      - The release 1.1 record (run 14).
-   * - R2
+   * - G4
      - The hand-off Liberty models were never compared with flat timing.
      - minor
      - scripts/model_check.tcl times each corner's model alone and compares
@@ -319,10 +341,9 @@ Power recovery review
 After release 1.1 the hand-off was read again and the plan's section on
 the grade's power recovery was reviewed by reading, against the
 requirements and run 13's figures (P1 to P6). Before the RTL was written,
-the two parts of the RTL change (clock gates, C1 to C4, and the hit-map
-reads that are not issued, H1 to H3) were each reviewed once more by a
-reviewer given only the requirements and the plan with the change. The
-ids are this review's own.
+the two parts of the RTL change (clock gates, P7 to P10, and the hit-map
+reads that are not issued, P11 to P13) were each reviewed once more by a
+reviewer given only the requirements and the plan with the change.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +407,7 @@ ids are this review's own.
        a large clock buffer at its far end, and the solver's sliver
        resistances.
      - Run 15's record, and each attempt's sign-off drop.
-   * - C1
+   * - P7
      - The proposal's table gave how often each register's output changes,
        not how often it loads, so the rule of loads in well under half of
        the cycles was not shown.
@@ -395,7 +416,7 @@ ids are this review's own.
        (scripts/enable_census.sh): words 5.2%, writers 0.65%, the others
        a few times a frame pair.
      - ``make grade-enable-census`` (run 15).
-   * - C2
+   * - P8
      - The saving was overstated: 1,921 flops, not 2,000, at about
        5.0 uW, and the leaf buffers' share is in the clock network that
        lever 1 also counts.
@@ -403,14 +424,14 @@ ids are this review's own.
      - Estimate counted with the flops alone, 9.1 mW, and the costs not
        counted are named.
      - Run 15's estimates against each attempt's measured groups.
-   * - C3
+   * - P9
      - The change left out the plan's SRAM reads that the function does
        not use, with no reason.
      - minor
-     - Counted in the census and answered by the hit-map change (H1 to
-       H3).
+     - Counted in the census and answered by the hit-map change (P11 to
+       P13).
      - Runs 15 and 18.
-   * - C4
+   * - P10
      - No slack was stated for the enables, which a gate's early clock
        can cost about 0.6 ns, inside the setup repair margin.
      - minor
@@ -418,7 +439,7 @@ ids are this review's own.
        parasitics (``make grade-gate-enables``): worst setup +0.96 ns,
        worst hold +0.38 ns.
      - Run 18.
-   * - H1
+   * - P11
      - A projector read dropped because the merge result two ahead would be
        written next cycle is wrong if a clear holds port B through that
        cycle.
@@ -427,14 +448,14 @@ ids are this review's own.
        next cycle can take port B, and ``clear_req`` excludes that term.
        The reasoning is in the RTL's comment and the specification.
      - The read check assertion below, in every testbench run.
-   * - H2
+   * - P12
      - The new terms feed only the macro's enables, which scan can't
        observe, so a stuck-at fault in them passes production test.
      - minor
      - Not changed: every macro input's logic (addresses, enables) is in
        the same class in the released design. Listed as a test gap.
      - None.
-   * - H3
+   * - P13
      - Eleven identical testbench logs don't show that no used read is
        dropped, since a stale count may not change a class.
      - minor
@@ -450,8 +471,8 @@ After release 1.2 the hand-off (README, records of runs 15 to 19, the
 grade's settings and patch, the layout picture) was read again, and the
 plan's section on the compact derivative was reviewed once by reading,
 against the requirements, the flow's scripts, the SRAM LEFs and the
-proposed limits file. R1 and R2 come from reading release 1.2, D1 to D8
-from the plan. The ids are this review's own.
+proposed limits file. K1 and K2 come from reading release 1.2, K3 to K10
+from the plan.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +483,7 @@ from the plan. The ids are this review's own.
      - severity
      - fix, or reason for none
      - covered by
-   * - R1
+   * - K1
      - The grade keeps power recovery with no measured gain, while it
        took the worst transition from 0.691 to 0.798 ns (run 16) on the
        revision with the least transition margin.
@@ -473,13 +494,13 @@ from the plan. The ids are this review's own.
        less than its 0.3 mW estimate, so it was removed from the grade
        and the flow, and the grade signed off again.
      - Run 23.
-   * - R2
+   * - K2
      - The README named a release by a tag that only the release clone
        has.
      - minor
      - The README names each release by its commit.
      - The README, read from a fresh clone.
-   * - D1
+   * - K3
      - A spare flip-flop outside the chains stops the stitch, or, added as
        a plain flop after the swap, leaves a register stage without scan.
      - serious
@@ -490,16 +511,16 @@ from the plan. The ids are this review's own.
      - The floorplan check's chain item (6,318 scan flops, 56 of them
        spares, in eight chains), the scan shift simulation through every
        chain, and the spare-cell census.
-   * - D2
+   * - K4
      - A spare flop with a tied clock can't be clocked later, since the
        leaves are full and a metal-only change can't add a clock buffer.
      - serious
-     - As D1: each spare flop's clock pin is on ``clk`` before the tree
+     - As K3: each spare flop's clock pin is on ``clk`` before the tree
        is built, so the tree builder counts it within the fanout limit.
      - The sign-off's electrical check (fanout at most 8), the clock tree
        report, and the census, which names each spare flop's leaf buffer
        and its sink count.
-   * - D3
+   * - K5
      - The floorplan check holds 54% starting utilization, which the
        derivative's outline (68%) fails at every landing.
      - serious
@@ -509,7 +530,7 @@ from the plan. The ids are this review's own.
      - ``make check-floorplan`` and ``make compact-check-floorplan`` in
        CI, and ``make check-floorplan-level-selftest``, in which each
        level's placed layout is refused under the other's settings.
-   * - D4
+   * - K6
      - The spare mix can't make the fixes this block has needed: the ECO
        revision added buffers and resized long-net drivers, and a
        metal-only change can neither place nor resize a cell.
@@ -518,7 +539,7 @@ from the plan. The ids are this review's own.
        ``sg13g2_dlygate4sd3_1`` besides two inverters, NAND, NOR, AND-OR,
        a multiplexer and a scan flop.
      - The spare-cell census on the routed database.
-   * - D5
+   * - K7
      - Started 20 um west of the die's middle, the south bus group would
        put ``haddr[0]`` to ``haddr[4]`` under the west hit-map bank.
      - minor
@@ -527,12 +548,12 @@ from the plan. The ids are this review's own.
      - The floorplan check's pin item, which refuses a south pin under a
        bank or its halo (``make compact-check-floorplan-pin-selftest``),
        and the sign-off's frozen pin order.
-   * - D6
+   * - K8
      - The plan's die of 1,982 x 1,416 um is 2,806,512 um2, over the goal.
      - minor
      - 368 rows of 4,067 sites: 1,984.80 x 1,413.72 um, 2,805,951 um2.
      - The sign-off's die area goal.
-   * - D7
+   * - K9
      - A slow lead of 0.70 ns gives 0.27 to 0.30 ns at the fast corner,
        under 0.31 ns.
      - minor
@@ -540,7 +561,7 @@ from the plan. The ids are this review's own.
        the register tree's roots.
      - The clock tree report at both corners (``make
        compact-clock-report-final``).
-   * - D8
+   * - K10
      - The ECO room (two strips at 30%) serves no metal-only change and
        holds 2.7% of the room out of the most crowded regions.
      - minor
@@ -556,8 +577,8 @@ derivative's layout and congestion pictures, its constraints, the spare-cell
 script) was read again, and the plan's section on the metal-only change
 was reviewed once by reading, against the requirements, the classifier's
 RTL, the testbench, the ECO revision's script, the flow's global-route
-settings, run 22's transition misses and the slow-corner Liberty. R3 to
-R6 come from reading release 1.3, M1 to M5 from the plan.
+settings, run 22's transition misses and the slow-corner Liberty. A1 to
+A4 come from reading release 1.3, A5 to A9 from the plan.
 
 .. list-table::
    :header-rows: 1
@@ -568,7 +589,7 @@ R6 come from reading release 1.3, M1 to M5 from the plan.
      - severity
      - fix, or reason for none
      - covered by
-   * - R3
+   * - A1
      - Extraction reads some derivative nets 1.5 to 2 times over the
        router's estimate, and the cause was not looked into.
      - minor
@@ -579,7 +600,7 @@ R6 come from reading release 1.3, M1 to M5 from the plan.
        released layout changes; a change on the derivative is judged on
        its own extraction.
      - Run 25 (``make estimate-gap``).
-   * - R4
+   * - A2
      - The spare census bound of 215 um was set from its own measurement
        (212.76 um).
      - minor
@@ -589,19 +610,19 @@ R6 come from reading release 1.3, M1 to M5 from the plan.
        reach.
      - The spare census against the derived bound, which fails on any
        other hole (``make compact-spare-census``).
-   * - R5
+   * - A3
      - The derivative's 0.8 mW over the ECO revision is not split.
      - minor
      - Split by group and unit: 0.29 mW in the spare flip-flops' clock
        pins and 0.50 mW in 14% more wire capacitance; the SRAMs are
        equal and no unit differs by more than 0.012 mW.
      - Run 26.
-   * - R6
+   * - A4
      - flow/spare_cells.tcl opens with a summary of its steps.
      - minor
      - Labels above the steps; the rest is in the specification.
      - Reading the file.
-   * - M1
+   * - A5
      - An old driver's new wire to a spare misses the transition limit:
        an ``o21ai_1`` reaches 0.8 ns at about 51 fF, some 175 um.
      - serious
@@ -611,7 +632,7 @@ R6 come from reading release 1.3, M1 to M5 from the plan.
        drives the 180 um to the far cluster.
      - The sign-off's electrical check on the changed layout, and the tap
        bounds (``make a1-tap-bounds``, with its self-test).
-   * - M2
+   * - A6
      - A normal incremental ECO route changes Metal4 upward: legs go up,
        destroyed nets lose their upper wires, and neighbours move.
      - serious
@@ -622,14 +643,14 @@ R6 come from reading release 1.3, M1 to M5 from the plan.
      - The layer comparison at the end of the ECO stage (Metal1 to
        Metal3, Via1 and Via2 only) and the sign-off's frozen check on
        Via3 to TopMetal2.
-   * - M3
+   * - A7
      - The patched testbench can't read patched expected outputs from a
        copy under build/.
      - minor
      - The patched model writes ``NAME.a1.expected.hex`` into
        tests/cases/ (``make a1-cases``), and the bench patch reads those.
      - The level's bench check.
-   * - M4
+   * - A8
      - Simulation can't show that a net carries a check result: a
        comparator without the outside-the-frame term agrees almost
        always.
@@ -638,7 +659,7 @@ R6 come from reading release 1.3, M1 to M5 from the plan.
        taken only as the equivalence check proves them.
      - The sign-off's equivalence check of the changed layout against the
        patched RTL's netlist.
-   * - M5
+   * - A9
      - The ECO revision's script removes fill and adds antenna diodes,
        which change base layers.
      - serious

@@ -268,3 +268,78 @@ view                            contents
 The kit's extraction rules hold a single corner, so there is one SPEF. The
 timing models are written without the ports' driving cells and loads,
 which the chip supplies.
+
+Make targets
+------------
+
+The Makefile builds every revision with its hand-off views and runs its
+checks. ``make ci`` is the test command, which CI runs through ``.ci/run``.
+It runs the model's tests, the sign-off command's lock, design, bench,
+coverage and mutant checks on the base's RTL and on the grade's patched RTL
+(``make grade-function``), and the handshake proof. It takes the base, the
+135 MHz grade and the compact derivative through placement and checks the
+equivalence of the three placed netlists with their RTL. It runs the early
+sign-off on the base's placed layout, the floorplan check with its
+self-tests, and the spare-cell census with its self-test on the
+derivative's placed database. The floorplan check compares the grade's
+macro places with the base's, and its self-tests refuse each level under
+the other's outline and utilization and a south pin under a hit-map bank.
+Last, it runs the sign-off's function checks on the metal revision's
+patched design (``make a1-function``) and its patched bench on the released
+RTL, which must fail on exactly the pixels that the new class rule changes
+(``make a1-bench-released``).
+
+``make signoff`` rebuilds the base to GDS with the power feed points,
+hand-off views and reports. It then builds the ECO revision from it (``make
+eco``), the grade from its own synthesis (``make grade-final``), the
+derivative from its own (``make compact-final compact-closing``) and the
+metal revision from the derivative (``make signoff-a1``, with the patched
+RTL's synthesis, ``make metal-eco`` and the ECO report). It runs the five
+whole sign-offs (signoff/occ.toml, signoff/occ_eco.toml,
+signoff/occ_135.toml, signoff/occ_compact.toml and
+signoff/occ_compact_a1.toml) and the project's own checks on each. A
+release runs it as ``make signoff SIGNOFF_FLAGS=--release``.
+
+``make grade-TARGET``, ``make compact-TARGET`` and ``make a1-TARGET`` make
+any target for the grade in ``build/occ_135``, for the derivative in
+``build/occ_compact`` and for the metal revision in
+``build/occ_compact_a1``. The other targets:
+
+==============================  ==================================================================
+target                          what it does
+==============================  ==================================================================
+``signoff-eco``                 the ECO revision's build, whole sign-off and own checks
+``signoff-grade``               the grade's build, whole sign-off and own checks
+``signoff-compact``             the derivative's build with its closing ECO, whole sign-off and
+                                own checks
+``signoff-a1``                  the metal revision's build, whole sign-off and own checks
+``handoff``                     the base's hand-off views (section Hand-off views)
+``reports``                     the reports of a routed block
+``model-check``                 each timing model against flat timing, within 5 ps
+``checksums``                   each revision's final DEF and GDS checksums, the GDS's without
+                                its date stamps
+``eco``                         the ECO revision from the base's routed layout
+``eco-report``                  the ECO's cells against the base
+``trial``, ``grade-census``     the endpoints near their limits, counted by kind
+``region-census``               a layout's cell area by unit and region and its wires across each
+                                region
+``grade-rtl``                   the grade's patched RTL copy
+``grade-bench``                 the locked testbench on the grade's patched RTL
+``grade-enable-census``         the grade's load enables and SRAM accesses in the workload
+``grade-power-breakdown``       a sign-off's power by group, unit, clock level and register group
+``grade-gate-enables``          every clock gate's enable slack at both corners
+``compact-closing``             the derivative's closing ECO on its own sign-off parasitics
+``compact-spare-census``        the derivative's spare clusters on its closed layout
+``a1-rtl``                      the metal revision's patched copies of the RTL, testbench and
+                                model
+``a1-cases``                    the metal revision's directed case and expected outputs
+``a1-bench``                    the metal revision's patched bench
+``metal-eco``                   the metal revision's ECO stage on the derivative's routed database
+``a1-spare-census``             the metal revision's spare clusters with its used spares
+``a1-tap-bounds``               each tapped driver's room for added wire
+``a1-eco-report``               the metal revision's report against the derivative
+``a1-picture``                  the change's picture
+``layer-compare``               two GDS files compared layer by layer
+``estimate-gap``                the router's estimate against extraction on the derivative
+                                (run 25)
+==============================  ==================================================================

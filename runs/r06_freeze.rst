@@ -94,7 +94,7 @@ single buffers on the register branches, which the tree builder adds to
 put the SRAM branch 0.8 ns ahead. The clock trees take 15.2 mW of the
 62 mW.
 
-Opposite-field nets (design review finding M1). The four legs between a
+Opposite-field nets (design review finding B8). The four legs between a
 field's bank select and the opposite checker hold 1,338 nets, 502 of them
 driven by repeaters. 381 nets are 300 um or longer, the longest 1,168 um:
 

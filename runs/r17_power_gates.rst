@@ -2,7 +2,7 @@ Run 17: power attempt 2, clock gates
 ====================================
 
 The second attempt added lever 3's clock gates to run 16's flow: the
-patch to a copy of the released RTL (patches/, reviewed as C1 to C4 in
+patch to a copy of the released RTL (patches/, reviewed as P7 to P10 in
 the design review before it was written) puts 21 ``clock_gate``
 instances, test enable ``scan_en``, ahead of 1,921 flops whose enables
 are true in 5.2% of cycles or fewer (run 15). It was built from commit

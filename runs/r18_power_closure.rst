@@ -4,13 +4,13 @@ Run 18: power attempt 3, the released grade of release 1.2
 The third attempt kept run 17's gates and added three changes, each
 from run 17's reports:
 
-- Hit-map reads that the merge does not use are not issued (lever 3's
-  SRAM part, reviewed as H1 to H3 before it was written). The merge
-  takes a newer value than the read in 93.5% of the projector's reads
-  (run 15), and each of those three cases is known in the issue cycle.
-  The patch also adds an assertion that the merge takes the read
-  register only for an issued read. On a copy that dropped every read
-  behind a request in flight, whatever its address, it fired in the
+- Hit-map reads that the merge does not use are not issued (lever 3's SRAM
+  part, reviewed as P11 to P13 in the design review before it was
+  written). The merge takes a newer value than the read in 93.5% of the
+  projector's reads (run 15), and each of those three cases is known in
+  the issue cycle. The patch also adds an assertion that the merge takes
+  the read register only for an issued read. On a copy that dropped every
+  read behind a request in flight, whatever its address, it fired in the
   smoke, merge and workload runs; on the patch, all eleven runs passed
   with 1,250,856 cycles a frame pair, in Verilator (``make grade-bench``)
   and in the simulator with four states.

@@ -3,7 +3,7 @@ Run 23: the grade without power recovery
 
 Power recovery was kept in the grade at release 1.2 although no saving
 from it showed (run 16), and the design review of the compact derivative
-(R1) asked for one build without it. The released grade was built again
+(K1) asked for one build without it. The released grade was built again
 with every other setting as released, its gates, hit-map reads and tree
 bound among them, and ``POWER_RECOVERY`` unset (``make grade-final
 GRADE_DIR=build/occ_135_r1 POWER_RECOVERY=0``). Its sign-off power,

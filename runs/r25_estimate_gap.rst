@@ -3,15 +3,14 @@ Run 25: the router's estimate against extraction on the compact derivative
 
 In run 22 extraction read some of the derivative's nets far above the
 router's estimate: the hit-map gate copies' enable at 1.02 ns where the
-estimate read 0.50 ns, and after the repeaters an ``o21ai_1`` on 187 um
-at 0.867 ns against 0.572 ns. The closing ECO mended the misses on
-sign-off parasitics, and the cause was left open (the compact
-derivative's design review, R3). Here the estimate and the extraction are
-compared net by net, segment by segment and layer by layer, on release
-1.3's routed layout before the closing ECO, on which run 22 read the
-misses, with its sign-off parasitics, and on run 22's trial with a buffer
-beside each gate copy, where the enable read 1.02 ns. No layout was
-changed.
+estimate read 0.50 ns, and after the repeaters an ``o21ai_1`` on 187 um at
+0.867 ns against 0.572 ns. The closing ECO mended the misses on sign-off
+parasitics, and the cause was left open (design review, A1). Here the
+estimate and the extraction are compared net by net, segment by segment
+and layer by layer, on release 1.3's routed layout before the closing ECO,
+on which run 22 read the misses, with its sign-off parasitics, and on run
+22's trial with a buffer beside each gate copy, where the enable read 1.02
+ns. No layout was changed.
 
 ``make estimate-gap`` (scripts/estimate_gap.mk, .tcl and .py) does it in
 two sessions. The router reads its own database with the platform's wire

@@ -3,8 +3,8 @@ Run 26: the derivative's power against the ECO revision's
 
 The compact derivative draws 59.61 mW at the typical corner with the
 workload (run 22) and the ECO revision 58.85 mW, and the derivative has
-3.7% more placed cell area. The compact derivative's design review (R5)
-asked for the 0.76 mW to be split. We ran the project's power breakdown
+3.7% more placed cell area. The design review (A3) asked for the 0.76 mW
+to be split. We ran the project's power breakdown
 (scripts/power_breakdown.tcl and .py, as in run 15) on both released
 layouts of release 1.3:
 

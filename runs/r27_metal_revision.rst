@@ -172,7 +172,8 @@ reads back does not carry; the stage now lists the derivative's kept
 instances and nets and marks them again, and the census passed (56
 clusters, 1 expected hole, 10 spares used).
 
-Not checked here: the kit's extra DRC rules (release record), and
-eqcheck's layout job, which ended INCONCLUSIVE (no-reset) on this
+Not checked here: the kit's extra DRC rules (release record), and the
+equivalence checker's layout job (tools/), which ended INCONCLUSIVE
+(no-reset) on this
 revision's routed netlist and on release 1.3's derivative alike, where it
 proves the placed netlists in CI.

@@ -1,0 +1,267 @@
+Motion-occlusion classifier: release notes
+==========================================
+
+These notes give the block's releases by commit, how each revision was
+signed off and is built, and in full what is closed and what is open. The
+README holds the results table and a short form of the two lists. Runs are
+named by their number in the run records.
+
+Releases
+--------
+
+=======  ========  ===  ==========================================================
+release  commit    run  revisions
+=======  ========  ===  ==========================================================
+1.4      6d1cc51   28   all five, with the metal revision added
+1.3      3d32953   24   four, with the grade rebuilt without power recovery and
+                        the compact derivative added
+1.2      187ac9e   19   three, with the grade's power patch and power recovery
+                        (54.4 mW)
+1.1      efad51e   14   three, with the 135 MHz grade before its power recovery
+                        (71.7 mW)
+1.0      f9ec5af   11   the base and the ECO revision
+=======  ========  ===  ==========================================================
+
+Each release is named by its commit. The release runs tag their own clean
+clones, and no tag is in this repository. The base is for the engineering
+samples, the ECO revision for the production stepping, the 135 MHz grade
+for its faster grade, the compact derivative for its cost-down part and
+the metal revision for that part's next stepping (integration notes,
+section Revisions).
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is commit 6d1cc51. A clean clone of it ran ``make signoff
+SIGNOFF_FLAGS=--release``, which rebuilt all five revisions in 91 minutes
+with the same figures as their sign-off runs and gave::
+
+  SIGNOFF PASS occ: 31 passed
+  SIGNOFF PASS occ_eco: 31 passed
+  SIGNOFF PASS occ_135: 32 passed
+  SIGNOFF PASS occ_compact: 32 passed
+  SIGNOFF PASS occ_compact_a1: 32 passed
+
+Each ran with the record check against runs/signoff.csv, the grade with
+its power goal, and the derivative and its metal revision with the die
+area goal. Every own check passed (run 28).
+
+The release record gives each revision's final DEF checksum and the
+checksum of its GDS without the header date stamps, for comparing a
+rebuild (``make checksums``):
+
+==================  ================================  ================================
+revision            final DEF (md5)                   GDS without date stamps (md5)
+==================  ================================  ================================
+base                cf62ba79c73b98c84b97362c56530c70  3c2cbc356de7b00e458be7835841f290
+ECO revision        f95ca034e29acae12724ef69e4914d66  584961883949540e55c3a283644a22c7
+135 MHz grade       4969ed7c4c240b9d33e93ecf5b4c3b07  375004fba4d1476560cf3be12f883c3c
+compact derivative  594231f216bc426b5438b8631378daf4  b8d00fcf95b9613930012570c661e112
+metal revision      16ff506f575f27d544e04dc0b8d16a0e  2b0787b326ba06fa1bfcf3b603f643ba
+==================  ================================  ================================
+
+The first four equal release 1.3's (commit 3d32953, run 24). The base and
+the ECO revision are those of release 1.0 (commit f9ec5af, run 11), with
+the same final DEF.
+
+Revisions
+---------
+
+All five revisions are signed off, each with the project's own checks
+passing. The figures in the README come from these runs:
+
+==================  ==============  ===  ========  =======================
+revision            level           run  commit    command
+==================  ==============  ===  ========  =======================
+base                occ             09   8113a8a   ``make signoff``
+ECO revision        occ_eco         10   bd61ed2   ``make signoff-eco``
+135 MHz grade       occ_135         23   f689a80   ``make signoff-grade``
+compact derivative  occ_compact     22   dce5523   ``make signoff-compact``
+metal revision      occ_compact_a1  27   2efe1ff   ``make signoff-a1``
+==================  ==============  ===  ========  =======================
+
+Each gave ``SIGNOFF PASS`` with its level's name. The 135 MHz grade meets
+its power goal of 64.5 mW at 54.4 mW, without power recovery since release
+1.3. The compact derivative meets its die area goal at 2,805,951 um2 (runs
+22 and 24). The metal revision classes a pixel whose round-trip checks
+both fail as unreliable, with Metal1 to Metal3 and Via1 to Via2 changed
+and ten spare cells used. Its record rows were added after run 27, and the
+record check was the only check that it failed there. Release 1.4 (commit
+6d1cc51, run 28) rebuilt all five from a clean clone with the same
+figures, in 91 minutes.
+
+How each revision is built
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 6f02e12 (specification, section RTL freeze).
+
+- The grade builds afresh from synthesis in its own folder (``make
+  grade-final``), from a copy of that RTL with the power patch
+  patches/occ_135_power.patch. The patch adds clock gates and leaves the
+  unused hit-map reads not issued (specification, section Power at
+  135 MHz).
+- The derivative builds afresh from the RTL without a patch in
+  ``build/occ_compact`` (``make compact-final``, then the closing ECO
+  ``make compact-closing``), in its own outline with spare cells
+  (specification, section Compact derivative).
+- The metal revision is an ECO stage on the derivative's routed database
+  (``make metal-eco``) in ``build/occ_compact_a1``. Its RTL, testbench and
+  model changes are patches in eco/, applied to copies by ``make a1-rtl``
+  (specification, section Metal revision of the compact derivative).
+
+Results beyond the README's table
+---------------------------------
+
+The clock tree (specification, section Clock tree) has 11 levels to every
+register in the base, with 1.86 ns of mean latency at the slow corner and
+0.76 ns at the fast one. The grade's gates put 13 levels into its tree
+(1.97 and 0.82 ns), and the derivative's smaller tree has 10 to 11 behind a
+buffer that sets its SRAM lead (1.81 and 0.76 ns). The ECO revision touched
+no clock cell.
+
+The clock takes 12.0 mW of the base's 58.8 mW at the typical corner,
+13.5 mW of the grade's 54.4 mW and 12.1 mW of the derivative's 59.6 mW.
+The derivative's 59.6 mW is 0.8 mW over the ECO revision's. Decap fills the
+rows' free sites, with 71,048 cells and 2.44 nF at the typical corner in
+the base and 34,086 cells and 1.13 nF in the derivative.
+
+The derivative has 56 spare clusters, each with two ties, two inverters, a
+NAND, a NOR, an AND-OR, a multiplexer, a ``buf_8``, a delay cell and a scan
+flip-flop. They take 9,754 um2, 1.2% of its cell area. Every standard-cell
+site is within the derived reach of 204.53 um of a cluster, but for one
+hole of 3 rows at the core's east edge (212.76 um).
+
+The metal revision uses ten of the spares, in clusters 24 and 25, and
+changes no cell, place, fill or layer outside Metal1 to Metal3 and Via1 to
+Via2, as its ECO report (``make a1-eco-report``), the layer comparison and
+the sign-off's frozen check show. Its figures equal the derivative's but
+for two. The class registers' inputs lose setup slack, from +2.500 to
++2.137 ns, and the changed nets' worst transition is 0.747 ns.
+
+The grade's settings and their reasons are in the specification, section
+Speed grade at 135 MHz. Its power breakdown and three attempts at the
+power goal are runs 15 to 18, and its build without power recovery is run
+23. The derivative's floorplan derivation, first layout and closure are
+runs 20 to 22, the router's estimate against extraction on it is run 25,
+and its power against the ECO revision's is run 26. The metal revision is
+run 27.
+
+Closed
+------
+
+- The specification, the interface and integration notes and the design
+  review.
+- The reference model.
+- The RTL at full size, frozen, and the grade's power patch to a copy of
+  it.
+- The testbench and the handshake proof.
+- The flow from synthesis to GDS, with the clock tree, decap and one
+  Liberty revision (the kit's 0.1.4) for every step.
+- The ECO stage and its report.
+- The 135 MHz grade as a flow variant with its own constraints in four
+  modes (``atspeed`` among them) and its power goal.
+- The compact derivative as a flow variant at the production limits in 80%
+  of the base's die. Its floorplan is derived from the base's routed layout
+  (``make region-census``). It has spare cells and their census (``make
+  compact-spare-census``), the floorplan check reading each level's outline
+  and starting utilization, and a closing ECO on its own sign-off
+  parasitics.
+- The metal revision with its RTL, testbench and model patches, its
+  directed case and expected outputs (``make a1-cases``), and the patched
+  bench failing on the released RTL on exactly the changed pixels (in CI).
+  Its netlist points are proved by the sign-off's equivalence check. Its
+  ECO stage holds the upper layers, and it has the layer comparison with
+  its self-test, the tap bounds and the ECO report.
+- The hand-off views of all five revisions (``make handoff``). The ECO
+  revision's are under ``build/occ/eco/handoff``, the grade's under
+  ``build/occ_135/handoff``, the derivative's under
+  ``build/occ_compact/closing/handoff`` and the metal revision's under
+  ``build/occ_compact_a1/metal/handoff``. Each timing model is compared
+  with flat timing within 5 ps, with its inputs in the model writer's
+  context (``make model-check``).
+- The reports of the routed blocks (``make reports``).
+- The five whole sign-off runs.
+- The project's own checks on every revision. These are the floorplan and
+  scan targets, with the grade's macro places against the base's and the
+  derivative's pins clear of the hit-map banks, scan shift through all
+  eight chains, the four-state reset check, the hold-buffer share, the scan
+  enable and test mode transitions, the clock tree report, the grade's
+  clock gate enables at both corners, and the spare-cell census of the
+  derivative and of the metal revision with its used spares.
+- The kit's extra DRC rules on each revision's GDS, below.
+
+Extra DRC rules
+~~~~~~~~~~~~~~~
+
+The whole runs leave the kit's extra DRC rules out, as a release of over
+10,000 cells does. They ran once on each revision's GDS with ``signoff run
+signoff/occ_drc.toml --only drc`` and the layout folder below (the base's
+without one), and none found a marker. The grade's GDS changed in release
+1.3 (run 23), and the rules ran again on its new GDS. The runs from
+release 1.3 on report 862 rules.
+
+==================  =======  ======  ==================================  ========
+revision            release  record  ``-D layout=``                      time
+==================  =======  ======  ==================================  ========
+base                1.0      run 11  (none)                              3,579 s
+ECO revision        1.0      run 11  ``build/occ/eco``                   3,709 s
+135 MHz grade       1.1      run 14  ``build/occ_135``                   3,426 s
+135 MHz grade       1.2      run 19  not recorded                        3,115 s
+135 MHz grade       1.3      run 24  ``build/occ_135``                   1,835 s
+compact derivative  1.3      run 24  ``build/occ_compact/closing``       2,324 s
+metal revision      1.4      run 28  ``build/occ_compact_a1/metal``      1,284 s
+==================  =======  ======  ==================================  ========
+
+Open
+----
+
+- The base's register skew is 0.212 ns, over the clock tree's aim of
+  0.2 ns, which no limit holds (run 09 gives the cause). The grade
+  (0.150 ns) and the derivative (0.170 ns) meet it.
+- One mutant survives the sign-off command's mutant check, which passes its
+  bars. It is proved harmless by the handshake proof (testbench notes,
+  section Mutants), which the sign-off check does not read.
+- The sign-off's RTL check leaves 419 of the grade's, 425 of the
+  derivative's and 422 of the metal revision's 21,316 compare points (the
+  backward checker's upconverter) to random simulation (runs 23, 22 and
+  27). The equivalence checker proves the grade's and the derivative's
+  placed netlists equal to their RTL in full (in CI). The routed netlists
+  are compared by the sign-off's equivalence check only, since the
+  equivalence checker's layout job ends inconclusive on them (run 27).
+- The logic that holds back the grade's unused hit-map reads drives only
+  the macros' enables, which the scan chains can't observe, like every
+  macro input's logic in the design. A stuck-at fault there passes
+  production test (design review, P12).
+- The router's estimate reads some of the derivative's nets far under
+  their extraction, so the derivative needs its closing ECO on sign-off
+  parasitics and its enables a chain of repeaters placed by script. The
+  cause is the platform's Metal5 capacitance, a lone wire's 0.086 fF/um
+  against 0.175 on average and 0.26 in full channels (run 25). The flow
+  keeps the platform's values, and no released layout changed.
+- The derivative's north channel carries its Metal5 at 70% of the tracks
+  at its busiest cut and its north field corridor its Metal4 at 63%, above
+  the base's 43%. It routed clean, with 361 global-route edges at or over
+  their adjusted capacity. One hole of 3 rows at the core's east edge
+  above the south-east field bank is beyond the spare clusters' derived
+  reach (212.76 um against 204.53 um), where a metal-only change has no
+  cluster in reach.
+- The metal revision moved three neighbouring nets on Metal2 to open pin
+  access to the spares. Every other net not beside a routed pin was held.
+  Its changed net nearest to the transition limit is lane 0's old class
+  bit at 0.747 ns (0.630 ns before), a ``nand3_1`` with 226 um of Metal5
+  and a 47 um branch. No drawn mutant fell on the new class term. The
+  directed case and the released-RTL run show that the term is needed.
+- The opposite checker reads a field word that the bank's read register
+  still holds in about two thirds of its reads, and the upconverters and
+  the classifier read the same words on every pixel line (run 15). Both
+  are used reads and were left alone.
+- The rows at both east-west macro edges of the base, the ECO revision and
+  the grade end on rails that the grid feeds from one side. The grade's
+  worst drop is on one of them (0.091%). The derivative's grid feeds every
+  rail end from both sides.
+- The kit's extraction rules are nominal only, so the hand-off SPEF is one
+  nominal file and the reports read it at every corner.
+- The power netlists have not been through LVS.
+- Layout results change with the thread count, and flow/config.mk pins 8.
+- This block has one level, so flat timing across a hierarchy does not
+  apply.
