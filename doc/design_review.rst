@@ -3,9 +3,9 @@ Design review
 
 This document holds the findings of the reviews of the plan and the
 hand-off, one part for each stage: before any design work, after the first
-full pass, and after each of releases 1.0 to 1.3. Every finding has an id
-of one letter for its part and its number in that part's table, so that an
-id names one finding in this document:
+full pass, and after each of releases 1.0 to 1.4. Every finding has an id
+of a letter for its part (F and U for the UHD derivative) and its number in
+that part's table, so that an id names one finding in this document:
 
 ======  ==========================
 letter  part
@@ -16,6 +16,7 @@ G       Speed grade review
 P       Power recovery review
 K       Compact derivative review
 A       Metal revision review
+F, U    UHD derivative review
 ======  ==========================
 
 Each row gives the failing case, its severity, what was done, and the test
@@ -667,3 +668,74 @@ A4 come from reading release 1.3, A5 to A9 from the plan.
        cure out and stops on any antenna violation.
      - The sign-off's frozen check (base layers), the antenna check, and
        the layer comparison.
+
+UHD derivative review
+---------------------
+
+Release 1.4 was read as a hand-off (README, the records of runs 25 to 28,
+the metal revision's picture, ECO stage scripts, sign-off configuration and
+report, and this document). The plan's section on the UHD derivative was
+then reviewed once by reading, against the requirements, the whole plan and
+the kit's SRAM Liberty and LEF files. F marks findings on release 1.4 and U
+findings on the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - The README runs to 304 lines, with status paragraphs of 15 to 40
+       lines and some 30 make targets in running text.
+     - minor
+     - The README keeps the opening, the picture, the targets table, a
+       short list of what is closed and open, the releases and the
+       commands. The release notes and the integration notes (section
+       Make targets) take the rest.
+     - Reading the README.
+   * - F2
+     - Ids repeat across the parts of this document, so a citation such
+       as "M2" names two findings.
+     - minor
+     - One letter a part and every citation in the repository brought to
+       the new ids.
+     - A search of the repository for each cited id.
+   * - U1
+     - A UHD level built from the released RTL with only its own patch
+       classes a pixel with both checks failing, ``hb`` = 0 and ``hf`` >=
+       ``HIT_MIN`` as 1, and a bench whose expected outputs come from the
+       released model agrees. The level has no spare cells to fix it
+       later.
+     - serious
+     - The level takes the metal revision's class rule: make applies the
+       metal revision's RTL, testbench and model patches to the copies
+       before the level's own, and the patched model writes the level's
+       expected outputs. The interface notes give its table.
+     - The directed case ``double_fail`` in the level's ``case`` run, and
+       the metal revision's bench on the released RTL
+       (``make a1-bench-released``, in CI).
+   * - U2
+     - Eight even chains of about 1,300 flip-flops ignore that chain 7
+       holds only the ``hclk`` flip-flops, so chains 0 to 6 carry about
+       1,450 each and shift takes 11% longer than planned.
+     - minor
+     - Seven ``clk`` chains of about equal length and one ``hclk`` chain,
+       with the scan targets set from them.
+     - The scan target check and the scan shift simulation of the first
+       full pass.
+   * - U3
+     - The plan's checker stage count, its "no logic between" a read and
+       its register (the hit-map read register's forward multiplexer sits
+       after ``DOUT``) and its prefetch lead of 8 cycles disagree with the
+       released design.
+     - minor
+     - The specification's latency table at four lanes (11 stages, 11
+       cycles, one of them spent on the opposite-field crossing); the
+       forwarded hit-map word gets a register of its own, so the read
+       register takes ``DOUT`` alone; the prefetch lead is 7 cycles.
+     - The latency assertion, the merge run, and the read paths' slack in
+       the first placement's record.

@@ -60,7 +60,8 @@ and then until a frame pair starts with ``CTRL.EN`` set. With ``CTRL.EN``
 already set, ``fwd_ready`` and ``bwd_ready`` rise with the 336th rising edge
 of ``clk`` after ``rst_n`` rises (the 334th with ``test_mode`` set, which
 bypasses the reset synchronizer), because the configuration transfer ends
-within the 330-cycle clear. ``rst_n`` acts asynchronously: in test mode even
+within the 330-cycle clear. The UHD level clears 660 words a bank, so its
+ready outputs rise with the 666th edge (the 664th in test mode). ``rst_n`` acts asynchronously: in test mode even
 a pulse that no ``clk`` edge sees resets the core.
 
 Class rule by revision
@@ -68,8 +69,8 @@ Class rule by revision
 
 Each pixel's byte on ``occ_data`` holds its class in bits [1:0] and its
 error in bits [7:2]. The metal revision of the compact derivative classes
-a pixel whose checks both fail as unreliable; every other revision
-classes it on the hit counts. With ``okf``, ``okb``, ``hf``, ``hb`` and
+and the UHD level class a pixel whose checks both fail as unreliable;
+every other revision classes it on the hit counts. With ``okf``, ``okb``, ``hf``, ``hb`` and
 ``HIT_MIN`` as in the specification (Class and error), tried in order:
 
 .. list-table::
@@ -78,7 +79,7 @@ classes it on the hit counts. With ``okf``, ``okb``, ``hf``, ``hb`` and
 
    * - class
      - ``occ``, ``occ_eco``, ``occ_135``, ``occ_compact``
-     - ``occ_compact_a1``
+     - ``occ_compact_a1``, ``occ_uhd``
    * - 0
      - ``okf and okb``
      - ``okf and okb``
@@ -92,8 +93,9 @@ classes it on the hit counts. With ``okf``, ``okb``, ``hf``, ``hb`` and
      - any other case, and degraded pixels
      - any other case, and degraded pixels
 
-The error, the degraded rule, ``DEGRADED``, ``DROPPED``, the registers, the
-stream's format and timing are the same in every revision.
+The error, the degraded rule, the stream's format and timing are the same
+in every revision, and so are the registers but for the UHD level's
+(section Registers).
 
 Registers
 ---------
@@ -123,7 +125,23 @@ offset   name          access  reset        fields
 
 A write to FRAME_SIZE stores ``BW`` rounded down to a multiple of 4 and
 limited to 8 to 240, and ``BH`` limited to 8 to 135. Reads return the stored
-values. ``irq`` is ``IRQ.DONE and CTRL.IRQ_EN``, registered.
+values.
+
+The UHD level (``occ_uhd``) has the same map with four differences:
+
+=======  ============  ======  ===========  ==============================================
+offset   name          access  reset        fields
+=======  ============  ======  ===========  ==============================================
+0x04     FRAME_SIZE    RW      0x010E_01E0  [8:0] BW, block columns; [24:16] BH, block rows
+0x10     BUDGET        RW      0x0600_0600  [15:0] CHK, [31:16] PRJ: conflict cycles a row
+0x24     DEGRADED      RO      0            [23:0] degraded pixels of the last frame pair
+0x28     DROPPED       RO      0            [23:0] hits dropped in the last frame pair
+=======  ============  ======  ===========  ==============================================
+
+There a write to FRAME_SIZE stores ``BW`` rounded down to a multiple of 4
+and limited to 8 to 480, and ``BH`` limited to 8 to 270. Its conflicts
+follow the four-lane rule of the specification (UHD derivative, Four-lane
+conflict rule). ``irq`` is ``IRQ.DONE and CTRL.IRQ_EN``, registered.
 
 The core sends a status transfer when a frame pair starts and another when
 it ends. ``BUSY`` follows them, so it can lag the core by a few ``hclk``

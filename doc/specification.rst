@@ -1274,3 +1274,232 @@ at 54% over the core less the keep-out, the rule gives a core of
 3,406,439 um2, or 2,183.8 x 1,559.9 um at 1.4:1. On the cell rows this is a
 core of 2,182.56 x 1,561.14 um and a die of 2,215.20 x 1,583.82 um, which
 is the outline of the block.
+
+UHD derivative
+--------------
+
+The converter's 3840 x 2160 part has its own classifier, sign-off level
+``occ_uhd`` (build folder ``build/occ_uhd``). It has the function, ports,
+clocks, modes and register map of the metal revision of the compact
+derivative, with the metal revision's class rule, at four lanes and with
+1024-deep macros. Two register fields are wider. It is built from
+synthesis to GDS from a copy of the frozen RTL with two patches applied in
+order, the metal revision's class patch and then this level's own
+(patches/occ_uhd_rtl.patch). Its testbench and model are copies patched the
+same way, so rtl/, tb/ and model/ stay as released and the five released
+levels keep their layouts. It is held to the production limits at 115 MHz:
+60 ps of hold uncertainty, 0.8 ns of transition, the base's port budgets
+and interface edges, the 1.4:1 shape at 54% starting utilization and the
+200 x 200 um keep-out at the northeast corner.
+
+The class rule is the metal revision's (section Class rule of the
+revision). A new part has no spare cells, so it must not ship the table
+that the metal revision corrected.
+
+Sizes and memories
+~~~~~~~~~~~~~~~~~~
+
+A UHD frame is 480 x 270 blocks. The vector format and range are those of
+the base, so the window stays at twelve field rows and eleven hit-map rows.
+A block row now has 120 column groups, and one bank holds 60 words of it
+(``SLOT_WORDS``). The address maps of section Address maps keep their form
+with 60 in place of 30:
+
+- bank = ``(g + by) mod 2``
+- field word address = ``(by mod 12) * 60 + (g >> 1)``, 0 to 719
+- hit-map word address = ``(by mod 11) * 60 + (g >> 1)``, 0 to 659
+
+A field bank uses 720 words and a hit-map bank 660, so every bank is the
+1024-deep macro of the same width, behind new wrappers with the base's
+tie-offs (BIST inputs tied off, ``A_DLY`` and ``B_DLY`` tied to 1).
+
+====================================  ================================  ====================  ===============
+instances                             macro                             wrapper               size (um)
+====================================  ================================  ====================  ===============
+``u_fwd_field``, ``u_bwd_field``:     RM_IHPSG13_1P_1024x64_c2_bm_bist  ``sram_sp_1024x64``   784.48 x 336.46
+``u_bank0`` and ``u_bank1``
+``u_fwd_hitmap``, ``u_bwd_hitmap``:   RM_IHPSG13_2P_1024x32_c2_bm_bist  ``sram_tp_1024x32``   685.49 x 385.37
+``u_bank0`` and ``u_bank1``
+====================================  ================================  ====================  ===============
+
+The eight macros take 2.112 mm2, 1.76 times the base's. Bank addresses are
+10 bits wide.
+
+Registers and reset
+~~~~~~~~~~~~~~~~~~~
+
+Two registers change, and every other register, offset and reset value is
+the base's:
+
+- ``FRAME_SIZE`` holds ``BW`` in [8:0] and ``BH`` in [24:16], reset to 480 x
+  270 (0x010E_01E0). A write stores ``BW`` rounded down to a multiple of 4
+  and limited to 8 to 480, and ``BH`` limited to 8 to 270.
+- ``DEGRADED`` and ``DROPPED`` are 24 bits wide, [23:0], because a UHD frame
+  has 8,294,400 pixels and 22 bits hold only 4,194,303. ``CYCLES`` keeps
+  [23:0].
+- ``BUDGET`` resets to 1,536 units for each unit (0x0600_0600, section Row
+  budgets at four lanes).
+
+The configuration word that crosses to ``clk`` grows to 79 bits and the
+status word to 52. After a core reset the hit-map clear takes 660 cycles
+(660 words a bank), so with ``CTRL.EN`` set the ready outputs rise with the
+666th rising edge of ``clk`` after ``rst_n`` rises, and the 664th with
+``test_mode`` set. Everything else that section Reset says holds as it
+stands.
+
+Lanes and pixel groups
+~~~~~~~~~~~~~~~~~~~~~~
+
+``LANES`` is 4. A pixel group is the four pixels ``x = 4k`` to ``4k + 3``
+of one line, so it is one half block, and lane ``l`` is pixel ``x + l``. A
+3840-pixel line takes 960 cycles and a block row 7,680, and a frame pair
+spans 275 row slots, about 2.11M cycles without contention. An output beat
+holds exactly one pixel group.
+
+Four-lane conflict rule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The checker of each direction needs, for every lane whose target is inside
+the frame, one word of the opposite field, and each projector needs one
+hit-map word for every such lane. A lane whose target is outside the frame
+needs no word. Each unit serves a group in rounds, one word a bank a round,
+and every lane that needs a word read in a round is served in it:
+
+1. In each bank, the distinct words that the group's lanes need are put in
+   the order of the lowest lane that needs each of them.
+2. Lane ``l`` belongs to round ``r(l)``, the position of its word in its
+   bank's order, counted from 0. Lanes that need the same word share its
+   round, and a bank's words take rounds 0, 1, 2 and so on.
+3. The group's extra cycles in one direction are ``E = max r(l)`` over the
+   lanes that need a word, 0 to 3, and 0 where no lane needs one.
+
+Examples, with words ``A`` and ``B`` in bank 0 and ``C`` and ``D`` in bank 1:
+
+=======================  ================  ==========
+lanes 0 to 3 need        rounds            ``E``
+=======================  ================  ==========
+``A, A, A, A``           0, 0, 0, 0        0
+``A, C, A, C``           0, 0, 0, 0        0
+``A, B, A, B``           0, 1, 0, 1        1
+``A, C, B, D``           0, 0, 1, 1        1
+``A, B, C, A``           0, 1, 0, 0        1
+``A, B, B', B''``        0, 1, 2, 3        3
+``-, A, -, B``           -, 0, -, 1        1
+=======================  ================  ==========
+
+Here ``B'`` and ``B''`` are further words of bank 0, and ``-`` is a lane
+whose target is outside the frame.
+
+Each block row has a budget of extra cycles, and a group is granted
+``G = min(E, U)`` extra cycles, where ``U`` is the budget left at the
+group's first cycle. ``G`` is taken from the budget. The lanes of rounds 0
+to ``G`` are served, and a lane with ``r(l) > G`` is not:
+
+- The checker's budget (``BUDGET.CHK``) is shared by both directions of one
+  checker row, and ``E`` is the larger of the two directions' figures. A
+  lane that a direction does not serve is degraded (class 3, error 63),
+  whatever the other direction found.
+- Each projector has its own budget (``BUDGET.PRJ``) for each of its own
+  rows, with its own ``E``. A lane that it does not serve has its hit
+  dropped. ``DROPPED`` counts every such lane, and the hit-map row of every
+  such lane's target is marked, so that every pixel of that row is degraded
+  when it is classified.
+
+With two lanes, ``E`` is 0 or 1 and this is the rule of section Lanes,
+conflicts and the row budgets. Only conflicts use the budgets, and the
+result depends only on the fields, the frame size and the registers:
+cycles lost to bank refusals, hit-map reads and stalls are never counted,
+and a round that a bank refuses is repeated without cost.
+
+Row budgets at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame pair must finish within 3.2M cycles, twice the base's budget for
+four times the pixels at twice the lanes. Over 275 row slots this leaves
+11,636 cycles a slot, of which a checker row takes 7,680. The writer (60
+words a bank a row) and the two upconverters (two words a column group, 960
+a bank a row each) refuse the checker at most 1,980 cycles a bank a row,
+and line starts cost about 40. This leaves 1,936 cycles, and the default
+budgets are 1,536 units a row, which keeps 400 cycles a row of margin. A
+projector row has the classifier's hit-map reads (at most 960) and its
+clear (60) in place of the refusals, so its default of 1,536 has more
+margin still. The contention run of the testbench spends both budgets in
+every row and measures the longest row.
+
+At 1080p the part runs at four lanes too: a line takes 480 cycles, a block
+row 3,840, and a frame pair about 0.54M cycles without contention. Every
+smaller size that ``FRAME_SIZE`` allows works the same way.
+
+Bank access at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fixed priorities of sections Field bank access and Hit-map access hold.
+The classifier reads one hit-map word every 8 cycles, one column group
+ahead. The upconverters fetch the next column group's two words when the
+stream enters a group, 8 cycles ahead of its first pixel group. The right
+half of a group's last block is the first pixel group that uses them, so
+the prefetch lead is 7 cycles. A word that has not arrived by then stalls
+the stream, which changes no result.
+
+Hit-map merge at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A round adds, in each bank, the increments of every lane served in it to
+its word in one cycle, so one 8-bit count can take up to four increments
+at once, saturating at 255. The forwarding of section Hit-map merge is
+kept for the patterns A, -, -, A and A, B, A. At four lanes the rounds of
+one group follow each other in consecutive cycles, so the patterns also
+arise between the last round of one group and the first of the next.
+One change keeps the read path
+free of logic: a port B write that matches a read in flight is caught in a
+forward register of its own with a valid flag, and the read register at
+the macro takes ``DOUT`` alone. The merge stage takes the forward
+register's word where its flag is set, else the read register's.
+
+Read paths and the SRAM lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner the 1024-deep macros give ``DOUT`` 7.27 to 7.58 ns
+(single-port) and 7.41 to 7.71 ns (two-port) after the clock, 0.85 ns
+later than the 512-deep ones. With 5% OCV and 0.26 ns of uncertainty a
+read fits in 8.695 ns only because the macros are clocked ahead of the
+registers. The SRAM lead of 0.8 to 0.9 ns at the slow corner, and at least
+0.31 ns at the fast one, is therefore a condition of every read path here,
+and every read lands in a register at the macro's pins with no logic
+between. The macro input paths give up the lead and keep about 6.4 ns.
+
+Pipeline and latency at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At four lanes a beat holds one pixel group, so no pixel waits for the rest
+of its beat. The stage that this frees is spent on the opposite-field
+crossing, which spans up to about 2.1 mm: the field's select beside its
+banks now ends in a register, and a stage of its own carries the word
+across to the checker.
+
+=====  ==========================================================================
+stage  work
+=====  ==========================================================================
+U1     select the four block vectors of the pixel group from the word registers
+U2     horizontal products for each lane
+U3     vertical products, sum and rounding: pixel vectors
+C1     target block, bank, word address, vector select; rounds and extra cycles
+C2     opposite field read request, arbitration, macro samples the address
+C3     read data lands in the register at the macro
+C4     bank and vector select beside the banks, into a register there
+C5     carry across to the checker
+C6     sum and L1 norm
+C7     compare, join both directions and hit counts, class and error
+C8     output register
+=====  ==========================================================================
+
+A pixel group takes 11 cycles from U1 to the cycle its beat is first
+presented, without contention, against the 12 that the interpolator's
+line delay allows. The RTL's assertion checks 11 on every pixel group that
+met no stall. Stages U1 to C2 stall together on a round after the first or
+a refused read, and stages after C2 never stall.
+
+What the other stages do at four lanes follows from the base: the
+upconverters and checkers carry four lanes, the classifier classes four
+pixels a cycle and counts up to four degraded pixels, and the output packer
+sends one beat a group.
