@@ -9,6 +9,9 @@ include scripts/spare_census.mk
 include scripts/layer_compare.mk
 include scripts/a1_function.mk
 include scripts/estimate_gap.mk
+include scripts/uhd_rtl.mk
+-include scripts/uhd_function.mk
+-include scripts/uhd_flow.mk
 
 OPENROAD ?= openroad
 FLOW_VALUE = $(shell $(FLOW) print-$(1) | sed 's/^[A-Z_]*: //')
@@ -22,9 +25,9 @@ all: place
 # STAGES
 # A stage runs again when the content of its inputs changes: each stamp lists the checksums of its
 # inputs and is rewritten only when they differ.
-# The base reads the base's constraints alone, so that the ECO revision's and the speed grade's files
-# never rebuild it.
-BASE_SDC = $(filter-out constraints/occ_eco_% constraints/occ_135_% constraints/occ_compact_%,$(wildcard constraints/*.sdc))
+# The base reads the base's constraints alone, so that the ECO revision's, the speed grade's, the compact
+# derivative's and the UHD level's files never rebuild it.
+BASE_SDC = $(filter-out constraints/occ_eco_% constraints/occ_135_% constraints/occ_compact_% constraints/occ_uhd_%,$(wildcard constraints/*.sdc))
 # A level with spare cells names their script in FLOORPLAN_EXTRA_INPUTS.
 FLOORPLAN_EXTRA_INPUTS ?=
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(BASE_SDC) tools/tools.mk tools/router_settings.tcl flow/config.mk \

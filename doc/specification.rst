@@ -1341,7 +1341,7 @@ the base's:
   budgets at four lanes).
 
 The configuration word that crosses to ``clk`` grows to 79 bits and the
-status word to 52. After a core reset the hit-map clear takes 660 cycles
+status word to 74. After a core reset the hit-map clear takes 660 cycles
 (660 words a bank), so with ``CTRL.EN`` set the ready outputs rise with the
 666th rising edge of ``clk`` after ``rst_n`` rises, and the 664th with
 ``test_mode`` set. Everything else that section Reset says holds as it
@@ -1454,7 +1454,11 @@ One change keeps the read path
 free of logic: a port B write that matches a read in flight is caught in a
 forward register of its own with a valid flag, and the read register at
 the macro takes ``DOUT`` alone. The merge stage takes the forward
-register's word where its flag is set, else the read register's.
+register's word where its flag is set, else the read register's. The
+forward register takes, newest first, the merge's own result for the same
+word one cycle ahead, a port B write while the read is in flight, and a
+port B write in the read's issue cycle, so the merge operand is a single
+two-way select.
 
 Read paths and the SRAM lead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1497,7 +1501,45 @@ A pixel group takes 11 cycles from U1 to the cycle its beat is first
 presented, without contention, against the 12 that the interpolator's
 line delay allows. The RTL's assertion checks 11 on every pixel group that
 met no stall. Stages U1 to C2 stall together on a round after the first or
-a refused read, and stages after C2 never stall.
+a refused read, and stages after C2 never stall. At four lanes the output
+buffer drains no faster than it fills, so after an output hold the later
+beats queue until a gap: a beat that waits in the buffer counts as a stall
+for the assertion.
+
+The group's rounds and ``E`` are computed in C1 from the target relative
+to the group's own block (at most 16 blocks and four rows away), so the
+frame test, the bank and the word compare wait only for a short sum; the
+word address alone waits for the full column. Within a group a word is
+named by its row step and word-column step from the group, which is
+unique there. In the group's first C2 cycle the classifier computes
+``G`` from both checkers' ``E`` and the budget left, and takes it from the
+budget. A direction whose own ``E`` is below ``G`` finishes early and
+waits. The opposite read's address to the banks is an AND-OR of the
+lanes' registered addresses by the round's take flags, which costs about
+0.6 ns of the macro input path's 6.4 ns. The classifier's hit-word read is
+issued one cycle after a column group's first pixels leave C2 and lands in
+C6, just before they are classified in C7.
+
+The projector computes its rounds in a stage of its own after the targets
+(P1 targets, P2 words and rounds, P3 grant, drops and marks, then the
+hit-map requests, one round a cycle), so its pipeline is one stage longer
+than at two lanes. That changes neither its throughput of one group a
+cycle nor a result. ``G`` is taken from its budget when a group reaches P3,
+which groups do in raster order, so ``U`` is the budget left at the
+group's first cycle as the rule says. A mark and a clear of one slot never
+meet, because clears run between rows, and the mark would win.
+
+====================  ====================================================================
+unit                  stages at four lanes
+====================  ====================================================================
+``vec_upconv``        word registers, prefetch, U1 to U3
+``rt_checker``        its upconverter and C1 to C6 for one direction; C5 holds the carried word
+``field_mem``         the opposite read's select beside the banks (C4), into a register
+``classifier``        C7, lockstep issue, shared budget and ``G``, hit words, row marks
+``occ_out``           C8, output buffer of 16 beats with 17 credits, rows finished
+``projector``         P1 to P3 and the hit-map requests
+``hitmap``            read, forward register, merge, write
+====================  ====================================================================
 
 What the other stages do at four lanes follows from the base: the
 upconverters and checkers carry four lanes, the classifier classes four

@@ -1,0 +1,21 @@
+# UHD DERIVATIVE: PATCHED COPIES
+# The level's RTL, testbench and model are copies of the released ones with the metal revision's patches
+# applied first and the level's own after them, so that it takes the metal revision's class rule. The
+# copy is written again when a source or a patch changes, and a patch that does not apply cleanly stops
+# the build.
+UHD_COPY_DIR = build/rtl_uhd
+UHD_PATCHES = $(sort $(wildcard eco/occ_compact_a1_*.patch)) $(sort $(wildcard patches/occ_uhd_*.patch))
+
+$(UHD_COPY_DIR)/sources.md5: FORCE
+	$(call STAMP,$(sort $(wildcard rtl/*.sv tb/*.sv model/*.py)) $(UHD_PATCHES))
+
+$(UHD_COPY_DIR)/patched: $(UHD_COPY_DIR)/sources.md5
+	@rm -rf $(UHD_COPY_DIR)/rtl $(UHD_COPY_DIR)/tb $(UHD_COPY_DIR)/model $@
+	@cp -r rtl tb model $(UHD_COPY_DIR)/
+	@for patch in $(UHD_PATCHES); do \
+	  patch -p1 -E -d $(UHD_COPY_DIR) --no-backup-if-mismatch --reject-file=- --forward < $$patch || exit 1; \
+	done
+	@touch $@
+
+.PHONY: uhd-rtl
+uhd-rtl: $(UHD_COPY_DIR)/patched
