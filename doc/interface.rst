@@ -133,7 +133,7 @@ The UHD level (``occ_uhd``) has the same map with four differences:
 offset   name          access  reset        fields
 =======  ============  ======  ===========  ==============================================
 0x04     FRAME_SIZE    RW      0x010E_01E0  [8:0] BW, block columns; [24:16] BH, block rows
-0x10     BUDGET        RW      0x0600_0600  [15:0] CHK, [31:16] PRJ: conflict cycles a row
+0x10     BUDGET        RW      0x0400_0400  [15:0] CHK, [31:16] PRJ: conflict cycles a row
 0x24     DEGRADED      RO      0            [23:0] degraded pixels of the last frame pair
 0x28     DROPPED       RO      0            [23:0] hits dropped in the last frame pair
 =======  ============  ======  ===========  ==============================================

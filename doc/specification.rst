@@ -1337,7 +1337,7 @@ the base's:
 - ``DEGRADED`` and ``DROPPED`` are 24 bits wide, [23:0], because a UHD frame
   has 8,294,400 pixels and 22 bits hold only 4,194,303. ``CYCLES`` keeps
   [23:0].
-- ``BUDGET`` resets to 1,536 units for each unit (0x0600_0600, section Row
+- ``BUDGET`` resets to 1,024 units for each unit (0x0400_0400, section Row
   budgets at four lanes).
 
 The configuration word that crosses to ``clk`` grows to 79 bits and the
@@ -1416,18 +1416,39 @@ Row budgets at four lanes
 
 A frame pair must finish within 3.2M cycles, twice the base's budget for
 four times the pixels at twice the lanes. Over 275 row slots this leaves
-11,636 cycles a slot, of which a checker row takes 7,680. The writer (60
-words a bank a row) and the two upconverters (two words a column group, 960
-a bank a row each) refuse the checker at most 1,980 cycles a bank a row,
-and line starts cost about 40. This leaves 1,936 cycles, and the default
-budgets are 1,536 units a row, which keeps 400 cycles a row of margin. A
-projector row has the classifier's hit-map reads (at most 960) and its
-clear (60) in place of the refusals, so its default of 1,536 has more
-margin still. The contention run of the testbench spends both budgets in
-every row and measures the longest row.
+11,636 cycles a slot, of which a checker row takes 7,680. The checker's
+stages stall together for a refused read in any of the four field banks
+that its two directions read, so the refusals by the writers (60 words a
+bank a row) and the projectors' upconverters (960 a bank a row) add up
+across the banks rather than being bounded by one bank's 1,020. In the
+bench's contention run they cost the checker about 960 cycles a row once
+the frame pair is running, and about 2,600 in its first rows, where the
+projectors work five rows ahead of a checker that has just started. That
+leaves about 1,300 cycles for conflicts in the first rows, so the default
+budgets are 1,024 units a row for each unit, which keeps about 200 cycles
+of margin there and 1,900 in later rows.
+
+=====================================  =========  ============  ========
+contention run (bench, budgets)        longest    slot          margin
+                                       row        allowance
+=====================================  =========  ============  ========
+checker field, 1,536 / 1,536           11,832     11,636        -196
+checker field, 1,024 / 2,048           11,430     11,636        206
+projector field, 1,536 / 1,536         11,814     11,636        -178
+projector field, 1,024 / 1,024         11,254     11,636        382
+=====================================  =========  ============  ========
+
+The first pair of budgets was the first derivation, which counted one
+bank's refusals only; the bench run showed its first rows over the slot.
+A projector row has the classifier's hit-map reads (at most 960) and its
+clear (60) in place of the checker's refusals, so its default of 1,024 has
+more margin. The UHD workload at the default budgets takes 2,775,830
+cycles (``FIGURE frame_cycles``, longest row 10,823).
 
 At 1080p the part runs at four lanes too: a line takes 480 cycles, a block
-row 3,840, and a frame pair about 0.54M cycles without contention. Every
+row 3,840, and a frame pair about 0.54M cycles without contention. The
+1080p workload on this level takes 703,557 cycles (``FIGURE
+frame_cycles_1080p``), within the base's 1.6M. Every
 smaller size that ``FRAME_SIZE`` allows works the same way.
 
 Bank access at four lanes
