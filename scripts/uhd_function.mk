@@ -38,3 +38,13 @@ uhd-bench: uhd-rtl
 
 uhd-function: uhd-rtl
 	$(SIGNOFF) run signoff/occ_uhd.toml --only $(FUNCTION_CHECKS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/function_uhd
+
+# The sign-off's mutant check leaves one mutant of the classifier's hit-word fetch alive (its address
+# register loaded on every cycle but the fetch's). This proof shows that the mutant issues the same
+# hit-map reads as the level's RTL in every reachable state, and must reject two control changes of
+# the same register (a fetch one group late and a read one row off).
+.PHONY: uhd-formal-fetch
+uhd-formal-fetch: uhd-rtl
+	@rm -rf build/occ_uhd/formal_fetch
+	bash $(UHD_COPY_DIR)/tb/formal/fetch_prepare.sh $(UHD_COPY_DIR)/rtl build/occ_uhd/formal_fetch
+	cd build/occ_uhd/formal_fetch && sby -f fetch.sby prove cover late row
