@@ -20,11 +20,16 @@ if {$sources eq ""} {
 }
 
 # LIBRARIES
-# The first Liberty file sets the units, so the macros come last.
+# The first Liberty file sets the units, so the macros come last. A level with other macros names their
+# slow-corner Liberty files (SYNTH_MACRO_LIBS).
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+set macro_libs [setting SYNTH_MACRO_LIBS [list \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]]
+foreach macro_lib $macro_libs {
+    read_liberty $macro_lib
+}
 
 # Without the technology LEF the wires come from the library's wire load model, which is far too heavy here.
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
