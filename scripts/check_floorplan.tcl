@@ -76,11 +76,22 @@ proc setting {name} {
   dict get $::settings $name
 }
 
-set target_die [setting DIE_AREA]
-set target_core [setting CORE_AREA]
+# A level whose outline still follows the netlist (OUTLINE_RULE netlist) is held to the rule instead of
+# a fixed outline: see NETLIST OUTLINE below.
+set outline_rule fixed
+if {[dict exists $settings OUTLINE_RULE]} { set outline_rule [dict get $settings OUTLINE_RULE] }
+if {$outline_rule ni {fixed netlist}} { stop "OUTLINE_RULE is $outline_rule, not fixed or netlist" }
 set target_keepout [setting KEEPOUT_SIZE]
 set target_utilization [setting START_UTILIZATION]
-puts "Targets from $::env(CONFIG): die $target_die, core $target_core, keep-out $target_keepout um, starting utilization $target_utilization%"
+if {$outline_rule eq "fixed"} {
+  set target_die [setting DIE_AREA]
+  set target_core [setting CORE_AREA]
+  puts "Targets from $::env(CONFIG): die $target_die, core $target_core, keep-out $target_keepout um, starting utilization $target_utilization%"
+} else {
+  set target_margins [setting OUTLINE_MARGINS]
+  set rule_aspect [setting OUTLINE_ASPECT]
+  puts "Targets from $::env(CONFIG): outline from the netlist at $target_utilization% and $rule_aspect:1 with margins $target_margins um, keep-out $target_keepout um"
+}
 result [expr {$target_keepout == 200}] "keep-out setting" "KEEPOUT_SIZE $target_keepout um, the plan's 200 um"
 result [expr {[setting MAX_ROUTING_LAYER] eq [lindex $signal_layers end]}] "routing layer setting" \
   "MAX_ROUTING_LAYER [setting MAX_ROUTING_LAYER], target [lindex $signal_layers end]"
@@ -121,8 +132,10 @@ result [expr {abs($aspect / $target_aspect - 1) <= $aspect_tolerance}] outline \
   [format "die %.2f x %.2f um, %.4f:1" $die_width $die_height $aspect]
 set die_box [format "%.2f %.2f %.2f %.2f" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
 set core_box [format "%.2f %.2f %.2f %.2f" $core_left $core_bottom $core_right $core_top]
-result [expr {$die_box eq [format "%.2f %.2f %.2f %.2f" {*}$target_die] && $core_box eq [format "%.2f %.2f %.2f %.2f" {*}$target_core]}] \
-  "fixed outline" "die $die_box, rows span $core_box"
+if {$outline_rule eq "fixed"} {
+  result [expr {$die_box eq [format "%.2f %.2f %.2f %.2f" {*}$target_die] && $core_box eq [format "%.2f %.2f %.2f %.2f" {*}$target_core]}] \
+    "fixed outline" "die $die_box, rows span $core_box"
+}
 
 # UTILIZATION
 # Counted as the plan does: the synthesized netlist's cells and the macros over the core less the keep-out.
@@ -151,6 +164,25 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $targe
 result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
   [format "cells %.0f um2 and %d macros %.0f um2 over a core of %.0f um2 less the keep-out: %.2f%%" \
     $cell_area $macros $macro_area $core_area $utilization]
+
+# NETLIST OUTLINE
+# The rule's core: the netlist's cells and macros at the starting utilization, plus the keep-out, in
+# whole rows as near the aspect as they come and then in whole sites; the die adds the margins.
+if {$outline_rule eq "netlist"} {
+  set site [[lindex $rows 0] getSite]
+  set site_width [um [$site getWidth]]
+  set row_height [um [$site getHeight]]
+  set rule_area [expr {($cell_area + $macro_area) / ($target_utilization / 100.0) + $target_keepout * $target_keepout}]
+  set rule_rows [expr {round(sqrt($rule_area / $rule_aspect) / $row_height)}]
+  set rule_sites [expr {round($rule_area / ($rule_rows * $row_height) / $site_width)}]
+  lassign $target_margins margin_x margin_y
+  set rule_core [list $margin_x $margin_y [expr {$margin_x + $rule_sites * $site_width}] \
+    [expr {$margin_y + $rule_rows * $row_height}]]
+  set rule_die [list 0 0 [expr {[lindex $rule_core 2] + $margin_x}] [expr {[lindex $rule_core 3] + $margin_y}]]
+  result [expr {$die_box eq [format "%.2f %.2f %.2f %.2f" {*}$rule_die] && $core_box eq [format "%.2f %.2f %.2f %.2f" {*}$rule_core]}] \
+    "netlist outline" [format "die %s, rows span %s; the rule gives %d rows of %d sites, die %s" \
+      $die_box $core_box $rule_rows $rule_sites [format "%.2f %.2f %.2f %.2f" {*}$rule_die]]
+}
 
 # KEEP-OUT
 set keepout_left [expr {$core_right - $target_keepout}]
@@ -308,54 +340,122 @@ result [expr {[llength $wrong] == 0 && $pins > 0}] "pin sides" \
   [expr {[llength $wrong] ? "[llength $wrong] misplaced, such as [lindex $wrong 0]" : "$pins signal pins on their edges"}]
 
 # MACROS
-# North rows R0 (forward hit map outside, forward field inside), south rows MX, flush with the core's
-# west and east edges; the forward hit map's east bank ends at the keep-out.
-set misplaced {}
-set found_macros 0
-set tolerance 0.01
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  incr found_macros
-  set name [$inst getName]
-  set box [$inst getBBox]
-  set left [um [$box xMin]]
-  set right [um [$box xMax]]
-  set orient [$inst getOrient]
-  if {[string match *fwd_* $name]} {
-    set want R0
-  } elseif {[string match *bwd_* $name]} {
-    set want MX
+# A level names its arrangement (MACRO_ARRANGEMENT), the base's rows where it sets none.
+set arrangement rows
+if {[dict exists $settings MACRO_ARRANGEMENT]} { set arrangement [dict get $settings MACRO_ARRANGEMENT] }
+if {$arrangement eq "rows"} {
+  # North rows R0 (forward hit map outside, forward field inside), south rows MX, flush with the core's
+  # west and east edges; the forward hit map's east bank ends at the keep-out.
+  set misplaced {}
+  set found_macros 0
+  set tolerance 0.01
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr found_macros
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set left [um [$box xMin]]
+    set right [um [$box xMax]]
+    set orient [$inst getOrient]
+    if {[string match *fwd_* $name]} {
+      set want R0
+    } elseif {[string match *bwd_* $name]} {
+      set want MX
+    } else {
+      lappend misplaced "$name belongs to no direction"
+      continue
+    }
+    if {$orient ne $want} { lappend misplaced "$name has orientation $orient, not $want" }
+    if {[string match *bank0* $name]} {
+      set edge $core_left
+      set at $left
+    } elseif {[string match *fwd_hitmap*bank1* $name]} {
+      set edge $keepout_left
+      set at $right
+    } else {
+      set edge $core_right
+      set at $right
+    }
+    if {abs($at - $edge) > $tolerance} { lappend misplaced [format "%s is %.2f um off its edge" $name [expr {abs($at - $edge)}]] }
+    if {[string match *hitmap* $name]} {
+      set row [expr {$want eq "R0" ? "north outer" : "south outer"}]
+      set flush [expr {$want eq "R0" ? abs([um [$box yMax]] - $core_top) : abs([um [$box yMin]] - $core_bottom)}]
+      if {$flush > $tolerance} { lappend misplaced "$name is not in the $row row" }
+    }
+    dict lappend levels [expr {[string match *hitmap* $name] ? ($want eq "R0" ? 3 : 0) : ($want eq "R0" ? 2 : 1)}] [um [$box yMin]]
+  }
+  foreach {lower upper} {0 1 1 2 2 3} {
+    if {[dict exists $levels $lower] && [dict exists $levels $upper]
+        && [tcl::mathfunc::max {*}[dict get $levels $lower]] >= [tcl::mathfunc::min {*}[dict get $levels $upper]]} {
+      lappend misplaced "the macro rows are out of order"
+    }
+  }
+  result [expr {$found_macros == 8 && [llength $misplaced] == 0}] macros \
+    [expr {[llength $misplaced] ? "[llength $misplaced] misses, such as [lindex $misplaced 0]" : "$found_macros macros in their rows and orientations"}]
+} elseif {$arrangement in {fields_outer stacked}} {
+  # fields_outer: the base's rows with fields and hit maps swapped, the fields flush with the core's north
+  # and south edges and the forward field's east bank at the keep-out. stacked: the base's hit-map rows,
+  # and each field's two banks at one end, the forward field's at the west edge and the backward field's
+  # at the east edge, bank0 R0 above bank1 MX so that their pins face each other across a gap.
+  # Each macro's orientation, the edge its side must meet, the core edge its outer side must meet (if
+  # any), and its level from south to north.
+  if {$arrangement eq "fields_outer"} {
+    set plan {
+      *fwd_field*bank0*  {R0 west north 3}  *fwd_field*bank1*  {R0 keepout north 3}
+      *fwd_hitmap*bank0* {R0 west {} 2}     *fwd_hitmap*bank1* {R0 east {} 2}
+      *bwd_hitmap*bank0* {MX west {} 1}     *bwd_hitmap*bank1* {MX east {} 1}
+      *bwd_field*bank0*  {MX west south 0}  *bwd_field*bank1*  {MX east south 0}
+    }
   } else {
-    lappend misplaced "$name belongs to no direction"
-    continue
+    set plan {
+      *fwd_hitmap*bank0* {R0 west north 4}  *fwd_hitmap*bank1* {R0 keepout north 4}
+      *fwd_field*bank0*  {R0 west {} 3}     *fwd_field*bank1*  {MX west {} 1}
+      *bwd_field*bank0*  {R0 east {} 3}     *bwd_field*bank1*  {MX east {} 1}
+      *bwd_hitmap*bank0* {MX west south 0}  *bwd_hitmap*bank1* {MX east south 0}
+    }
   }
-  if {$orient ne $want} { lappend misplaced "$name has orientation $orient, not $want" }
-  if {[string match *bank0* $name]} {
-    set edge $core_left
-    set at $left
-  } elseif {[string match *fwd_hitmap*bank1* $name]} {
-    set edge $keepout_left
-    set at $right
-  } else {
-    set edge $core_right
-    set at $right
+  set misplaced {}
+  set found_macros 0
+  set tolerance 0.01
+  set levels {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr found_macros
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set wanted {}
+    foreach {pattern entry} $plan {
+      if {[string match $pattern $name]} { set wanted $entry }
+    }
+    if {$wanted eq {}} {
+      lappend misplaced "$name belongs to no bank of the arrangement"
+      continue
+    }
+    lassign $wanted want edge outer level
+    if {[$inst getOrient] ne $want} { lappend misplaced "$name has orientation [$inst getOrient], not $want" }
+    switch -- $edge {
+      west { set off [expr {abs([um [$box xMin]] - $core_left)}] }
+      east { set off [expr {abs([um [$box xMax]] - $core_right)}] }
+      keepout { set off [expr {abs([um [$box xMax]] - $keepout_left)}] }
+    }
+    if {$off > $tolerance} { lappend misplaced [format "%s is %.2f um off its edge" $name $off] }
+    if {($outer eq "north" && abs([um [$box yMax]] - $core_top) > $tolerance)
+        || ($outer eq "south" && abs([um [$box yMin]] - $core_bottom) > $tolerance)} {
+      lappend misplaced "$name is not flush with the core's $outer edge"
+    }
+    dict lappend levels $level [list [um [$box yMin]] [um [$box yMax]]]
   }
-  if {abs($at - $edge) > $tolerance} { lappend misplaced [format "%s is %.2f um off its edge" $name [expr {abs($at - $edge)}]] }
-  if {[string match *hitmap* $name]} {
-    set row [expr {$want eq "R0" ? "north outer" : "south outer"}]
-    set flush [expr {$want eq "R0" ? abs([um [$box yMax]] - $core_top) : abs([um [$box yMin]] - $core_bottom)}]
-    if {$flush > $tolerance} { lappend misplaced "$name is not in the $row row" }
+  set ordered [lsort -integer [dict keys $levels]]
+  foreach lower [lrange $ordered 0 end-1] upper [lrange $ordered 1 end] {
+    set lower_top [tcl::mathfunc::max {*}[lmap span [dict get $levels $lower] { lindex $span 1 }]]
+    set upper_bottom [tcl::mathfunc::min {*}[lmap span [dict get $levels $upper] { lindex $span 0 }]]
+    if {$lower_top > $upper_bottom + $tolerance} { lappend misplaced "the macro rows are out of order" }
   }
-  dict lappend levels [expr {[string match *hitmap* $name] ? ($want eq "R0" ? 3 : 0) : ($want eq "R0" ? 2 : 1)}] [um [$box yMin]]
+  result [expr {$found_macros == 8 && [llength $misplaced] == 0}] macros \
+    [expr {[llength $misplaced] ? "[llength $misplaced] misses, such as [lindex $misplaced 0]" : "$found_macros macros in their $arrangement arrangement"}]
+} else {
+  stop "MACRO_ARRANGEMENT is $arrangement, not rows, fields_outer or stacked"
 }
-foreach {lower upper} {0 1 1 2 2 3} {
-  if {[dict exists $levels $lower] && [dict exists $levels $upper]
-      && [tcl::mathfunc::max {*}[dict get $levels $lower]] >= [tcl::mathfunc::min {*}[dict get $levels $upper]]} {
-    lappend misplaced "the macro rows are out of order"
-  }
-}
-result [expr {$found_macros == 8 && [llength $misplaced] == 0}] macros \
-  [expr {[llength $misplaced] ? "[llength $misplaced] misses, such as [lindex $misplaced 0]" : "$found_macros macros in their rows and orientations"}]
 
 # MACRO PLACES
 # Where REFERENCE_DEF names another layout (a revision's base), every macro must stand at the same

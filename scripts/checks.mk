@@ -155,8 +155,10 @@ CLOCK_REPORT_CORNERS = slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 SRAM_CORNER_slow_1p08V_125C = slow_1p08V_125C
 SRAM_CORNER_fast_1p32V_m40C = fast_1p32V_m55C
 SRAM_CORNER_typ_1p20V_25C = typ_1p20V_25C
+# A level with other macros names them in CLOCK_REPORT_SRAMS.
+CLOCK_REPORT_SRAMS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 clock_report_libs = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
-  $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(KIT_REF)/sg13g2_sram/lib/$(sram)_$(SRAM_CORNER_$(1)).lib)
+  $(foreach sram,$(CLOCK_REPORT_SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_$(SRAM_CORNER_$(1)).lib)
 CLOCK_REPORT = env DB=$(CLOCK_REPORT_DB) CONSTRAINTS_DIR=$(abspath constraints) \
   SET_RC_TCL=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 

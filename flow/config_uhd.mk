@@ -1,0 +1,90 @@
+# UHD LEVEL
+# The converter's 3840 x 2160 part: the patched RTL at four lanes with the 1024-deep macros, built afresh
+# from synthesis at the production limits (constraints/occ_uhd_*.sdc). Pins, pin order and interface
+# edges, the keep-out, scan, the SRAM clock branch and the flow's steps come from flow/config.mk; each
+# setting below differs from the base's for the reason given with it.
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# CONSTRAINTS
+export SDC_FILE = $(CONSTRAINTS_DIR)/occ_uhd_func.sdc
+
+# LIBRARIES
+# Every bank is a 1024-deep macro of the base's width.
+SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+# OUTLINE
+# Until the RTL freeze the outline follows the netlist (flow/outline_uhd.tcl) by the base's rule: cells
+# and macros at 54% of the core less the keep-out, 1.4:1, in whole rows and sites, with the base's
+# margins of 16.32 um each side and 11.34 um top and bottom. The floorplan check holds the layout to
+# the same rule (OUTLINE_RULE).
+export DIE_AREA =
+export CORE_AREA =
+export START_UTILIZATION = 54
+export OUTLINE_ASPECT = 1.4
+export OUTLINE_MARGINS = 16.32 11.34
+export OUTLINE_RULE = netlist
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline_uhd.tcl
+
+# FLOORPLAN
+# Macros are found by master and instance name (flow/floorplan_uhd.tcl). The arrangements were placed on
+# the four-lane netlist (make uhd-arrangements; slow corner, SRAM lead 0.85 ns before the tree): setup
+# before and after the tree stage's repair, global-route wire and overflow, and the longest span from a
+# checker to the opposite field's banks:
+#   arrangement              placed WNS, TNS     after repair  wire     overflow  span
+#   rows, band 0.6           -0.271, -5.29 ns    +1.319 ns     5.27 m   15        1,500 um
+#   rows, band 0.7           -0.491, -10.57 ns   +0.867 ns     5.25 m   9         1,517 um
+#   fields outer, band 0.6   -0.180, -0.35 ns    +1.050 ns     5.24 m   4         1,822 um
+#   fields outer, band 0.7   -0.185, -0.36 ns    +0.834 ns     5.25 m   29        1,841 um
+#   stacked, gap 160         -0.874, -14.93 ns   +0.820 ns     5.01 m   6         1,370 um
+#   stacked, gap 100         -0.725, -10.20 ns   +0.915 ns     5.08 m   1,023     1,349 um
+# Every arrangement meets setup after the repair. Before it, the worst paths are the same in each: the
+# checker's row-first control into its upconverter and the class stream's ready into the output FIFO,
+# both fanned out through chains of small buffers and inverters from synthesis, which the repair takes
+# out. The stacked fields are therefore taken for the shortest crossing and the least wire. Hit maps
+# stay in the outer rows; each field's two banks stand at one end, forward west and backward east,
+# facing each other across a gap (STACK_GAP) that holds their read registers, the opposite read's select
+# and, on the east, the class stream's pin column (34 pins, 143 um). A gap of 100 um overflowed.
+# BAND_SHARE sets the band of the rows arrangements, where they are tried.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_uhd.tcl
+export MACRO_ARRANGEMENT = stacked
+export STACK_GAP = 160
+export BAND_SHARE = 0.6
+export CHANNEL_FLOOR = 60
+# No ECO room and no spare cells at this level.
+export ECO_ROOM = 0
+
+# POWER GRID
+# TopMetal1 pairs placed so that each rail that ends at a macro's halo or at the keep-out is fed from
+# both sides, as in the compact derivative. The SRAM grid is the base's: the 1024-deep macros have the
+# same Metal4 supply pins, VDD! in the same bottom 38.8 um (47.0 um on the two-port macro).
+export PDN_STRAPS = rail_ends
+
+# PLACEMENT
+# Placed cells take 31% of the room that the macros and the keep-out leave, against 36% in the base, so
+# the base's density holds.
+export PLACE_DENSITY = 0.60
+
+# REPAIR
+# The production limit of 0.8 ns of transition, repaired 10% under it up to the tree and 25% under it
+# on the global routes, as in the compact derivative, whose extraction read slews above the estimate.
+export SLEW_MARGIN = 10
+export GRT_SLEW_MARGIN = 25
+
+# CLOCK TREE
+# Register skew is aimed at 0.2 ns. The base's bound of 0.15 ns gave 0.21 to 0.22 ns routed, so the
+# bound is 0.12 ns here.
+export CTS_MAX_SKEW = 0.12
+# The SRAM lead is aimed at 0.80 to 0.90 ns at the slow corner, which keeps at least 0.31 ns at the fast
+# one. The wider die puts the branch's legs up to 1,160 um from the spine (800 um in the base), and the
+# register tree of the first four-lane netlist came out at 1.78 ns (13 levels). The base's trim buffer
+# alone then left a lead of 0.61 ns (0.26 ns fast), a buf_16 trim 0.67 ns and a delay cell 0.43 ns. A
+# buf_1 ahead of the register tree's roots, as in the compact derivative, gives 0.83 ns slow and 0.35 ns
+# fast at the tree stage (make uhd-clock-report), before the 0.05 ns or so that routing adds.
+export SRAM_CLOCK_TRIM = sg13g2_buf_4
+export REGISTER_CLOCK_DELAY = sg13g2_buf_1
+# The hit-map banks' gate copies stand at the two ends of their rows, farther from the enable's driver
+# than in the compact derivative, whose extraction read the enable at 1.02 ns with one buffer beside the
+# driver: each copy's enable gets a buffer beside it and a repeater every 300 um back along its path.
+export SRAM_GATE_ENABLE_BUFFER = sg13g2_buf_4
+export SRAM_GATE_ENABLE_PLACE = gates
+export SRAM_GATE_ENABLE_STEP = 300
