@@ -8,6 +8,10 @@ HOLD_DEF ?= $(BUILD_DIR)/final.def
 HOLD_LOGS ?= $(wildcard $(addprefix $(BUILD_DIR)/,cts.log grt.log route.log final.log))
 HOLD_LEFS ?= $(LAYOUT_LEFS)
 HOLD_SHARE_LIMIT ?= 8
+# The gate-level simulations take the kit's models of the macros that SRAMS names, the 512-deep ones
+# unless set, and the four-state run takes a level's own register reset values in XPROP_PLUSARGS.
+export SRAMS
+export XPROP_PLUSARGS
 KIT_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v

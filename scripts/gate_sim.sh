@@ -21,8 +21,12 @@ fail() {
 # MODELS
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-macros="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
-        $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+# A level with other macros names them in SRAMS.
+srams=${SRAMS:-RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+macros=""
+for sram in $srams; do
+  macros="$macros $kit/sg13g2_sram/verilog/$sram.v"
+done
 models="$cells $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $macros
         $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
         $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
@@ -48,7 +52,7 @@ case $check in
   xprop)
     top=xprop_tb
     verdict="XPROP"
-    plusargs=
+    plusargs=$XPROP_PLUSARGS
     ;;
   *)
     fail "unknown check"

@@ -81,6 +81,12 @@ module xprop_tb;
   localparam int STATUS = 5;
   int reads = 0;
 
+  // A level with other reset values names them
+  initial begin
+    void'($value$plusargs("frame_size_reset=%h", read_value[1]));
+    void'($value$plusargs("budget_reset=%h", read_value[4]));
+  end
+
   task automatic read_registers();
     for (int index = 0; index <= REGISTERS; index++) begin
       @(posedge hclk);
