@@ -409,8 +409,10 @@ model-test:
 function:
 	$(SIGNOFF) run signoff/occ.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
+EARLY_CONFIG ?= signoff/occ.toml
+EARLY_OUT ?= $(SIGNOFF_OUT)/early
 early: $(BUILD_DIR)/place.def
-	$(SIGNOFF) run signoff/occ.toml --early $< --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) run $(EARLY_CONFIG) --early $< --out $(EARLY_OUT)
 
 # SIGN-OFF
 # All three revisions, each rebuilt where its inputs changed: the base to its GDS with its feed points,
@@ -439,6 +441,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	$(MAKE) --no-print-directory signoff-a1 || status=1; \
+	$(MAKE) --no-print-directory signoff-uhd || status=1; \
 	exit $$status
 
 signoff-base: final power-sources handoff reports
@@ -925,7 +928,8 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS = model-test function grade-function formal-handshake place equiv-layout equiv-selftest early check-floorplan check-floorplan-selftest \
   grade-place grade-equiv-layout grade-check-floorplan grade-check-floorplan-macro-selftest \
   compact-place compact-equiv-layout compact-check-floorplan check-floorplan-level-selftest compact-check-floorplan-pin-selftest \
-  compact-spare-census-placed a1-function a1-bench-released
+  compact-spare-census-placed a1-function a1-bench-released \
+  uhd-function uhd-formal-fetch uhd-place uhd-equiv-layout uhd-early uhd-check-floorplan uhd-check-floorplan-outline-selftest
 
 ci:
 	@for step in $(CI_STEPS); do \

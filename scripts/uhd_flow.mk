@@ -32,7 +32,9 @@ UHD_VARIABLES = BUILD_DIR=$(UHD_DIR) FLOW_CONFIG=flow/config_uhd.mk SYNTH_SDC=co
   GATE_ENABLE_SPEF_DIR=$(SIGNOFF_OUT)/occ_uhd/parasitics GATE_ENABLE_SDC=constraints/occ_uhd_func.sdc \
   BREAKDOWN_SIGNOFF=$(SIGNOFF_OUT)/occ_uhd BREAKDOWN_SDC=constraints/occ_uhd_func.sdc \
   KIT_MODELS="$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(UHD_SRAMS:%=$(KIT_REF)/sg13g2_sram/verilog/%.v)" \
-  CLOCK_REPORT_SRAMS="$(UHD_SRAMS)" REGION_DEF=$(UHD_DIR)/place.def
+  CLOCK_REPORT_SRAMS="$(UHD_SRAMS)" REGION_DEF=$(UHD_DIR)/place.def \
+  EARLY_CONFIG=$(UHD_SIGNOFF_CONFIG) EARLY_OUT=$(SIGNOFF_OUT)/uhd_early SRAMS="$(UHD_SRAMS)" \
+  XPROP_PLUSARGS="+frame_size_reset=010e01e0 +budget_reset=04000400"
 
 UHD_SIGNOFF_CONFIG ?= signoff/occ_uhd.toml
 
@@ -94,7 +96,7 @@ placed-power-sources: $(BUILD_DIR)/place.def scripts/power_sources.tcl
 
 # FLOORPLAN CHECK ON A WRONG SETTING
 # The placed layout under a copy of the level's settings with the starting utilization at 60% must be
-# refused on the utilization and on the outline that the rule gives from the netlist.
+# refused on the utilization, and while the outline follows the netlist, on that outline too.
 .PHONY: check-floorplan-outline-selftest
 check-floorplan-outline-selftest: $(BUILD_DIR)/place.def
 	@mkdir -p $(CHECKS_DIR)/outline_selftest
@@ -108,7 +110,7 @@ check-floorplan-outline-selftest: $(BUILD_DIR)/place.def
 	  echo "check-floorplan-outline-selftest: the layout passed at 60%"; exit 1; fi
 	@grep '^FAIL' $(CHECKS_DIR)/outline_selftest/check.log
 	@grep -q '^FAIL utilization' $(CHECKS_DIR)/outline_selftest/check.log \
-	  && grep -q '^FAIL netlist outline' $(CHECKS_DIR)/outline_selftest/check.log \
+	  && { grep -q '^export OUTLINE_RULE = fixed' $(FLOOR_CONFIG) || grep -q '^FAIL netlist outline' $(CHECKS_DIR)/outline_selftest/check.log; } \
 	  || { tail -5 $(CHECKS_DIR)/outline_selftest/check.log; echo "check-floorplan-outline-selftest: it failed for another reason"; exit 1; }
 	@echo "check-floorplan-outline-selftest: the layout was refused at a starting utilization of 60%"
 
@@ -132,3 +134,33 @@ uhd-arrangements:
 	  sed -n '/^OPPOSITE/,/^$$/p' $(UHD_DIR)_$$arrangement/trial/regions.txt | tail -n +4; \
 	  grep -h '^all setup' $(UHD_DIR)_$$arrangement/trial/cts_timing.rpt | sed 's/^/after the tree: /'; \
 	done
+
+# SIGN-OFF
+# The level's layout, its feed points, hand-off views and reports, the sign-off command on it, and the
+# project's own checks. Until the level closes, what fails stands in signoff/pending.
+# The frozen check holds the ports and pin order to the base's routed DEF. The sign-off command reads
+# that start with this level's macros, which lack the base's 512-deep ones, so the start is the base's
+# DEF cut down to its die area and pins.
+UHD_FROZEN_START = $(UHD_DIR)/base_pins.def
+
+$(UHD_FROZEN_START): build/occ/final.def scripts/def_pins.py
+	@mkdir -p $(@D)
+	python3 scripts/def_pins.py $< $@ "RM_IHPSG13_.*"
+
+UHD_CHECKS = check-floorplan check-floorplan-routed scan-shift xprop hold-share scan-transition clock-report-final \
+  model-check
+
+.PHONY: signoff-uhd
+signoff-uhd: FORCE
+	@status=0; \
+	$(MAKE) --no-print-directory final || status=1; \
+	$(MAKE) --no-print-directory $(UHD_FROZEN_START) || status=1; \
+	$(MAKE) --no-print-directory $(UHD_VARIABLES) final power-sources handoff reports || exit 1; \
+	$(SIGNOFF) run $(UHD_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/occ_uhd || status=1; \
+	for check in $(UHD_CHECKS); do \
+	  $(MAKE) --no-print-directory $(UHD_VARIABLES) $$check || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: uhd-base-pins
+uhd-base-pins: $(UHD_FROZEN_START)

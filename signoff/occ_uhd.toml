@@ -62,9 +62,11 @@ sdc = ["constraints/occ_uhd_capture.sdc"]
 
 # FROZEN
 # Outline, pins and macros move with the larger macros, so only the ports and the order of the pins along
-# each edge are held to the base's routed layout.
+# each edge are held to the base's routed layout. The start is that DEF without its macros, rows and
+# wiring (make uhd-base-pins), since this level's configuration has no views of the base's 512-deep
+# macros.
 [frozen]
-start = "$base/final.def"
+start = "$uhd/base_pins.def"
 keep = ["ports", "pin_order"]
 
 [[inserted]]
