@@ -113,7 +113,8 @@ lengths and the ports are unchanged.
 Revisions
 ---------
 
-Five revisions of the block are delivered. The first three have the same
+Five revisions of the block are delivered, and a sixth level, for the UHD
+part, has reached its RTL freeze (section UHD level). The first three have the same
 outline, pins, pin order, macro places and function; the fourth, the
 compact derivative, keeps the function, pins and pin order in a smaller
 outline (section Compact derivative). The base and the ECO revision
@@ -224,6 +225,36 @@ left: 54 clusters untouched, cluster 24 with its delay cell and flip-flop
 only, and cluster 25 with an inverter, the NAND, the NOR, the
 ``sg13g2_buf_8``, the delay cell and the flip-flop.
 
+UHD level
+---------
+
+The sixth level, ``occ_uhd``, is the classifier of the converter's 3840 x
+2160 part. It has the metal revision's function and class rule at four
+pixels a cycle, the same ports, clocks, modes and register map but for
+``FRAME_SIZE``, ``BUDGET``'s reset value, ``DEGRADED`` and ``DROPPED``
+(interface notes, Registers), and its own outline. Its RTL is frozen; it
+is not yet signed off, so these figures are from its first full pass (run
+30) and are not a release:
+
+==================  ==============================================================
+item                UHD level
+==================  ==============================================================
+die                 2,841.60 x 2,026.08 um (5,757,309 um2), fixed at the RTL freeze
+macros              eight 1024-deep macros, hit maps in the outer rows, each
+                    field's banks stacked at one end of the inner rows
+pins                the base's edges and order (sign-off frozen check on ports and
+                    pin order)
+keep-out            200 x 200 um at the northeast corner, no cells, no Metal1-5
+power               88.96 mW at the typical corner on the UHD workload, static drop
+                    0.033%
+``clk`` latency     1.95 to 2.07 ns slow, 0.86 to 0.92 ns fast, SRAM lead 0.868
+                    and 0.400 ns
+==================  ==============================================================
+
+``make uhd-handoff`` writes its views into ``build/occ_uhd/handoff``, each
+corner's timing model in a session of its own; the model check gives 2.9
+ps at most.
+
 Hand-off views
 --------------
 
@@ -287,7 +318,11 @@ the other's outline and utilization and a south pin under a hit-map bank.
 Last, it runs the sign-off's function checks on the metal revision's
 patched design (``make a1-function``) and its patched bench on the released
 RTL, which must fail on exactly the pixels that the new class rule changes
-(``make a1-bench-released``).
+(``make a1-bench-released``). For the UHD level it runs the function
+checks on the patched design (``make uhd-function``), the hit-word fetch
+proof (``make uhd-formal-fetch``), the flow through placement, the
+equivalence of the placed netlist, the early sign-off, and the floorplan
+check with its outline self-test.
 
 ``make signoff`` rebuilds the base to GDS with the power feed points,
 hand-off views and reports. It then builds the ECO revision from it (``make
@@ -297,13 +332,17 @@ metal revision from the derivative (``make signoff-a1``, with the patched
 RTL's synthesis, ``make metal-eco`` and the ECO report). It runs the five
 whole sign-offs (signoff/occ.toml, signoff/occ_eco.toml,
 signoff/occ_135.toml, signoff/occ_compact.toml and
-signoff/occ_compact_a1.toml) and the project's own checks on each. A
-release runs it as ``make signoff SIGNOFF_FLAGS=--release``.
+signoff/occ_compact_a1.toml) and the project's own checks on each. Last it
+builds the UHD level from its patched copy (``make signoff-uhd``) and runs
+its whole sign-off (signoff/occ_uhd.toml) and own checks; until the level
+closes, that run is not part of a release. A release runs it as ``make
+signoff SIGNOFF_FLAGS=--release``.
 
-``make grade-TARGET``, ``make compact-TARGET`` and ``make a1-TARGET`` make
-any target for the grade in ``build/occ_135``, for the derivative in
-``build/occ_compact`` and for the metal revision in
-``build/occ_compact_a1``. The other targets:
+``make grade-TARGET``, ``make compact-TARGET``, ``make a1-TARGET`` and
+``make uhd-TARGET`` make any target for the grade in ``build/occ_135``, for
+the derivative in ``build/occ_compact``, for the metal revision in
+``build/occ_compact_a1`` and for the UHD level in ``build/occ_uhd``. The
+other targets:
 
 ==============================  ==================================================================
 target                          what it does
@@ -342,4 +381,13 @@ target                          what it does
 ``layer-compare``               two GDS files compared layer by layer
 ``estimate-gap``                the router's estimate against extraction on the derivative
                                 (run 25)
+``signoff-uhd``                 the UHD level's build, whole sign-off and own checks
+``uhd-rtl``                     the UHD level's patched copies of the RTL, testbench and model
+``uhd-cases``                   the UHD level's expected case outputs and its ``uhd_rows`` case
+``uhd-bench``                   the UHD level's patched bench
+``uhd-function``                the sign-off's function checks on the UHD level's patched design
+``uhd-formal-fetch``            the proof that the surviving hit-word fetch mutant equals the RTL
+``uhd-arrangements``            the UHD level's three macro arrangements placed, with their trial
+                                route, placed timing, region census and timing after the tree
+``uhd-base-pins``               the base's routed DEF without macros, the UHD level's frozen start
 ==============================  ==================================================================

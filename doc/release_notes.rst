@@ -68,7 +68,7 @@ Revisions
 ---------
 
 All five revisions are signed off, each with the project's own checks
-passing. The figures in the README come from these runs:
+passing. The UHD level is not yet. The figures in the README come from these runs:
 
 ==================  ==============  ===  ========  =======================
 revision            level           run  commit    command
@@ -78,6 +78,7 @@ ECO revision        occ_eco         10   bd61ed2   ``make signoff-eco``
 135 MHz grade       occ_135         23   f689a80   ``make signoff-grade``
 compact derivative  occ_compact     22   dce5523   ``make signoff-compact``
 metal revision      occ_compact_a1  27   2efe1ff   ``make signoff-a1``
+UHD level           occ_uhd         30   90b02ab   ``make signoff-uhd``
 ==================  ==============  ===  ========  =======================
 
 Each gave ``SIGNOFF PASS`` with its level's name. The 135 MHz grade meets
@@ -89,6 +90,14 @@ and ten spare cells used. Its record rows were added after run 27, and the
 record check was the only check that it failed there. Release 1.4 (commit
 6d1cc51, run 28) rebuilt all five from a clean clone with the same
 figures, in 91 minutes.
+
+The UHD level is in none of the releases yet. Its RTL is frozen with the
+patch of commit 4308e83, and its first full pass (run 30) passed every
+check of its whole sign-off but the frozen check, whose start named the
+base's 512-deep macros, and the record, which had no rows for it. The
+start is now the base's DEF without macros (``--only frozen`` passes on
+the same layout), and the record rows come from run 30. Its closure with
+the die area goal and release 1.5 follow.
 
 How each revision is built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -221,6 +230,15 @@ Open
 - One mutant survives the sign-off command's mutant check, which passes its
   bars. It is proved harmless by the handshake proof (testbench notes,
   section Mutants), which the sign-off check does not read.
+- The UHD level is not signed off (run 30). Its second surviving mutant,
+  the classifier's hit-word fetch address loaded on every cycle but the
+  fetch's, issues the same reads as the RTL in every reachable state, which
+  ``make uhd-formal-fetch`` proves (testbench notes, section Mutants). Its
+  RTL check leaves 860 of 27,534 compare points to random simulation, the
+  kit's extra DRC rules have not been run on its GDS, its die area goal is
+  not yet in its limits, and its placed timing before repair (-0.874 ns) is
+  outside the 5% aimed at, though the tree stage's repair leaves +0.820 ns
+  before routing (run 29).
 - The sign-off's RTL check leaves 419 of the grade's, 425 of the
   derivative's and 422 of the metal revision's 21,316 compare points (the
   backward checker's upconverter) to random simulation (runs 23, 22 and

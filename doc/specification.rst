@@ -1566,3 +1566,120 @@ What the other stages do at four lanes follows from the base: the
 upconverters and checkers carry four lanes, the classifier classes four
 pixels a cycle and counts up to four degraded pixels, and the output packer
 sends one beat a group.
+
+Size at four lanes
+~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the level (commit 4308e83, slow-corner library, run
+29 in runs/) gave 60,794 cells, of which 4,496 buffers and 2 tie cells, so
+56,296 logic cells, with 8,300 flip-flops, three clock gates and 904,300
+um2 of standard-cell area. The plan's estimate was about 60,000 logic
+cells, the base's 37,579 with the lane-scaled units doubled.
+
+The synthesis flattens the design, so the units were counted by a
+synthesis of each unit alone (checkers and projectors without their
+upconverters) with the open synthesis tool and the same library, at two
+lanes (the released RTL) and at four. Those counts, of all copies of a
+unit, are lower than the flat netlist's, but their ratios show what grew:
+
+=================================  ======  ==========  ==========  =====
+unit                               copies  two lanes   four lanes  ratio
+=================================  ======  ==========  ==========  =====
+upconverters                       4       16,476      26,340      1.60
+checkers                           2       3,134       5,174       1.65
+projectors                         2       2,082       4,772       2.29
+hit maps                           2       2,342       2,618       1.12
+field banks' logic                 2       1,038       1,686       1.62
+classifier                         1       1,002       1,338       1.34
+output packer                      1       1,041       1,888       1.81
+writers                            2       708         756         1.07
+AHB registers and crossings        1       1,358       1,396       1.03
+frame control                      1       1,006       1,117       1.11
+total                                      30,187      47,085      1.56
+=================================  ======  ==========  ==========  =====
+
+The upconverters' word registers, prefetch and row setup do not grow with
+the lanes, only their products do, so they grow by 1.6 and not 2. The
+projectors grow by more than 2, because the four-lane rounds and grants
+are new logic. The estimate is therefore corrected to about 56,000 logic
+cells, 1.5 times the base's, and ``LANES`` stays 4, which the part needs.
+
+Outline and floorplan at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By the base's rule, 904,716 um2 of cells (as the floorplan reads the
+netlist) and 2,112,454 um2 of macros at 54% of the core less the 200 x 200
+um keep-out give a core of 5,627,352 um2. On the grid that is 530 rows of 5,852 sites, a core of 2,808.96 x
+2,003.40 um, and with the base's margins a die of 2,841.60 x 2,026.08 um
+(5,757,309 um2, 1.4025:1).
+
+Three arrangements of the eight macros were placed (run 29, ``make
+uhd-arrangements``), each with the base's pins, keep-out, grid and
+density, and judged by the trial global route, the placed timing at the
+slow corner, the timing after the clock tree stage's repair and the region
+census:
+
+- rows: the base's arrangement scaled, hit maps in the outer rows, fields
+  in the inner rows facing a centre band, a bank at each end of every row.
+- fields outer: the same with the fields and hit maps swapped.
+- stacked: hit maps in the outer rows as in the base, and each field's two
+  banks stacked at one end of the two inner rows (forward at the west,
+  backward at the east), facing each other across a gap of 160 um.
+
+=================  ====================  ===========  ======  =========  ============
+arrangement        placed WNS / TNS      after the    wire    overflow   longest
+                   (ns)                  tree (ns)    (m)     (tracks)   crossing (um)
+=================  ====================  ===========  ======  =========  ============
+rows               -0.271 / -5.29        +1.319       5.27    15         1,500
+fields outer       -0.180 / -0.35        +1.050       5.24    4          1,822
+stacked            -0.874 / -14.93       +0.820       5.01    6          1,370
+=================  ====================  ===========  ======  =========  ============
+
+The crossing is the longest path from a checker to a bank of the
+opposite field. Each checker reads both banks of the other field, 4 lanes
+x 16 bits each way, and in the rows arrangement a field's two banks stand
+at the two ends of a row, about 2.1 mm apart. Stacking a field's banks at
+one end keeps both within reach of one spot. In the stacked layout the
+placer puts the checkers' C5 registers beside the banks, the leg from
+the field's select register to them is at most 240 um, and the two
+stages together at most 537 um, so the crossing needs neither repeaters
+across the die nor a further stage. It also has the least wire, 5% under
+the rows arrangement. Its placed timing before repair is the worst of
+the three, from a chain of buffers that synthesis built on one fan-out
+(``c1_row_first`` in the forward checker) and from the output stream's
+ready fan-out; the tree stage's repair takes both away and leaves
++0.820 ns, with the deepest logic path (the C1 rounds) at +0.929 ns. We
+take the stacked arrangement.
+
+In the stacked layout the densest region is between the lower field banks
+(53% of its area in cells), the gap between the field rows holds 36%, and
+no cut of the global route uses more than 47% of a layer's tracks (Metal5
+across that gap).
+
+The SRAM branch keeps the base's structure. With the register tree 1.95
+to 2.00 ns deep at the slow corner, a ``sg13g2_buf_1`` ahead of the
+register tree's roots and the base's ``sg13g2_buf_4`` trim on the SRAM
+branch give a lead of 0.826 ns slow and 0.347 ns fast at the tree stage.
+Scan has seven ``clk`` chains of 1,138 or 1,139 flip-flops and chain 7
+with the 333 ``hclk`` flip-flops, so the scan targets are those figures
+(design review, U2).
+
+RTL freeze at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level's RTL is frozen with the patch of commit 4308e83
+(patches/occ_uhd_rtl.patch, applied after the metal revision's). The first
+full pass (run 30 in runs/) calls for no RTL change: every function,
+timing, layout and deck check of the sign-off passed, with setup +0.627 ns
+at the slow corner, the SRAM lead at 0.868 ns slow and 0.400 ns fast, and
+the read paths at +0.903 ns. From here on an RTL change of this level needs
+a reason from a report, a review or a failing test, and is recorded with
+it.
+
+The freeze netlist has 60,794 cells, of which 56,296 logic cells, and the
+floorplan reads 904,716 um2 of standard cells. With 2,112,454 um2 of
+macros at 54% over the core less the keep-out, the rule gives a core of
+5,627,352 um2. On the rows and sites this is 530 rows of 5,852 sites, a
+core of 2,808.96 x 2,003.40 um and a die of 2,841.60 x 2,026.08 um
+(5,757,309 um2, 1.4025:1), which is the outline of the level. It is fixed
+in the level's settings, so a new synthesis does not move it.

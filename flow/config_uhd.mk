@@ -13,17 +13,16 @@ export SDC_FILE = $(CONSTRAINTS_DIR)/occ_uhd_func.sdc
 SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
 
 # OUTLINE
-# Until the RTL freeze the outline follows the netlist (flow/outline_uhd.tcl) by the base's rule: cells
-# and macros at 54% of the core less the keep-out, 1.4:1, in whole rows and sites, with the base's
-# margins of 16.32 um each side and 11.34 um top and bottom. The floorplan check holds the layout to
-# the same rule (OUTLINE_RULE).
-export DIE_AREA =
-export CORE_AREA =
+# Fixed at the RTL freeze (specification, UHD derivative, RTL freeze at four lanes): the freeze netlist's
+# 904,716 um2 of cells and 2,112,454 um2 of macros at 54% of the core less the keep-out, 1.4:1, in whole
+# rows and sites with the base's margins, give 530 rows of 5,852 sites, a die of 2,841.60 x 2,026.08 um
+# (5,757,309 um2, 1.4025:1). Before the freeze flow/outline_uhd.tcl computed it from the netlist.
+export DIE_AREA = 0 0 2841.60 2026.08
+export CORE_AREA = 16.32 11.34 2825.28 2014.74
 export START_UTILIZATION = 54
 export OUTLINE_ASPECT = 1.4
 export OUTLINE_MARGINS = 16.32 11.34
-export OUTLINE_RULE = netlist
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline_uhd.tcl
+export OUTLINE_RULE = fixed
 
 # FLOORPLAN
 # Macros are found by master and instance name (flow/floorplan_uhd.tcl). The arrangements were placed on
