@@ -70,6 +70,7 @@ occ_eco,synth_cells,39624
 occ_eco,timed_endpoints,42730
 occ_eco,wire_length_um,2.95633e+06
 occ_uhd,bench_frame_cycles,2.77583e+06
+occ_uhd,bench_frame_cycles_1080p,703557
 occ_uhd,cell_area_um2,1.12416e+06
 occ_uhd,core_area_um2,5.62747e+06
 occ_uhd,die_area_um2,5.75731e+06
