@@ -96,8 +96,10 @@ patch of commit 4308e83, and its first full pass (run 30) passed every
 check of its whole sign-off but the frozen check, whose start named the
 base's 512-deep macros, and the record, which had no rows for it. The
 start is now the base's DEF without macros (``--only frozen`` passes on
-the same layout), and the record rows come from run 30. Its closure with
-the die area goal and release 1.5 follow.
+the same layout), and the record rows come from run 30. On the layout with
+the outline fixed (the same DEF) run 31 failed only the record, for want
+of the 1080p workload's row, and run 32 gave ``SIGNOFF PASS occ_uhd: 32
+passed``. Its release with the die area goal (1.5) follows.
 
 How each revision is built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,7 +232,8 @@ Open
 - One mutant survives the sign-off command's mutant check, which passes its
   bars. It is proved harmless by the handshake proof (testbench notes,
   section Mutants), which the sign-off check does not read.
-- The UHD level is not signed off (run 30). Its second surviving mutant,
+- The UHD level is in no release yet (runs 30 to 32). Its second
+  surviving mutant,
   the classifier's hit-word fetch address loaded on every cycle but the
   fetch's, issues the same reads as the RTL in every reachable state, which
   ``make uhd-formal-fetch`` proves (testbench notes, section Mutants). Its

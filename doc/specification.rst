@@ -1672,7 +1672,8 @@ The level's RTL is frozen with the patch of commit 4308e83
 full pass (run 30 in runs/) calls for no RTL change: every function,
 timing, layout and deck check of the sign-off passed, with setup +0.627 ns
 at the slow corner, the SRAM lead at 0.868 ns slow and 0.400 ns fast, and
-the read paths at +0.903 ns. From here on an RTL change of this level needs
+the read paths at +0.903 ns. A whole run on the layout with the outline
+fixed gave SIGNOFF PASS (run 32). From here on an RTL change of this level needs
 a reason from a report, a review or a failing test, and is recorded with
 it.
 

@@ -40,6 +40,8 @@ run  date        commit    stage reached  WNS (ns)   TNS (ns)  hold (ns)  overfl
 28   2026-12-21  6d1cc51   release 1.4    as 09-27   0.000     as 09-27   0         0    as 09-27
 29   2026-12-22  4308e83   UHD placement  -0.874     -14.928   --         6         --   1,083,730
 30   2026-12-22  90b02ab   UHD sign-off   +0.627     0.000     +0.074     0         0    1,124,164
+31   2026-12-22  bac28e5   UHD sign-off   +0.627     0.000     +0.074     0         0    1,124,164
+32   2026-12-22  e223669   UHD sign-off   +0.627     0.000     +0.074     0         0    1,124,164
 ===  ==========  ========  =============  =========  ========  =========  ========  ===  ==========
 
 From run 04 on, WNS, TNS and hold are the sign-off command's, with
@@ -65,7 +67,8 @@ r16_power_sizing_tree.rst, r17_power_gates.rst, r18_power_closure.rst,
 r19_release.rst, r20_compact_floorplan.rst, r21_compact_first_layout.rst,
 r22_compact_closure.rst, r23_grade_without_recovery.rst, r24_release.rst,
 r25_estimate_gap.rst, r26_compact_power_split.rst, r27_metal_revision.rst,
-r28_release.rst, r29_uhd_first_netlist.rst, r30_uhd_first_pass.rst.
+r28_release.rst, r29_uhd_first_netlist.rst, r30_uhd_first_pass.rst,
+r31_uhd_whole_runs.rst.
 
 Run 15 splits run 13's sign-off power by group, unit, clock level and
 register group, with the enables counted in an RTL run. Runs 16 to 18 are
@@ -98,4 +101,6 @@ through its testbench, its function checks, its first synthesis and three
 trial placements, of which the stacked arrangement was taken; its WNS is
 the placed figure before any repair. Run 30 is the level's first full
 pass and whole sign-off, after which its RTL is frozen; runs/signoff.csv
-holds its figures for the record check.
+holds its figures for the record check. Runs 31 and 32 are whole runs on
+the layout with the outline fixed (the same DEF): run 31 failed only the
+record, for want of the 1080p workload's row, and run 32 passed.

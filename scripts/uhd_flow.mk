@@ -86,9 +86,8 @@ trial-figures: trial-route placed-timing
 	@$(MAKE) --no-print-directory region-census-placed
 
 # POWER FEED POINTS
-# The chip's straps over the placed layout's TopMetal1 straps, which the floorplan lays and routing keeps.
-# signoff/occ_uhd_sources.toml is this file, committed, until the routed layout's ('make uhd-power-sources')
-# takes its place.
+# The chip's straps over the placed layout's TopMetal1 straps, which the floorplan lays and routing keeps,
+# so they equal the routed layout's (make uhd-power-sources), which signoff/occ_uhd_sources.toml holds.
 .PHONY: placed-power-sources
 placed-power-sources: $(BUILD_DIR)/place.def scripts/power_sources.tcl
 	@mkdir -p $(TRIAL_DIR)
