@@ -221,7 +221,11 @@ ECO revision        1.0      run 11  ``build/occ/eco``                   3,709 s
 135 MHz grade       1.3      run 24  ``build/occ_135``                   1,835 s
 compact derivative  1.3      run 24  ``build/occ_compact/closing``       2,324 s
 metal revision      1.4      run 28  ``build/occ_compact_a1/metal``      1,284 s
+UHD level           --       run 31  signoff/occ_uhd_drc.toml            2,642 s
 ==================  =======  ======  ==================================  ========
+
+The UHD level's run used its own configuration (signoff/occ_uhd_drc.toml,
+its 1024-deep macros) on the GDS of runs 30 to 32, outside any release.
 
 Open
 ----
@@ -237,8 +241,8 @@ Open
   the classifier's hit-word fetch address loaded on every cycle but the
   fetch's, issues the same reads as the RTL in every reachable state, which
   ``make uhd-formal-fetch`` proves (testbench notes, section Mutants). Its
-  RTL check leaves 860 of 27,534 compare points to random simulation, the
-  kit's extra DRC rules have not been run on its GDS, its die area goal is
+  RTL check leaves 860 of 27,534 compare points to random simulation, its
+  die area goal is
   not yet in its limits, and its placed timing before repair (-0.874 ns) is
   outside the 5% aimed at, though the tree stage's repair leaves +0.820 ns
   before routing (run 29).

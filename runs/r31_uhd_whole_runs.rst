@@ -32,6 +32,7 @@ Every figure equals run 30's (setup +0.627 ns, hold +0.074 ns, power
 the level's limits as they stand at the freeze, before its die area goal
 joins them.
 
-Not checked here: the kit's extra DRC rules (signoff/occ_uhd_drc.toml,
-started on the same GDS), and a rebuild from a clean clone with ``make
+The kit's extra DRC rules on the same GDS (``signoff run
+signoff/occ_uhd_drc.toml --only drc``, 2,642 s) ran 862 rules and found no
+marker. Not checked here: a rebuild from a clean clone with ``make
 signoff``.
