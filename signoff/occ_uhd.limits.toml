@@ -63,3 +63,8 @@ load_ff = 20
 figure = "bench_frame_cycles"
 max = 3200000
 
+
+[[goal]]
+figure = "die_area_um2"
+min = 5660000
+max = 5760000
