@@ -28,18 +28,25 @@ export OUTLINE_RULE = fixed
 # Macros are found by master and instance name (flow/floorplan_uhd.tcl). The arrangements were placed on
 # the four-lane netlist (make uhd-arrangements; slow corner, SRAM lead 0.85 ns before the tree): setup
 # before and after the tree stage's repair, global-route wire and overflow, and the longest span from a
-# checker to the opposite field's banks:
+# checker to the opposite field's banks. First with the floorplan step's stock repair (run 29), then
+# with synthesis's buffers removed at the floorplan (run 33, see SYNTHESIS BUFFERS below):
 #   arrangement              placed WNS, TNS     after repair  wire     overflow  span
+#   run 29
 #   rows, band 0.6           -0.271, -5.29 ns    +1.319 ns     5.27 m   15        1,500 um
 #   rows, band 0.7           -0.491, -10.57 ns   +0.867 ns     5.25 m   9         1,517 um
 #   fields outer, band 0.6   -0.180, -0.35 ns    +1.050 ns     5.24 m   4         1,822 um
 #   fields outer, band 0.7   -0.185, -0.36 ns    +0.834 ns     5.25 m   29        1,841 um
 #   stacked, gap 160         -0.874, -14.93 ns   +0.820 ns     5.01 m   6         1,370 um
 #   stacked, gap 100         -0.725, -10.20 ns   +0.915 ns     5.08 m   1,023     1,349 um
-# Every arrangement meets setup after the repair. Before it, the worst paths are the same in each: the
-# checker's row-first control into its upconverter and the class stream's ready into the output FIFO,
-# both fanned out through chains of small buffers and inverters from synthesis, which the repair takes
-# out. The stacked fields are therefore taken for the shortest crossing and the least wire. Hit maps
+#   run 33
+#   rows, band 0.6           -1.202, -16.50 ns   +1.018 ns     4.75 m   10        1,430 um
+#   fields outer, band 0.6   -0.457, -4.00 ns    +0.914 ns     4.74 m   1         1,823 um
+#   stacked, gap 160         -0.211, -1.00 ns    +1.122 ns     4.47 m   2         1,274 um
+# Every arrangement meets setup after the repair. In run 29 the worst placed paths were the same in
+# each: the checker's row-first control into its upconverter and the class stream's ready into the output
+# FIFO, fanned out through buffers in series. In run 33 the stacked fields have the best figure on every
+# count, and the rows' worst path is a chain of placement's own slew buffers across the spread
+# upconverter. The stacked fields are taken for the shortest crossing and the least wire. Hit maps
 # stay in the outer rows; each field's two banks stand at one end, forward west and backward east,
 # facing each other across a gap (STACK_GAP) that holds their read registers, the opposite read's select
 # and, on the east, the class stream's pin column (34 pins, 143 um). A gap of 100 um overflowed.
@@ -57,6 +64,22 @@ export ECO_ROOM = 0
 # both sides, as in the compact derivative. The SRAM grid is the base's: the 1024-deep macros have the
 # same Metal4 supply pins, VDD! in the same bottom 38.8 um (47.0 um on the two-port macro).
 export PDN_STRAPS = rail_ends
+
+# SYNTHESIS BUFFERS
+# At 60,000 cells and a given clock, synthesis hands every wide fan-out over to layout as a plain tree of
+# buffers (4,496 buffers in 1,015 trees, at most 4 in series) and leaves the reset synchronizer's net to
+# 938 flops unbuffered. The floorplan step's stock repair, timing without placement under wire load
+# models, found that reset net at -20.4 ns, removed 1,507 of the buffers and inserted 1,409, and left
+# data fan-outs as chains of up to ten buffers in series, each driving eight loads. Placement's repair
+# kept them (they meet the fan-out limit), so they set the placed figure before repair: -0.874 ns,
+# c1_row_first into the upconverter through eight buf_1 in series. Here the floorplan step removes the
+# synthesis buffers in place of that repair (stock setting, which the stock flow lists as deprecated in
+# favour of a slack margin on the repair), and placement's repair builds the fan-outs where the cells
+# stand: placed -0.211 ns before repair (only occ_ready with its 3.9 ns input budget), +1.14 ns routed in
+# the flow's report against +0.81 ns, and 7.7% less wire. Synthesis told to build timed trees itself
+# placed at -0.069 ns but routed at +0.88 ns with 2.2% less wire (run record, run 33). The released
+# levels keep the stock floorplan repair.
+export REMOVE_ABC_BUFFERS = 1
 
 # PLACEMENT
 # Placed cells take 31% of the room that the macros and the keep-out leave, against 36% in the base, so
@@ -87,3 +110,8 @@ export REGISTER_CLOCK_DELAY = sg13g2_buf_1
 export SRAM_GATE_ENABLE_BUFFER = sg13g2_buf_4
 export SRAM_GATE_ENABLE_PLACE = gates
 export SRAM_GATE_ENABLE_STEP = 300
+# Their scan enables run as far on the scan enable's tree. With the synthesis buffers removed (run 34's
+# first try), placement's repair drove two copies' scan enables from one buf_16 over 3,252 um of wire,
+# which extraction read at 0.801 ns at the slow corner (limit 0.8) while the router's estimate kept it
+# under the repair's aim: they get the same repeaters as the enables.
+export SRAM_GATE_ENABLE_PINS = GATE SCE

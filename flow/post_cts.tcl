@@ -101,6 +101,9 @@ foreach row_y [lsort -integer [dict keys $rows]] {
 # banks on the copy's side, along it, and over to the copy, with a buffer every SRAM_GATE_ENABLE_STEP um
 # of that path, counted back from the copy. The router's estimate read the unbuffered wire at half of
 # its extracted slew, too little for the repair to act on.
+# The copies' scan enables (SCE) run as far, on the scan enable's tree. A level whose extraction reads
+# them over the transition limit names SCE beside GATE (SRAM_GATE_ENABLE_PINS), and they get repeaters
+# the same way, named apart (gate_copy_scan_enable).
 proc enable_path_point {points distance} {
   for {set index 1} {$index < [llength $points]} {incr index} {
     lassign [lindex $points [expr {$index - 1}]] x0 y0
@@ -119,42 +122,53 @@ if {[info exists ::env(SRAM_GATE_ENABLE_PLACE)] && $::env(SRAM_GATE_ENABLE_PLACE
   set block [ord::get_db_block]
   set die_middle [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] / 2}]
   set step $::env(SRAM_GATE_ENABLE_STEP)
-  foreach pin [get_pins sram_clock_gate*/GATE] {
-    set gate [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    set gate_x [ord::dbu_to_microns [[$gate getBBox] xCenter]]
-    set gate_y [ord::dbu_to_microns [[$gate getBBox] yCenter]]
-    set driver [[[$gate findITerm GATE] getNet] getFirstOutput]
-    set driver_x [ord::dbu_to_microns [[[$driver getInst] getBBox] xCenter]]
-    set driver_y [ord::dbu_to_microns [[[$driver getInst] getBBox] yCenter]]
+  set enable_pins GATE
+  if {[info exists ::env(SRAM_GATE_ENABLE_PINS)] && $::env(SRAM_GATE_ENABLE_PINS) ne ""} {
+    set enable_pins $::env(SRAM_GATE_ENABLE_PINS)
+  }
+  set repeater_names [dict create GATE gate_copy_enable SCE gate_copy_scan_enable]
+  foreach enable_pin $enable_pins {
+    if {![dict exists $repeater_names $enable_pin]} {
+      error "SRAM_GATE_ENABLE_PINS: $enable_pin is not GATE or SCE"
+    }
+    set repeater_name [dict get $repeater_names $enable_pin]
+    foreach pin [get_pins sram_clock_gate*/$enable_pin] {
+      set gate [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set gate_x [ord::dbu_to_microns [[$gate getBBox] xCenter]]
+      set gate_y [ord::dbu_to_microns [[$gate getBBox] yCenter]]
+      set driver [[[$gate findITerm $enable_pin] getNet] getFirstOutput]
+      set driver_x [ord::dbu_to_microns [[[$driver getInst] getBBox] xCenter]]
+      set driver_y [ord::dbu_to_microns [[[$driver getInst] getBBox] yCenter]]
 
-    # the corridor between the field banks on the copy's side
-    set banks {}
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock] || ![string match *_field* [$inst getName]]} continue
-      set box [$inst getBBox]
-      if {([ord::dbu_to_microns [$box yCenter]] > $die_middle) == ($gate_y > $die_middle)} {
-        lappend banks [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+      # the corridor between the field banks on the copy's side
+      set banks {}
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match *_field* [$inst getName]]} continue
+        set box [$inst getBBox]
+        if {([ord::dbu_to_microns [$box yCenter]] > $die_middle) == ($gate_y > $die_middle)} {
+          lappend banks [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+        }
+      }
+      set banks [lsort -real -index 0 $banks]
+      set corridor_left [expr {[lindex $banks 0 1] + 20}]
+      set corridor_right [expr {[lindex $banks 1 0] - 20}]
+      set corridor_x [expr {min(max($driver_x, $corridor_left), $corridor_right)}]
+      set points [list [list $gate_x $gate_y] [list $corridor_x $gate_y] [list $corridor_x $driver_y] [list $driver_x $driver_y]]
+      set length [expr {abs($gate_x - $corridor_x) + abs($gate_y - $driver_y) + abs($corridor_x - $driver_x)}]
+
+      set load $pin
+      set distance 0.0
+      while {$distance < $length - $step / 2} {
+        lassign [enable_path_point $points $distance] x y
+        insert_buffer -buffer_cell $::env(SRAM_GATE_ENABLE_BUFFER) -load_pins $load -location [list $x $y] \
+          -buffer_name $repeater_name -net_name $repeater_name
+        set load [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+        set load [get_pins [get_full_name [get_cells -of_objects $load]]/A]
+        set distance [expr {$distance + $step}]
       }
     }
-    set banks [lsort -real -index 0 $banks]
-    set corridor_left [expr {[lindex $banks 0 1] + 20}]
-    set corridor_right [expr {[lindex $banks 1 0] - 20}]
-    set corridor_x [expr {min(max($driver_x, $corridor_left), $corridor_right)}]
-    set points [list [list $gate_x $gate_y] [list $corridor_x $gate_y] [list $corridor_x $driver_y] [list $driver_x $driver_y]]
-    set length [expr {abs($gate_x - $corridor_x) + abs($gate_y - $driver_y) + abs($corridor_x - $driver_x)}]
-
-    set load $pin
-    set distance 0.0
-    while {$distance < $length - $step / 2} {
-      lassign [enable_path_point $points $distance] x y
-      insert_buffer -buffer_cell $::env(SRAM_GATE_ENABLE_BUFFER) -load_pins $load -location [list $x $y] \
-        -buffer_name gate_copy_enable -net_name gate_copy_enable
-      set load [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
-      set load [get_pins [get_full_name [get_cells -of_objects $load]]/A]
-      set distance [expr {$distance + $step}]
-    }
+    puts "SRAM gate enables: [llength [get_cells ${repeater_name}*]] buffers on the way to the gate copies' $enable_pin"
   }
-  puts "SRAM gate enables: [llength [get_cells gate_copy_enable*]] buffers on the way to the gate copies"
 } elseif {[info exists ::env(SRAM_GATE_ENABLE_BUFFER)] && $::env(SRAM_GATE_ENABLE_BUFFER) ne ""} {
   set enable_nets {}
   foreach pin [get_pins sram_clock_gate*/GATE] {
