@@ -1645,11 +1645,30 @@ the field's select register to them is at most 240 um, and the two
 stages together at most 537 um, so the crossing needs neither repeaters
 across the die nor a further stage. It also has the least wire, 5% under
 the rows arrangement. Its placed timing before repair is the worst of
-the three, from a chain of buffers that synthesis built on one fan-out
-(``c1_row_first`` in the forward checker) and from the output stream's
-ready fan-out; the tree stage's repair takes both away and leaves
-+0.820 ns, with the deepest logic path (the C1 rounds) at +0.929 ns. We
-take the stacked arrangement.
+the three, from a chain of buffers on one fan-out (``c1_row_first`` in
+the forward checker) and from the output stream's ready fan-out; the tree
+stage's repair takes both away and leaves +0.820 ns, with the deepest
+logic path (the C1 rounds) at +0.929 ns. We take the stacked arrangement.
+
+The chains came from the floorplan step's stock repair, which timed the
+netlist before placement and rebuilt synthesis's fan-out trees as chains
+of up to ten buffers in series (run 33). The level's floorplan step
+removes synthesis's buffers instead, and placement's repair builds the
+fan-outs where the cells stand. The three arrangements placed again that
+way:
+
+=================  ====================  ===========  ======  =========  ============
+arrangement        placed WNS / TNS      after the    wire    overflow   longest
+                   (ns)                  tree (ns)    (m)     (tracks)   crossing (um)
+=================  ====================  ===========  ======  =========  ============
+rows               -1.202 / -16.50       +1.018       4.75    10         1,430
+fields outer       -0.457 / -4.00        +0.914       4.74    1          1,823
+stacked            -0.211 / -1.00        +1.122       4.47    2          1,274
+=================  ====================  ===========  ======  =========  ============
+
+The stacked arrangement has the best figure on every count but overflow,
+and stays. Its remaining placed misses are port paths from ``occ_ready``,
+whose input budget is 3.9 ns.
 
 In the stacked layout the densest region is between the lower field banks
 (53% of its area in cells), the gap between the field rows holds 36%, and
