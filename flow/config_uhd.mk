@@ -97,13 +97,15 @@ export GRT_SLEW_MARGIN = 25
 # bound is 0.12 ns here.
 export CTS_MAX_SKEW = 0.12
 # The SRAM lead is aimed at 0.80 to 0.90 ns at the slow corner, which keeps at least 0.31 ns at the fast
-# one. The wider die puts the branch's legs up to 1,160 um from the spine (800 um in the base), and the
-# register tree of the first four-lane netlist came out at 1.78 ns (13 levels). The base's trim buffer
-# alone then left a lead of 0.61 ns (0.26 ns fast), a buf_16 trim 0.67 ns and a delay cell 0.43 ns. A
-# buf_1 ahead of the register tree's roots, as in the compact derivative, gives 0.83 ns slow and 0.35 ns
-# fast at the tree stage (make uhd-clock-report), before the 0.05 ns or so that routing adds.
-export SRAM_CLOCK_TRIM = sg13g2_buf_4
-export REGISTER_CLOCK_DELAY = sg13g2_buf_1
+# one. The wider die puts the branch's legs up to 1,160 um from the spine (800 um in the base). With the
+# synthesis buffers removed at the floorplan (run 33) the register tree with the run 30 settings (base
+# trim buffer, a buf_1 ahead of the register tree's roots) comes out at 2.33 ns (15 levels) at the tree
+# stage, against 1.97 ns before, and left a routed lead of 1.20 ns slow and 0.50 ns fast (run 34). At the tree
+# stage (make uhd-clock-report), without the register tree's delay cell, the base's trim buffer gives
+# 1.08 and 0.44 ns, a dlygate4sd1 trim 0.90 and 0.36 ns, and a dlygate4sd2 trim 0.81 and 0.32 ns,
+# before the 0.02 ns or so that routing adds to both.
+export SRAM_CLOCK_TRIM = sg13g2_dlygate4sd2_1
+export REGISTER_CLOCK_DELAY =
 # The hit-map banks' gate copies stand at the two ends of their rows, farther from the enable's driver
 # than in the compact derivative, whose extraction read the enable at 1.02 ns with one buffer beside the
 # driver: each copy's enable gets a buffer beside it and a repeater every 300 um back along its path.
