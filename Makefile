@@ -894,7 +894,7 @@ signoff-a1: FORCE
 # CHECKSUMS
 # Each level's final DEF (the five revisions and the UHD level), and its GDS with the date stamps of the
 # library and cell headers left out, so that a rebuild can be compared with a release.
-REVISION_DIRS = $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR) $(COMPACT_CLOSING_DIR) $(A1_ECO_DIR) $(UHD_DIR)
+REVISION_DIRS = $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR) $(COMPACT_CLOSING_DIR) $(A1_ECO_DIR) $(UHD_CLOSING_DIR)
 GDS_CHECKSUM = python3 scripts/gds_checksum.py
 
 .PHONY: checksums gds-checksum-selftest

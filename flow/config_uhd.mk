@@ -100,10 +100,14 @@ export CTS_MAX_SKEW = 0.12
 # one. The wider die puts the branch's legs up to 1,160 um from the spine (800 um in the base). With the
 # synthesis buffers removed at the floorplan (run 33) the register tree with the run 30 settings (base
 # trim buffer, a buf_1 ahead of the register tree's roots) comes out at 2.33 ns (15 levels) at the tree
-# stage, against 1.97 ns before, and left a routed lead of 1.20 ns slow and 0.50 ns fast (run 34). At the tree
-# stage (make uhd-clock-report), without the register tree's delay cell, the base's trim buffer gives
-# 1.08 and 0.44 ns, a dlygate4sd1 trim 0.90 and 0.36 ns, and a dlygate4sd2 trim 0.81 and 0.32 ns,
-# before the 0.02 ns or so that routing adds to both.
+# stage, against 1.97 ns before, and left a routed lead of 1.20 ns slow and 0.50 ns fast (run 34). At
+# the tree stage (make uhd-clock-report), without the register tree's delay cell, the base's trim buffer gave
+# 1.08 and 0.44 ns, a dlygate4sd1 trim 0.90 and 0.36 ns, and a dlygate4sd2 trim 0.81 and 0.32 ns. The
+# scan outputs' port buffers (flow/scan_stitch.tcl) moved both trees: the dlygate4sd1 trim then gave
+# 0.86 and 0.35 ns at the tree stage and 0.901 and 0.387 ns routed, just over the window, and the
+# dlygate4sd2 trim 0.77 and 0.31 ns at the tree stage and 0.815 and 0.346 ns routed (run 36). The window
+# is 0.10 ns wide and the two trees move by up to 0.08 ns from one placement to the next, so the trim
+# is checked again whenever the placement changes.
 export SRAM_CLOCK_TRIM = sg13g2_dlygate4sd2_1
 export REGISTER_CLOCK_DELAY =
 # The hit-map banks' gate copies stand at the two ends of their rows, farther from the enable's driver

@@ -129,6 +129,16 @@ proc remove_dead_driver {net} {
   }
 }
 
+# Where the floorplan step has removed synthesis's buffers, a scan output is tied with no buffer, and
+# placement buffers no tied port. Such a port gets a buffer of the ports' own kind beside its pin, as
+# the others have, so that the chain's last wire ends at a cell and not at the pin.
+proc port_buffer_master {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match output* [$inst getName]] && [is_buffer $inst]} { return [$inst getMaster] }
+  }
+  error "scan stitch: no port buffer to copy"
+}
+
 proc take_port {name net} {
   set bterm [find_port $name]
   set port_net [$bterm getNet]
@@ -140,12 +150,27 @@ proc take_port {name net} {
     $input connect $net
   } else {
     set tied $port_net
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [port_buffer_master] "[regsub -all {[][]} $name _]buffer"]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr ::port_buffers_added
     $bterm disconnect
-    $bterm connect $net
+    set buffered [odb::dbNet_create $block "[regsub -all {[][]} $name _]buffered"]
+    $bterm connect $buffered
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} { $iterm connect $buffered }
+      if {[$iterm isInputSignal]} { $iterm connect $net }
+    }
   }
   if {$tied ne "NULL"} { remove_dead_driver $tied }
 }
 
+set ::port_buffers_added 0
 set chain_index 0
 foreach flops $chains {
   set scan_in [find_port "scan_in\[$chain_index\]"]
@@ -166,6 +191,10 @@ foreach flops $chains {
   take_port "scan_out\[$chain_index\]" $net
   puts "Scan stitch: chain $chain_index holds [llength $flops] flops on [dict get $domain [lindex $flops 0]]"
   incr chain_index
+}
+if {$::port_buffers_added > 0} {
+  global_connect
+  puts "Scan stitch: $::port_buffers_added scan outputs got a port buffer"
 }
 
 # TIMING AFTER GLOBAL PLACEMENT

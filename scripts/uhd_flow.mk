@@ -4,6 +4,10 @@
 # production limits) and settings (flow/config_uhd.mk). 'make uhd-TARGET' makes any target of the
 # Makefile for it, such as uhd-place or uhd-check-floorplan.
 UHD_DIR ?= build/occ_uhd
+# The level's layout is its closing ECO's (CLOSING ECO in the Makefile), on the routed layout's own
+# sign-off parasitics, as in the compact derivative: extraction reads some long nets to the macros' inputs
+# over their limit while the router's estimate keeps them under the repair's aim (run 36).
+UHD_CLOSING_DIR = $(UHD_DIR)/closing
 UHD_MODES = func shift capture
 UHD_SDC = $(UHD_MODES:%=constraints/occ_uhd_%.sdc) constraints/occ_func.sdc constraints/occ_shift.sdc \
   constraints/occ_capture.sdc constraints/occ_common.sdc constraints/occ_test.sdc
@@ -23,7 +27,10 @@ UHD_VARIABLES = BUILD_DIR=$(UHD_DIR) FLOW_CONFIG=flow/config_uhd.mk SYNTH_SDC=co
   RTL_FILES="$(UHD_RTL_FILES)" SYNTH_PREREQUISITES=$(UHD_SYNTH_PREREQUISITES) \
   SYNTH_MACRO_LIBS="$(UHD_MACRO_LIBERTY)" SLOW_LIBERTY="$(UHD_SLOW_LIBERTY)" \
   SYNTH_EXTRA_INPUTS="$(UHD_SDC)" BASE_SDC="$(UHD_SDC)" FLOORPLAN_EXTRA_INPUTS="$(UHD_FLOW_SCRIPTS)" \
-  LAYOUT_DIR=$(UHD_DIR) SDC_PREFIX=occ_uhd_ REVISION_SDC="$(UHD_SDC)" HANDOFF_MODES="$(UHD_MODES)" \
+  LAYOUT_DIR=$(UHD_CLOSING_DIR) CLOSING_DIR=$(UHD_CLOSING_DIR) SCAN_NETLIST=$(UHD_CLOSING_DIR)/final.v \
+  HOLD_DEF=$(UHD_CLOSING_DIR)/final.def \
+  HOLD_LOGS="$(wildcard $(addprefix $(UHD_DIR)/,cts.log grt.log route.log final.log)) $(UHD_CLOSING_DIR)/eco.log" \
+  SDC_PREFIX=occ_uhd_ REVISION_SDC="$(UHD_SDC)" HANDOFF_MODES="$(UHD_MODES)" \
   CLOSING_MODES="$(UHD_MODES)" CLOSING_SIGNOFF_CONFIG=$(UHD_SIGNOFF_CONFIG) \
   CENSUS_SDC=constraints/occ_uhd_func.sdc CENSUS_SPEF=$(SIGNOFF_OUT)/occ_uhd/parasitics/slow_1p08V_125C.spef \
   SCAN_TRANSITION_LIMIT=0.8 SCAN_TRANSITION_LAYOUT=$(SIGNOFF_OUT)/occ_uhd/layout/final.def \
@@ -154,7 +161,7 @@ signoff-uhd: FORCE
 	@status=0; \
 	$(MAKE) --no-print-directory final || status=1; \
 	$(MAKE) --no-print-directory $(UHD_FROZEN_START) || status=1; \
-	$(MAKE) --no-print-directory $(UHD_VARIABLES) final power-sources handoff reports || exit 1; \
+	$(MAKE) --no-print-directory $(UHD_VARIABLES) final closing power-sources handoff reports || exit 1; \
 	$(SIGNOFF) run $(UHD_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/occ_uhd || status=1; \
 	for check in $(UHD_CHECKS); do \
 	  $(MAKE) --no-print-directory $(UHD_VARIABLES) $$check || status=1; \

@@ -4,14 +4,16 @@ name = "occ_uhd"
 # production limits, in an outline of its own, in a build folder of its own.
 design = "designs/occ_uhd.json"
 
+# The layout is the closing ECO's; '-D layout=build/occ_uhd' names the routed layout before it.
 [vars]
 base = "build/occ"
 uhd = "build/occ_uhd"
+layout = "build/occ_uhd/closing"
 
 [files]
 synth = "$uhd/synth.v"
-def = "$uhd/final.def"
-gds = "$uhd/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # The level's own outline and power grid give its own feed points under the chip's straps.
 [[rebuilt]]

@@ -4,7 +4,7 @@ include = ["signoff/occ_uhd.limits.toml"]
 design = "designs/occ_uhd.json"
 
 [vars]
-layout = "build/occ_uhd"
+layout = "build/occ_uhd/closing"
 
 [files]
 synth = "build/occ_uhd/synth.v"
