@@ -739,3 +739,47 @@ findings on the plan.
        register takes ``DOUT`` alone; the prefetch lead is 7 cycles.
      - The latency assertion, the merge run, and the read paths' slack in
        the first placement's record.
+
+UHD derivative at its RTL freeze
+--------------------------------
+
+The UHD level's first part was read as it landed (README, the
+specification's section on the UHD derivative, runs 29 to 31 with the
+layout and congestion pictures, the level's flow settings and sign-off
+configuration, and parts F and U above). No flow was run for the reading.
+V marks its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - The placed figure before repair (-0.874 ns in the stacked
+       arrangement, -0.18 to -0.49 ns in the others) is set by chains of
+       small buffers on ``c1_row_first`` and ``occ_ready``, so the
+       arrangements were judged by those chains rather than the floorplan.
+     - minor
+     - The chains came from the floorplan step's stock repair, which timed
+       the netlist before placement, found the reset synchronizer's
+       unbuffered net, and rebuilt synthesis's fan-out trees as chains of
+       up to ten buffers in series. The level's floorplan step now removes
+       synthesis's buffers and placement's repair builds the fan-outs:
+       placed -0.874 to -0.211 ns (only ``occ_ready`` port paths), after
+       the tree +0.820 to +1.122 ns, 7.7% less wire. The arrangements
+       placed again keep the stacked one (run 33). The released levels'
+       flows are unchanged.
+     - The trial placement's figure before repair with its worst paths
+       (run 33); the released levels' checksums in release 1.5.
+   * - V2
+     - The README's Results paragraph strings the UHD level's freeze, its
+       runs, the coming release and release 1.4's rebuild into one
+       paragraph before the table.
+     - minor
+     - Two sentences say which release and runs the table's columns come
+       from and where the runs are listed.
+     - Reading the README.
