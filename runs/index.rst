@@ -42,6 +42,11 @@ run  date        commit    stage reached  WNS (ns)   TNS (ns)  hold (ns)  overfl
 30   2026-12-22  90b02ab   UHD sign-off   +0.627     0.000     +0.074     0         0    1,124,164
 31   2026-12-22  bac28e5   UHD sign-off   +0.627     0.000     +0.074     0         0    1,124,164
 32   2026-12-22  e223669   UHD sign-off   +0.627     0.000     +0.074     0         0    1,124,164
+33   2026-12-22  856ade7   UHD placement  -0.211     -1.001    --         2         --   1,074,770
+34   2026-12-22  856ade7   UHD sign-off   +0.723     0.000     +0.024     0         0    1,118,362
+35   2026-12-22  c004f3f   UHD sign-off   +0.638     0.000     +0.065     0         0    1,120,840
+36   2026-12-22  c80129a   UHD sign-off   +0.696     0.000     +0.052     0         0    1,118,080
+37   2026-12-22  6229a2b   release 1.5    as 09-36   0.000     as 09-36   0         0    as 09-36
 ===  ==========  ========  =============  =========  ========  =========  ========  ===  ==========
 
 From run 04 on, WNS, TNS and hold are the sign-off command's, with
@@ -68,7 +73,8 @@ r19_release.rst, r20_compact_floorplan.rst, r21_compact_first_layout.rst,
 r22_compact_closure.rst, r23_grade_without_recovery.rst, r24_release.rst,
 r25_estimate_gap.rst, r26_compact_power_split.rst, r27_metal_revision.rst,
 r28_release.rst, r29_uhd_first_netlist.rst, r30_uhd_first_pass.rst,
-r31_uhd_whole_runs.rst.
+r31_uhd_whole_runs.rst, r33_uhd_floorplan_buffers.rst, r34_uhd_closure.rst,
+r37_release.rst.
 
 Run 15 splits run 13's sign-off power by group, unit, clock level and
 register group, with the enables counted in an RTL run. Runs 16 to 18 are
@@ -104,3 +110,14 @@ pass and whole sign-off, after which its RTL is frozen; runs/signoff.csv
 holds its figures for the record check. Runs 31 and 32 are whole runs on
 the layout with the outline fixed (the same DEF): run 31 failed only the
 record, for want of the 1080p workload's row, and run 32 passed.
+
+Run 33 traces the UHD level's placed buffer chains to the floorplan step's
+stock repair, removes synthesis's buffers there instead (placed WNS before
+repair from -0.874 to -0.211 ns), and places the three arrangements again.
+Runs 34 to 36 close the level under its die area goal: run 34 failed only
+the record and read the SRAM lead outside its window, run 35 passed but
+its model check failed on a scan output without a port buffer, and run 36,
+on the closing ECO's layout, passed with every own check. For
+``occ_uhd``, runs/signoff.csv holds the rows that runs 36 and 37 were
+checked against: run 35's figures with the slack of run 36's layout. Run
+37 rebuilt and signed off all six levels for release 1.5.
