@@ -113,8 +113,8 @@ lengths and the ports are unchanged.
 Revisions
 ---------
 
-Five revisions of the block are delivered, and a sixth level, for the UHD
-part, has reached its RTL freeze (section UHD level). The first three have the same
+Five revisions of the block and a sixth level, for the UHD part (section
+UHD level), are delivered. The first three have the same
 outline, pins, pin order, macro places and function; the fourth, the
 compact derivative, keeps the function, pins and pin order in a smaller
 outline (section Compact derivative). The base and the ECO revision
@@ -137,6 +137,10 @@ compact      the production stepping's cost-down  as the ECO revision, in 80% of
 compact,     the derivative's first metal         as the derivative; the class rule
 metal        revision                             of section Metal revision
 revision
+UHD level    the 3840 x 2160 part                 as the ECO revision, four lanes,
+                                                  1024-deep macros, in an outline of
+                                                  its own, die area goal 5,660,000 to
+                                                  5,760,000 um2
 ===========  ===================================  ======================================
 
 The ECO revision is the base with 10 buffers added and 6 drivers resized
@@ -230,30 +234,83 @@ UHD level
 
 The sixth level, ``occ_uhd``, is the classifier of the converter's 3840 x
 2160 part. It has the metal revision's function and class rule at four
-pixels a cycle, the same ports, clocks, modes and register map but for
-``FRAME_SIZE``, ``BUDGET``'s reset value, ``DEGRADED`` and ``DROPPED``
-(interface notes, Registers), and its own outline. Its RTL is frozen; it
-is not yet signed off, so these figures are from its first full pass (run
-30) and are not a release:
+pixels a cycle, the same ports, clocks, modes and pin order, and its own
+outline, macros and grid. Its figures below are those of run 36, which
+release 1.5 (run 37) rebuilt with the same layout. Positions are for the
+block placed in R0, with the origin at the die's lower left corner.
 
-==================  ==============================================================
+==================  =============================================================
 item                UHD level
-==================  ==============================================================
-die                 2,841.60 x 2,026.08 um (5,757,309 um2), fixed at the RTL freeze
-macros              eight 1024-deep macros, hit maps in the outer rows, each
-                    field's banks stacked at one end of the inner rows
-pins                the base's edges and order (sign-off frozen check on ports and
-                    pin order)
-keep-out            200 x 200 um at the northeast corner, no cells, no Metal1-5
-power               88.96 mW at the typical corner on the UHD workload, static drop
-                    0.033%
-``clk`` latency     1.95 to 2.07 ns slow, 0.86 to 0.92 ns fast, SRAM lead 0.868
-                    and 0.400 ns
-==================  ==============================================================
+==================  =============================================================
+die                 2,841.60 x 2,026.08 um (5,757,309 um2), core from (16.32,
+                    11.34) to (2,825.28, 2,014.74) um
+macros              eight 1024-deep macros: hit maps in the outer rows, each
+                    field's banks stacked at one end of the inner rows (forward
+                    west, backward east)
+west edge           Metal3, ``fwd_*`` and ``bwd_*`` (68), y from 427.6 to
+                    1,598.5 um
+east edge           Metal3, ``occ_*`` (34), y from 943.7 to 1,082.3 um
+south edge          Metal2, AHB-Lite, ``clk``, ``hclk``, ``rst_n``,
+                    ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (117),
+                    x from 1,236.5 to 1,605.1 um
+pin order           the base's along each edge (sign-off frozen check)
+keep-out            the core's northeast 200 x 200 um with the die margin beside
+                    it (x from 2,625.28 um, y from 1,814.74 um), with no cell and
+                    no Metal1 to Metal5 shape; only TopMetal1 straps cross it
+==================  =============================================================
 
-``make uhd-handoff`` writes its views into ``build/occ_uhd/handoff``, each
-corner's timing model in a session of its own; the model check gives 2.9
-ps at most.
+Metal1 to Metal5 and TopMetal1 belong to the block over its whole area, and
+the chip may route over it on TopMetal2 only, as for the base.
+
+The supply pins are TopMetal1 straps, 4 um wide and running north-south
+over the core's height (y from 11.12 to 2,014.96 um), 58 of each net. VSS
+centres lie at x = 38.72 + 48.24 k um and VDD centres 8 um east of them
+(k = 0 to 57). Metal5 straps over the
+SRAMs and Metal1 rails under the rows carry the supply down. The chip joins
+them from TopMetal2 as for the base (section Power). The block's static
+drop is 0.039% (0.47 mV) with feed points at those crossings, for VDD
+straps at y = 37.5 + 150 k um and VSS straps at y = 112.5 + 150 k um
+(signoff/occ_uhd_sources.toml, made by ``make uhd-power-sources``).
+
+At the typical corner the UHD workload (2,775,830 cycles a frame pair)
+draws 86.7 mW, of which 24.4 mW in the SRAMs and 18.4 mW in the clock
+trees, and the 1080p workload (703,557 cycles) draws 86.0 mW
+(signoff/occ_uhd_power_1080p.toml, a sign-off power run on the same
+layout). The clock runs on in both, so power differs little, and a frame
+pair takes 2.09 mJ at UHD and 0.53 mJ at 1080p.
+
+Clock latencies from the pins to the registers (run 36's clock tree
+report, means):
+
+=================  ========  ========  ========
+clock              slow      typical   fast
+=================  ========  ========  ========
+``clk``            2.24 ns   1.42 ns   0.96 ns
+``hclk``           0.76 ns   0.48 ns   0.32 ns
+=================  ========  ========  ========
+
+The SRAM clock pins are clocked 0.815 ns (slow) and 0.346 ns (fast) ahead
+of the registers inside the block. That lead is a condition of the read
+paths: the 1024-deep macros' clock to ``DOUT`` is 7.27 to 7.71 ns at the
+slow corner, and their reads land in registers at the macros' pins with
++0.80 ns at this lead. The block is designed for a lead of 0.80 to
+0.90 ns at the slow corner and at least 0.31 ns at the fast one. The chip
+sees only the ``clk`` pin, so this needs nothing of it, but an ECO that
+touches the block's clock tree must keep the lead in that window.
+
+Scan has seven ``clk`` chains of 1,138 or 1,139 flip-flops (chain 6 holds
+1,139) and chain 7 with the 333 ``hclk`` flip-flops, on the base's ports.
+
+The registers differ from the base's in four places (interface notes,
+Registers): ``FRAME_SIZE`` resets to 480 x 270 blocks (``0x010E_01E0``) and
+takes ``BW`` up to 480 and ``BH`` up to 270, ``BUDGET`` resets to
+``0x0400_0400``, and ``DEGRADED`` and ``DROPPED`` count 24 bits in place
+of 22.
+
+``make uhd-handoff`` writes its views into ``build/occ_uhd/closing/handoff``
+(the closing ECO's layout), each corner's timing model in a session of its
+own. The model check gives 2.9, 2.5 and 1.8 ps at most at the slow,
+typical and fast corners.
 
 Hand-off views
 --------------
@@ -262,17 +319,18 @@ Hand-off views
 ``build/occ/handoff``, and ``make signoff`` builds the ECO revision's into
 ``build/occ/eco/handoff``, the grade's into ``build/occ_135/handoff``
 (``make grade-handoff``) and the compact derivative's into
-``build/occ_compact/closing/handoff`` (``make compact-handoff``), and the
+``build/occ_compact/closing/handoff`` (``make compact-handoff``), the
 metal revision's into ``build/occ_compact_a1/metal/handoff`` (``make
-a1-handoff``). Each set is checked against itself (ports, pins,
+a1-handoff``), and the UHD level's into ``build/occ_uhd/closing/handoff``
+(``make uhd-handoff``). Each set is checked against itself (ports, pins,
 arcs and the order of the corners), and each timing model against flat
 timing of its routed block at its corner (``make model-check``: input
 setup and hold and clock to output of every timed port within 5 ps, with
 each input timed in the context in which the model writer times it, the
 other inputs at the design's transition limit for setup and at 0 for
-hold). The largest differences are 2.4, 2.4, 2.1, 2.2 and 2.2 ps at the
-slow corner in the base, the ECO revision, the grade, the derivative
-(release 1.3) and the metal revision (run 27). That context
+hold). The largest differences are 2.4, 2.4, 2.1, 2.2, 2.2 and 2.9 ps at
+the slow corner in the base, the ECO revision, the grade, the derivative
+(release 1.3), the metal revision (run 27) and the UHD level (run 36). That context
 raises the models' setup requirements of the AHB address inputs by up to
 9.1 ps (``haddr[10]``, base) over a drive of ``sg13g2_buf_4``, since their
 decode shares gates, so for a sharper drive the models are up to
@@ -333,9 +391,9 @@ RTL's synthesis, ``make metal-eco`` and the ECO report). It runs the five
 whole sign-offs (signoff/occ.toml, signoff/occ_eco.toml,
 signoff/occ_135.toml, signoff/occ_compact.toml and
 signoff/occ_compact_a1.toml) and the project's own checks on each. Last it
-builds the UHD level from its patched copy (``make signoff-uhd``) and runs
-its whole sign-off (signoff/occ_uhd.toml) and own checks; until the level
-closes, that run is not part of a release. A release runs it as ``make
+builds the UHD level from its patched copy (``make signoff-uhd``, with its
+closing ECO ``make uhd-closing``) and runs its whole sign-off
+(signoff/occ_uhd.toml) and own checks. A release runs it as ``make
 signoff SIGNOFF_FLAGS=--release``.
 
 ``make grade-TARGET``, ``make compact-TARGET``, ``make a1-TARGET`` and
@@ -390,4 +448,5 @@ target                          what it does
 ``uhd-arrangements``            the UHD level's three macro arrangements placed, with their trial
                                 route, placed timing, region census and timing after the tree
 ``uhd-base-pins``               the base's routed DEF without macros, the UHD level's frozen start
+``uhd-closing``                 the UHD level's closing ECO on its own sign-off parasitics
 ==============================  ==================================================================

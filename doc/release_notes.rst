@@ -12,6 +12,7 @@ Releases
 =======  ========  ===  ==========================================================
 release  commit    run  revisions
 =======  ========  ===  ==========================================================
+1.5      6229a2b   37   all six, with the UHD level added
 1.4      6d1cc51   28   all five, with the metal revision added
 1.3      3d32953   24   four, with the grade rebuilt without power recovery and
                         the compact derivative added
@@ -26,8 +27,43 @@ Each release is named by its commit. The release runs tag their own clean
 clones, and no tag is in this repository. The base is for the engineering
 samples, the ECO revision for the production stepping, the 135 MHz grade
 for its faster grade, the compact derivative for its cost-down part and
-the metal revision for that part's next stepping (integration notes,
-section Revisions).
+the metal revision for that part's next stepping, and the UHD level for
+the 3840 x 2160 part (integration notes, section Revisions).
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is commit 6229a2b. A clean clone of it ran ``make signoff
+SIGNOFF_FLAGS=--release``, which rebuilt all six levels in 114 minutes and
+gave::
+
+  SIGNOFF PASS occ: 31 passed
+  SIGNOFF PASS occ_eco: 31 passed
+  SIGNOFF PASS occ_135: 32 passed
+  SIGNOFF PASS occ_compact: 32 passed
+  SIGNOFF PASS occ_compact_a1: 32 passed
+  SIGNOFF PASS occ_uhd: 32 passed
+
+Each ran with the record check against runs/signoff.csv and its goals: the
+grade's power, the derivative's and the metal revision's die area, and the
+UHD level's workload cycles (2,775,830 against 3.2M) and die area
+(5,757,309 um2 against 5,660,000 to 5,760,000). Every own check passed
+(run 37).
+
+==================  ================================  ================================
+level               final DEF (md5)                   GDS without date stamps (md5)
+==================  ================================  ================================
+base                cf62ba79c73b98c84b97362c56530c70  3c2cbc356de7b00e458be7835841f290
+ECO revision        f95ca034e29acae12724ef69e4914d66  584961883949540e55c3a283644a22c7
+135 MHz grade       4969ed7c4c240b9d33e93ecf5b4c3b07  375004fba4d1476560cf3be12f883c3c
+compact derivative  594231f216bc426b5438b8631378daf4  b8d00fcf95b9613930012570c661e112
+metal revision      16ff506f575f27d544e04dc0b8d16a0e  2b0787b326ba06fa1bfcf3b603f643ba
+UHD level           1bfdedd67d00a530425fe6a30beb9e35  a322d12fac58129c3b3ce40a3a8a42be
+==================  ================================  ================================
+
+The first five equal release 1.4's (commit 6d1cc51, run 28). The UHD
+level's equal run 36's build, on whose GDS the kit's extra DRC rules ran
+(section Extra DRC rules).
 
 Release 1.4
 ~~~~~~~~~~~
@@ -67,8 +103,9 @@ the same final DEF.
 Revisions
 ---------
 
-All five revisions are signed off, each with the project's own checks
-passing. The UHD level is not yet. The figures in the README come from these runs:
+All five revisions and the UHD level are signed off, each with the
+project's own checks passing. The figures in the README come from these
+runs:
 
 ==================  ==============  ===  ========  =======================
 revision            level           run  commit    command
@@ -78,7 +115,7 @@ ECO revision        occ_eco         10   bd61ed2   ``make signoff-eco``
 135 MHz grade       occ_135         23   f689a80   ``make signoff-grade``
 compact derivative  occ_compact     22   dce5523   ``make signoff-compact``
 metal revision      occ_compact_a1  27   2efe1ff   ``make signoff-a1``
-UHD level           occ_uhd         30   90b02ab   ``make signoff-uhd``
+UHD level           occ_uhd         36   c80129a   ``make signoff-uhd``
 ==================  ==============  ===  ========  =======================
 
 Each gave ``SIGNOFF PASS`` with its level's name. The 135 MHz grade meets
@@ -91,15 +128,15 @@ record check was the only check that it failed there. Release 1.4 (commit
 6d1cc51, run 28) rebuilt all five from a clean clone with the same
 figures, in 91 minutes.
 
-The UHD level is in none of the releases yet. Its RTL is frozen with the
-patch of commit 4308e83, and its first full pass (run 30) passed every
-check of its whole sign-off but the frozen check, whose start named the
-base's 512-deep macros, and the record, which had no rows for it. The
-start is now the base's DEF without macros (``--only frozen`` passes on
-the same layout), and the record rows come from run 30. On the layout with
-the outline fixed (the same DEF) run 31 failed only the record, for want
-of the 1080p workload's row, and run 32 gave ``SIGNOFF PASS occ_uhd: 32
-passed``. Its release with the die area goal (1.5) follows.
+The UHD level's RTL is frozen with the patch of commit 4308e83 and its
+outline at 2,841.60 x 2,026.08 um since run 30, and its die area goal
+(5,660,000 to 5,760,000 um2) joined its limits after run 32. Run 33
+removed the buffer chains that set its placed figure before repair (design
+review, V1). Runs 34 to 36 closed it under the goal: run 34 failed only
+the record and read the SRAM lead outside its window, run 35 passed but
+its model check failed on a scan output without a port buffer, and run 36,
+on the closing ECO's layout, gave ``SIGNOFF PASS occ_uhd: 32 passed`` with
+every own check. Release 1.5 (run 37) rebuilt it with the same figures.
 
 How each revision is built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -119,6 +156,11 @@ The RTL is frozen at commit 6f02e12 (specification, section RTL freeze).
   (``make metal-eco``) in ``build/occ_compact_a1``. Its RTL, testbench and
   model changes are patches in eco/, applied to copies by ``make a1-rtl``
   (specification, section Metal revision of the compact derivative).
+- The UHD level builds afresh from synthesis in ``build/occ_uhd`` from the
+  metal revision's copies with its own patches (``make uhd-rtl``, patches/),
+  in its own outline, with its closing ECO (``make uhd-final
+  uhd-closing``, into ``build/occ_uhd/closing``; specification, section UHD
+  derivative).
 
 Results beyond the README's table
 ---------------------------------
@@ -148,6 +190,15 @@ Via2, as its ECO report (``make a1-eco-report``), the layer comparison and
 the sign-off's frozen check show. Its figures equal the derivative's but
 for two. The class registers' inputs lose setup slack, from +2.500 to
 +2.137 ns, and the changed nets' worst transition is 0.747 ns.
+
+The UHD level's register tree has up to 15 levels, with 2.24 ns of mean
+latency at the slow corner and 0.96 ns at the fast one, and its SRAM
+branch leads it by 0.815 and 0.346 ns (run 36). The clock takes 18.4 mW
+and the SRAMs 24.4 mW of its 86.7 mW on the UHD workload, and it draws
+86.0 mW on the 1080p workload (the power check alone with that workload, signoff/occ_uhd_power_1080p.toml). Decap fills its rows with 161,677 cells
+and 5.61 nF at the typical corner. Its closing ECO resized one driver, a
+``buf_1`` to ``buf_2`` on a hit-map macro's data input (0.652 ns before,
+against the pin's 0.595 ns).
 
 The grade's settings and their reasons are in the specification, section
 Speed grade at 135 MHz. Its power breakdown and three attempts at the
@@ -183,15 +234,21 @@ Closed
   Its netlist points are proved by the sign-off's equivalence check. Its
   ECO stage holds the upper layers, and it has the layer comparison with
   its self-test, the tap bounds and the ECO report.
+- The UHD level at four lanes with 1024-deep macros, its patches, bench,
+  function checks and fetch proof, its floorplan and outline, its closure
+  under its die area goal with a closing ECO, and its release (runs 29 to
+  37). Its placed figure before repair is no longer set by buffer chains
+  (run 33, design review V1).
 - The hand-off views of all five revisions (``make handoff``). The ECO
   revision's are under ``build/occ/eco/handoff``, the grade's under
   ``build/occ_135/handoff``, the derivative's under
   ``build/occ_compact/closing/handoff`` and the metal revision's under
-  ``build/occ_compact_a1/metal/handoff``. Each timing model is compared
+  ``build/occ_compact_a1/metal/handoff``, and the UHD level's under
+  ``build/occ_uhd/closing/handoff``. Each timing model is compared
   with flat timing within 5 ps, with its inputs in the model writer's
   context (``make model-check``).
 - The reports of the routed blocks (``make reports``).
-- The five whole sign-off runs.
+- The six whole sign-off runs.
 - The project's own checks on every revision. These are the floorplan and
   scan targets, with the grade's macro places against the base's and the
   derivative's pins clear of the hit-map banks, scan shift through all
@@ -222,10 +279,14 @@ ECO revision        1.0      run 11  ``build/occ/eco``                   3,709 s
 compact derivative  1.3      run 24  ``build/occ_compact/closing``       2,324 s
 metal revision      1.4      run 28  ``build/occ_compact_a1/metal``      1,284 s
 UHD level           --       run 31  signoff/occ_uhd_drc.toml            2,642 s
+UHD level           1.5      run 36  signoff/occ_uhd_drc.toml            2,582 s
 ==================  =======  ======  ==================================  ========
 
-The UHD level's run used its own configuration (signoff/occ_uhd_drc.toml,
-its 1024-deep macros) on the GDS of runs 30 to 32, outside any release.
+The UHD level's runs use its own configuration (signoff/occ_uhd_drc.toml,
+its 1024-deep macros). The first ran on the GDS of runs 30 to 32, outside
+any release. The second ran on run 36's GDS (the closing ECO's, stamp-free
+md5 a322d12fac58129c3b3ce40a3a8a42be), which release 1.5 rebuilt with
+the same checksum, so it stands for the released GDS.
 
 Open
 ----
@@ -236,16 +297,17 @@ Open
 - One mutant survives the sign-off command's mutant check, which passes its
   bars. It is proved harmless by the handshake proof (testbench notes,
   section Mutants), which the sign-off check does not read.
-- The UHD level is in no release yet (runs 30 to 32). Its second
-  surviving mutant,
-  the classifier's hit-word fetch address loaded on every cycle but the
-  fetch's, issues the same reads as the RTL in every reachable state, which
-  ``make uhd-formal-fetch`` proves (testbench notes, section Mutants). Its
-  RTL check leaves 860 of 27,534 compare points to random simulation, its
-  die area goal is
-  not yet in its limits, and its placed timing before repair (-0.874 ns) is
-  outside the 5% aimed at, though the tree stage's repair leaves +0.820 ns
-  before routing (run 29).
+- The UHD level's second surviving mutant, the classifier's hit-word
+  fetch address loaded on every cycle but the fetch's, issues the same
+  reads as the RTL in every reachable state, which ``make
+  uhd-formal-fetch`` proves (testbench notes, section Mutants). Its RTL
+  check leaves 860 of 27,534 compare points to random simulation (run 36).
+- The UHD level's SRAM lead (0.815 ns slow, 0.346 ns fast, run 36) sits in
+  a window 0.10 ns wide, and its register tree moved by up to 0.08 ns from
+  one placement to the next, so the trim is set again whenever the
+  placement changes (flow/config_uhd.mk). Its register tree came out
+  0.35 ns deeper once synthesis's buffers were removed at the floorplan,
+  and the cause was not traced (run 34).
 - The sign-off's RTL check leaves 419 of the grade's, 425 of the
   derivative's and 422 of the metal revision's 21,316 compare points (the
   backward checker's upconverter) to random simulation (runs 23, 22 and
@@ -260,6 +322,8 @@ Open
 - The router's estimate reads some of the derivative's nets far under
   their extraction, so the derivative needs its closing ECO on sign-off
   parasitics and its enables a chain of repeaters placed by script. The
+  UHD level needs the same, and its gate copies' scan enables too (runs 34
+  and 36). The
   cause is the platform's Metal5 capacitance, a lone wire's 0.086 fF/um
   against 0.175 on average and 0.26 in full channels (run 25). The flow
   keeps the platform's values, and no released layout changed.

@@ -1678,7 +1678,11 @@ across that gap).
 The SRAM branch keeps the base's structure. With the register tree 1.95
 to 2.00 ns deep at the slow corner, a ``sg13g2_buf_1`` ahead of the
 register tree's roots and the base's ``sg13g2_buf_4`` trim on the SRAM
-branch give a lead of 0.826 ns slow and 0.347 ns fast at the tree stage.
+branch gave a lead of 0.826 ns slow and 0.347 ns fast at the tree stage.
+Once synthesis's buffers were removed at the floorplan the register tree
+came out at 2.22 to 2.33 ns, so the level now has no delay cell ahead of
+the register tree and a ``sg13g2_dlygate4sd2_1`` trim on the SRAM branch,
+which give 0.815 ns slow and 0.346 ns fast routed (run 36).
 Scan has seven ``clk`` chains of 1,138 or 1,139 flip-flops and chain 7
 with the 333 ``hclk`` flip-flops, so the scan targets are those figures
 (design review, U2).
@@ -1703,3 +1707,18 @@ macros at 54% over the core less the keep-out, the rule gives a core of
 core of 2,808.96 x 2,003.40 um and a die of 2,841.60 x 2,026.08 um
 (5,757,309 um2, 1.4025:1), which is the outline of the level. It is fixed
 in the level's settings, so a new synthesis does not move it.
+
+Closure
+~~~~~~~
+
+The level closed on that outline with its die area goal of 5,660,000 to
+5,760,000 um2 in its limits (runs 33 to 36). Its layout is a closing ECO
+on the routed layout's own sign-off parasitics, as in the compact
+derivative, with the same margins (``make uhd-closing``), since extraction
+reads some long nets to the hit-map macros' inputs over the pins' limit
+while the router's estimate keeps them under the repair's aim. The gate
+copies' scan enables get repeaters like their enables, and scan outputs
+that the floorplan step leaves tied without a port buffer get one beside
+their pins. Run 36 signed it off whole with setup +0.696 ns, hold
++0.052 ns, the SRAM lead at 0.815 and 0.346 ns and the read paths at
++0.802 ns.
