@@ -12,6 +12,7 @@ include scripts/estimate_gap.mk
 include scripts/uhd_rtl.mk
 -include scripts/uhd_function.mk
 -include scripts/uhd_flow.mk
+include scripts/uhd_b0.mk
 
 OPENROAD ?= openroad
 FLOW_VALUE = $(shell $(FLOW) print-$(1) | sed 's/^[A-Z_]*: //')

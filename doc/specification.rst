@@ -1867,3 +1867,133 @@ the port budgets follow the built tree and the SRAM reads gain the lead;
 hold keeps +0.07 ns at the fast corner. The skew bound of 0.12 ns at the
 tree stage gives 0.182 ns routed at the slow corner, under the aim of
 0.2 ns, so neither the bound nor the leaf sizes needed to change.
+
+Stepping B0 of the UHD part
+---------------------------
+
+The UHD part's firmware chooses, for each frame pair, between
+motion-compensated interpolation and repeating a frame, and for that it
+reads the frame pair's count of occluded and unreliable pixels. Stepping B0
+of the part, sign-off level ``occ_uhd_b0`` (build folder
+``build/occ_uhd_b0``), adds two read-only registers that hold them. It is
+made by an ECO on the routed database of the UHD level of release 1.6 (its
+closing layout), with new cells in the base layers and every other cell
+where it stands; the UHD level itself is not changed. Its RTL is the UHD
+level's with one more patch (eco/occ_uhd_b0_rtl.patch), applied after the
+UHD level's power patch; its testbench and model are the UHD level's with
+one more patch each (eco/occ_uhd_b0_bench.patch, eco/occ_uhd_b0_model.patch).
+Everything that this section does not name is the UHD level's: the streams,
+throughput, the checker's latency, the class rule, every other register and
+every pixel's output.
+
+Registers of stepping B0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ============  ======  =====  ==================================================
+offset   name          access  reset  fields
+=======  ============  ======  =====  ==================================================
+0x2C     OCCLUDED      RO      0      [23:0] pixels of class 1 or 2 in the last frame
+                                      pair
+0x30     UNRELIABLE    RO      0      [23:0] pixels of class 3 in the last frame pair,
+                                      degraded pixels included
+=======  ============  ======  =====  ==================================================
+
+Bits [31:24] of both read 0, and writes to them are ignored, as for every
+read-only register. Every other offset, field and reset value is the UHD
+level's; offsets from 0x34 up still read 0.
+
+Counting rule
+~~~~~~~~~~~~~
+
+A pixel is counted when its beat is accepted at ``occ_data``, in a cycle
+with ``occ_valid`` and ``occ_ready`` high. A beat holds four pixels, each
+byte with its class in bits [1:0], so each accepted beat adds 0 to 4 to
+each count: a byte of class 1 (covered) or 2 (uncovered) adds one to the
+occluded count, a byte of class 3 (unreliable) one to the unreliable
+count, and a byte of class 0 (visible) to neither. A degraded pixel is of
+class 3, so it is counted as unreliable. Beats that are offered and not
+accepted are not counted, so stalls of ``occ_ready`` change nothing.
+
+The counts start from zero with each frame pair: the counting unit
+(``u_occ_count``, rtl file ``occ_count.sv``) clears both counts in the
+cycle of ``frame_start``, which comes before the frame pair's first beat
+can leave, and adds the beats accepted after it. The last beat of a frame
+pair is accepted before the frame pair ends (the checker reports its last
+row one cycle after that beat), and the next frame pair starts no earlier
+than the cycle after the end, so each frame pair's counts hold exactly its
+own ``W * H`` pixels. A UHD frame has 8,294,400 pixels, under 2^24, so the
+24-bit counts never wrap; the sum of the two never exceeds ``W * H``.
+
+Status record and crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counts travel to the fabric side in the end status transfer, beside
+``CYCLES``, ``DEGRADED`` and ``DROPPED``. The status record grows from 74
+to 122 bits. The new fields go above the existing ones, so every existing
+field keeps its bit positions:
+
+==========  =========  ==================================================
+bits        field      meaning
+==========  =========  ==================================================
+[121:98]    unreliable pixels of class 3 in the frame pair
+[97:74]     occluded   pixels of class 1 or 2 in the frame pair
+[73]        busy       as on the UHD level
+[72]        done       as on the UHD level
+[71:48]     cycles     as on the UHD level
+[47:24]     degraded   as on the UHD level
+[23:0]      dropped    as on the UHD level
+==========  =========  ==================================================
+
+``frame_ctrl`` loads both counts into its end record in the cycle in which
+the frame pair ends, together with the other figures, and keeps them until
+the next end; a start leaves them as they are. The status sender copies the
+record into its held word when it launches a transfer, and the fabric side
+copies the held word's counts into OCCLUDED and UNRELIABLE only on an end
+transfer, in the same ``hclk`` cycle in which it takes CYCLES, DEGRADED and
+DROPPED, counts the frame pair in ``FRAMES`` and sets ``IRQ.DONE``. The two
+registers therefore change exactly when those do, and never on a start
+transfer. Because the transfer carries the held copy, a frame pair that
+starts in the cycle after the end can't change a record still crossing.
+The crossing is the existing status handshake: its request and
+acknowledge synchronizers, and the held word read only once the
+synchronized request is seen (section Configuration and status crossings).
+
+Reset of stepping B0
+~~~~~~~~~~~~~~~~~~~~
+
+The registers follow the other status registers:
+
+- ``hresetn`` alone clears OCCLUDED and UNRELIABLE to 0, with CYCLES,
+  DEGRADED, DROPPED and FRAMES. A frame pair that ends later delivers its
+  counts normally.
+- ``rst_n`` alone clears the counting unit and the core's record, and the
+  frame pair in progress is lost: its counts never appear. OCCLUDED and
+  UNRELIABLE keep the last delivered values until the next frame pair that
+  ends after the core reset, which delivers its own counts from zero.
+- A read in the first ``hclk`` cycle after ``hresetn`` rises returns 0 in
+  both registers. A read in the first ``hclk`` cycle after ``rst_n`` rises
+  returns the last delivered values (``hclk`` runs on).
+- A read in the cycle in which an end transfer arrives returns the new
+  values, since reads return the values as they stand after that cycle, as
+  for every status register.
+
+Where requests meet in stepping B0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================================  ============================================================
+case                                                   outcome
+=====================================================  ============================================================
+Read of OCCLUDED or UNRELIABLE during a frame pair     The last frame pair's values; the running counts are not
+                                                       readable.
+Read in the ``hclk`` cycle in which an end transfer    The new values, with the new CYCLES, DEGRADED and DROPPED.
+arrives
+Write to OCCLUDED or UNRELIABLE                        Ignored; the registers are read-only.
+``rst_n`` during a frame pair                          Its counts are lost; the registers keep the last values.
+``rst_n`` during the end status transfer               The counts may be lost with the rest of the status; if the
+                                                       transfer arrives, they arrive with it.
+``hresetn`` during a frame pair                        Both read 0 at once; the frame pair's counts arrive at its end.
+``hresetn`` during the end status transfer             That frame pair's counts are lost with its status; both read 0.
+Next frame pair starting in the cycle after an end     The end record is held, so the ending frame pair's counts
+                                                       arrive unchanged.
+``occ_ready`` low while ``occ_valid`` is high          Nothing is counted until the beat is accepted.
+=====================================================  ============================================================
