@@ -1921,8 +1921,9 @@ can leave, and adds the beats accepted after it. The last beat of a frame
 pair is accepted before the frame pair ends (the checker reports its last
 row one cycle after that beat), and the next frame pair starts no earlier
 than the cycle after the end, so each frame pair's counts hold exactly its
-own ``W * H`` pixels. A UHD frame has 8,294,400 pixels, under 2^24, so the
-24-bit counts never wrap; the sum of the two never exceeds ``W * H``.
+own ``W * H`` pixels. A UHD frame has 8,294,400 pixels, so the 24-bit
+counts never wrap, and bit 23 is never set (8,294,400 is under 2^23); the
+sum of the two never exceeds ``W * H``.
 
 Status record and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1992,7 +1993,8 @@ Write to OCCLUDED or UNRELIABLE                        Ignored; the registers ar
 ``rst_n`` during the end status transfer               The counts may be lost with the rest of the status; if the
                                                        transfer arrives, they arrive with it.
 ``hresetn`` during a frame pair                        Both read 0 at once; the frame pair's counts arrive at its end.
-``hresetn`` during the end status transfer             That frame pair's counts are lost with its status; both read 0.
+``hresetn`` during the end status transfer             Both read 0 at once. The transfer may be lost; if it completes
+                                                       after the reset, the counts arrive with its other figures.
 Next frame pair starting in the cycle after an end     The end record is held, so the ending frame pair's counts
                                                        arrive unchanged.
 ``occ_ready`` low while ``occ_valid`` is high          Nothing is counted until the beat is accepted.
