@@ -151,6 +151,26 @@ counts in FRAMES and sets ``IRQ.DONE``. ``CFG_PENDING`` reads 1 after
 ``BUSY`` reads 0 while the core holds no configuration, for example after a
 core reset alone.
 
+Stepping B0 of the UHD part (``occ_uhd_b0``) has the UHD level's map with two
+more read-only registers, the counts of the last frame pair:
+
+=======  ============  ======  ===========  ==============================================
+offset   name          access  reset        fields
+=======  ============  ======  ===========  ==============================================
+0x2C     OCCLUDED      RO      0            [23:0] pixels of class 1 or 2 in the last frame
+                                            pair
+0x30     UNRELIABLE    RO      0            [23:0] pixels of class 3 in the last frame pair,
+                                            degraded pixels included
+=======  ============  ======  ===========  ==============================================
+
+A pixel counts when its beat is accepted at ``occ_data``. Both registers
+change only with the transfer at the end, together with CYCLES, DEGRADED and
+DROPPED, so they always describe the same frame pair. ``hresetn`` clears
+them; ``rst_n`` alone leaves them as they are, and the frame pair that it
+cuts short delivers no counts. Offsets from 0x34 up read 0. The
+specification, section Stepping B0 of the UHD part, gives the counting rule
+and the outcome of each reset.
+
 Where requests meet
 -------------------
 
@@ -176,5 +196,11 @@ Two requesters of one field bank in one cycle          Served in the order write
 Lanes of one checker or projector cycle that need      A conflict: served in lane order, one extra cycle each, within the
 different words of one bank                            row budget; beyond it, degraded pixels or dropped hits.
 One hit-map word read and written in one cycle         The merge sees the written value (specification, Hit-map merge).
+Stepping B0: a read of OCCLUDED or UNRELIABLE in the   The new values, with the new CYCLES, DEGRADED and DROPPED.
+``hclk`` cycle in which an end transfer arrives
+Stepping B0: ``rst_n`` during a frame pair             Its counts are lost; OCCLUDED and UNRELIABLE keep the last
+                                                       values, which a read in the first cycle after returns.
+Stepping B0: ``hresetn`` in mid-traffic                Both read 0 from the first cycle after; the frame pair's counts
+                                                       arrive at its end.
 Classifier and projector reading one hit-map bank      The classifier first; the projector waits.
 =====================================================  ============================================================

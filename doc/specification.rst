@@ -1769,12 +1769,12 @@ lever                               estimated       measured
 ==================================  ==============  ==============================
 clock gates on the low-load groups  11.5 mW in      7.25 mW in registers, 4.01 mW
                                     registers, 3.5  in the clock network
-                                    mW in the clock
-                                    network
+                                    mW in the
+                                    clock network
 unissued hit-map reads              about 3 mW      4.35 mW in the macros
 register tree depth                 0 to 1 mW       none: the gates add one level
-sizing by power recovery            under 1 mW (the not tried
-                                    slack-rich
+sizing by power recovery            under 1 mW      not tried
+                                    (slack-rich
                                     cells' 5.9 mW)
 total                               15 to 19 mW     15.78 mW, 70.94 mW in all
 ==================================  ==============  ==============================
@@ -1933,17 +1933,17 @@ The counts travel to the fabric side in the end status transfer, beside
 to 122 bits. The new fields go above the existing ones, so every existing
 field keeps its bit positions:
 
-==========  =========  ==================================================
-bits        field      meaning
-==========  =========  ==================================================
-[121:98]    unreliable pixels of class 3 in the frame pair
-[97:74]     occluded   pixels of class 1 or 2 in the frame pair
-[73]        busy       as on the UHD level
-[72]        done       as on the UHD level
-[71:48]     cycles     as on the UHD level
-[47:24]     degraded   as on the UHD level
-[23:0]      dropped    as on the UHD level
-==========  =========  ==================================================
+==========  ==========  ==========================================
+bits        field       meaning
+==========  ==========  ==========================================
+[121:98]    unreliable  pixels of class 3 in the frame pair
+[97:74]     occluded    pixels of class 1 or 2 in the frame pair
+[73]        busy        as on the UHD level
+[72]        done        as on the UHD level
+[71:48]     cycles      as on the UHD level
+[47:24]     degraded    as on the UHD level
+[23:0]      dropped     as on the UHD level
+==========  ==========  ==========================================
 
 ``frame_ctrl`` loads both counts into its end record in the cycle in which
 the frame pair ends, together with the other figures, and keeps them until

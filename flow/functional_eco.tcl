@@ -202,6 +202,7 @@ proc flop_domains {census} {
     lassign $row level loads leaf branch clock
     foreach iterm [[$::block findNet $name] getITerms] {
       set inst [$iterm getInst]
+      if {[dict exists $::added [$inst getName]]} continue
       if {[[$inst getMaster] findMTerm SCD] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
         dict set domains [$inst getName] $clock
       }
@@ -268,7 +269,9 @@ puts "ECO netlist: [dict size $added] cells added ([dict size $new_flops] regist
 
 # PLACEMENT OF THE NEW CELLS
 # Each group's registers start at the middle of the existing registers named in GROUP_ANCHORS, and
-# every other new cell at the mean of the cells that it connects to, in a few rounds.
+# every other new cell at the mean of the cells that it connects to, in a few rounds. Cells of other
+# groups are left out of the mean, so that the counters' cells stay by the output unit and are not drawn
+# towards the status record that reads them.
 set anchors {}
 foreach {group pattern} $::env(GROUP_ANCHORS) {
   set xs 0
@@ -286,10 +289,22 @@ foreach {group pattern} $::env(GROUP_ANCHORS) {
   puts [format "ECO anchor: %s at (%.1f, %.1f) um, by %d cells of %s" $group \
     [expr {$xs / $count / 1000.0}] [expr {$ys / $count / 1000.0}] $count $pattern]
 }
+# A group's registers stand in rows of eight around its anchor, so that they are placed together.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set placed_in {}
 dict for {name group} $added {
   if {![dict exists $anchors $group]} { error "functional eco: group $group has no anchor" }
   set inst [find_inst $name]
-  $inst setLocation {*}[dict get $anchors $group]
+  lassign [dict get $anchors $group] x y
+  if {[dict exists $new_flops $name]} {
+    set index [expr {[dict exists $placed_in $group] ? [dict get $placed_in $group] : 0}]
+    dict set placed_in $group [expr {$index + 1}]
+    set pitch [expr {[[$inst getMaster] getWidth] + 2 * $site_width}]
+    set x [expr {$x + ($index % 8 - 4) * $pitch}]
+    set y [expr {$y + ($index / 8 - 3) * 2 * $row_height}]
+  }
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
 for {set round 0} {$round < 6} {incr round} {
@@ -305,6 +320,8 @@ for {set round 0} {$round < 6} {incr round} {
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst} continue
+        set other_name [$neighbour getName]
+        if {[dict exists $added $other_name] && [dict get $added $other_name] ne $group} continue
         lassign [centre $neighbour] x y
         incr xs $x
         incr ys $y
@@ -317,8 +334,8 @@ for {set round 0} {$round < 6} {incr round} {
 
 # DECAP IN THE WAY
 # Decap fills most free sites. New and resized cells are counted in bins of DECAP_BIN um, and each bin
-# frees half as much again as its cells' area, taking the decap cells nearest to it, ring by ring, so
-# that the cells are placed there and not in the nearest free strip.
+# frees twice its cells' area, taking whole bins of decap ring by ring around it, so that the cells
+# find rows free for their width there and not in the nearest free strip.
 proc clear_decap {} {
   set bin [ord::microns_to_dbu $::env(DECAP_BIN)]
   set decap_in {}
@@ -338,15 +355,15 @@ proc clear_decap {} {
     set box [$inst getBBox]
     dict set need [expr {$x / $bin}],[expr {$y / $bin}] \
       [expr {([dict exists $need [expr {$x / $bin}],[expr {$y / $bin}]] ? [dict get $need [expr {$x / $bin}],[expr {$y / $bin}]] : 0) \
-        + 1.5 * [$box dx] * [$box dy]}]
+        + 2.0 * [$box dx] * [$box dy]}]
   }
   set cleared 0
   dict for {key area} $need {
     lassign [split $key ,] column row
     set freed 0
     for {set ring 0} {$freed < $area && $ring < 40} {incr ring} {
-      for {set dx -$ring} {$dx <= $ring} {incr dx} {
-        for {set dy -$ring} {$dy <= $ring} {incr dy} {
+      for {set dx -$ring} {$dx <= $ring && $freed < $area} {incr dx} {
+        for {set dy -$ring} {$dy <= $ring && $freed < $area} {incr dy} {
           if {max(abs($dx), abs($dy)) != $ring} continue
           set other [expr {$column + $dx}],[expr {$row + $dy}]
           if {![dict exists $decap_in $other]} continue
@@ -503,9 +520,10 @@ puts "ECO clock: $on_leaves registers on existing leaves, [dict size $leaves_add
 legalize clock
 
 # RESETS AND SCAN ENABLES
-# A new register takes the reset net of the nearest register of its reset class whose net has a free
-# slot, or a tie cell of its own where its reset is constant, and the scan enable net of the nearest
-# scan register with a free slot.
+# A new register whose reset is constant gets a tie cell of its own. The others take their reset, and
+# every new register its scan enable, through buffers of their own, one for up to eight registers of a
+# reset class, driven from the nearest net of the class with a free slot: the nets of those trees are
+# sized for their loads, and new loads on them broke the transition limit in the first layouts.
 proc load_count {net} {
   llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
 }
@@ -524,31 +542,60 @@ proc nearest_net {here candidates pin} {
   return $best
 }
 
+proc in_stripes {names} {
+  set keyed [lmap name $names { lassign [centre [find_inst $name]] x y; list [expr {$y / 40000}] $x $name }]
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+proc branch_buffers {names donors pin prefix} {
+  set made 0
+  set ordered [in_stripes $names]
+  for {set first 0} {$first < [llength $ordered]} {incr first $::fanout_limit} {
+    set members [lrange $ordered $first [expr {$first + $::fanout_limit - 1}]]
+    set xs 0
+    set ys 0
+    foreach name $members {
+      lassign [centre [find_inst $name]] x y
+      incr xs $x
+      incr ys $y
+    }
+    set here [list [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]]
+    set net [nearest_net $here $donors $pin]
+    if {$net eq ""} { error "functional eco: no $pin net with a free slot near [lindex $members 0]" }
+    set index [incr ::branch_serial]
+    set buffer [odb::dbInst_create $::block [find_master sg13g2_buf_2] ${prefix}_$index]
+    set branch [odb::dbNet_create $::block ${prefix}_${index}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation {*}$here
+    $buffer setPlacementStatus PLACED
+    dict set ::added [$buffer getName] branch
+    foreach name $members { [[find_inst $name] findITerm $pin] connect $branch }
+    incr made
+  }
+  return $made
+}
+set branch_serial 0
+
 set domains [flop_domains $census_before]
 set scan_donors {clk {} hclk {}}
 dict for {name clock} $domains { dict lappend scan_donors $clock [$block findInst $name] }
-set class_insts {}
-dict for {class names} $reset_class {
-  dict set class_insts $class [lmap name $names { find_inst $name }]
-}
 set ties 0
+set by_reset {}
 dict for {name value} $new_flops {
   lassign $value group branch reset
   set inst [find_inst $name]
-  set here [centre $inst]
   if {$reset eq "tiehi"} {
     set tie [odb::dbInst_create $block [find_master sg13g2_tiehi] ${name}_tie]
     set tie_net [odb::dbNet_create $block ${name}_tie_net]
     [$tie findITerm L_HI] connect $tie_net
     [$inst findITerm RESET_B] connect $tie_net
-    $tie setLocation {*}$here
+    $tie setLocation {*}[centre $inst]
     $tie setPlacementStatus PLACED
     dict set added [$tie getName] $group
     incr ties
   } else {
-    set net [nearest_net $here [dict get $class_insts $reset] RESET_B]
-    if {$net eq ""} { error "functional eco: no reset net of $reset with a free slot for $name" }
-    [$inst findITerm RESET_B] connect $net
+    dict lappend by_reset $reset $name
   }
   set clock_net [[[$inst findITerm CLK] getNet] getName]
   if {![dict exists $census_before $clock_net]} {
@@ -557,11 +604,15 @@ dict for {name value} $new_flops {
   }
   set clock [lindex [dict get $census_before $clock_net] 4]
   dict set new_flops $name [list $group $branch $reset $clock]
-  set net [nearest_net $here [dict get $scan_donors $clock] SCE]
-  if {$net eq ""} { error "functional eco: no scan enable net with a free slot for $name" }
-  [$inst findITerm SCE] connect $net
 }
-puts "ECO resets: $ties tie cells for constant resets"
+set reset_buffers 0
+dict for {class names} $by_reset {
+  set donors [lmap name [dict get $reset_class $class] { find_inst $name }]
+  incr reset_buffers [branch_buffers $names $donors RESET_B b0_reset]
+}
+set all_scan [concat [dict get $scan_donors clk] [dict get $scan_donors hclk]]
+set scan_enable_buffers [branch_buffers [dict keys $new_flops] $all_scan SCE b0_scan_enable]
+puts "ECO resets: $ties tie cells for constant resets, $reset_buffers reset buffers, $scan_enable_buffers scan enable buffers"
 
 # SCAN
 # Each new register joins the chain of the nearest scan register of its clock, just ahead of it:
@@ -602,7 +653,32 @@ dict for {mode sdc} $::env(ECO_MODE_SDC) {
   }
   unset_case_analysis $test_ports
 }
-repair_design -slew_margin $::env(SLEW_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
+# A new cell of the smallest drive that drives a net longer than LONG_NET um (half the box around its
+# pins) takes the next size of its kind, since the estimate of such new wires fell short of extraction
+# in the first layouts.
+set long_net [ord::microns_to_dbu $::env(LONG_NET)]
+set upsized 0
+foreach inst [new_cells] {
+  set master [$inst getMaster]
+  if {![string match *_1 [$master getName]] || [$master getType] eq "CORE_SPACER"} continue
+  set net [driven_net $inst]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span < $long_net} continue
+  set bigger [$db findMaster [regsub {_1$} [$master getName] _2]]
+  if {$bigger eq "NULL"} continue
+  $inst swapMaster $bigger
+  incr upsized
+}
+puts "ECO long nets: $upsized new drivers took the next size"
+repair_design -slew_margin $::env(SLEW_MARGIN)
 puts "ECO transition: [name_new_cells b0_repair_] buffers added"
 dict for {mode ports} $held {
   set_mode $mode
@@ -745,7 +821,8 @@ foreach name [dict keys $base_cells] {
 set kinds {}
 foreach inst [new_cells] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  dict incr kinds [lindex [split [$inst getName] _] 1]
+  set name [$inst getName]
+  dict incr kinds [expr {[dict exists $added $name] ? [dict get $added $name] : [lindex [split $name _] 1]}]
 }
 puts "ECO summary: [llength [lmap inst [new_cells] { if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue; set inst }]]\
   cells added ($kinds), $removed removed, $resized resized, $moved of $base_logic moved"

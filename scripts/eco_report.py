@@ -4,7 +4,8 @@ import re
 import sys
 
 # The ECO stage names its new cells after their kind.
-KINDS = (("eco_slew_", "transition"), ("eco_hold_", "hold"), ("eco_antenna_", "antenna"))
+KINDS = (("eco_slew_", "transition"), ("eco_hold_", "hold"), ("eco_antenna_", "antenna"),
+         ("b0_repair_", "transition"), ("b0_hold_", "hold"), ("b0_antenna_", "antenna"), ("b0_", "function"))
 DECAP_LOSS_PCT = 1.0
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
@@ -148,6 +149,10 @@ def main():
     parser.add_argument("--fill", nargs="+", required=True, help="fill masters")
     parser.add_argument("--budget", type=float, default=2.0, help="highest share of moved cells in percent")
     parser.add_argument("--list", type=int, default=20, help="cells listed of each change")
+    parser.add_argument("--new-clock-cells", action="store_true",
+                        help="a functional change: new registers and clock leaves are counted, not refused")
+    parser.add_argument("--decap-loss", type=float, default=DECAP_LOSS_PCT,
+                        help="highest share of the base's decap cells that may give way, in percent")
     arguments = parser.parse_args()
 
     try:
@@ -186,8 +191,10 @@ def main():
     for name in added:
         master = eco[name]["master"]
         kind = "clock cell" if name in eco_on_clock else kind_of(name, master, masters)
+        if arguments.new_clock_cells and name in eco_on_clock:
+            kind = "clock cell" if name in eco_clock else "register"
         tally(kind, area(masters, master), "added")
-        if name in eco_on_clock:
+        if name in eco_on_clock and not arguments.new_clock_cells:
             failures.append(f"clock cell {plain(name)} ({master}) was added")
     for name in resized:
         kind = "clock buffer resize" if name in base_clock else "transition"
@@ -241,8 +248,8 @@ def main():
     # that took the decap with it.
     lost = len(base_decap - eco_decap)
     print(f"decap given way: {lost}, {100.0 * lost / max(len(base_decap), 1):.2f}% of the base's")
-    if lost > DECAP_LOSS_PCT / 100.0 * len(base_decap):
-        failures.append(f"{lost} decap cells of the base are gone, over {DECAP_LOSS_PCT}% of them")
+    if lost > arguments.decap_loss / 100.0 * len(base_decap):
+        failures.append(f"{lost} decap cells of the base are gone, over {arguments.decap_loss:g}% of them")
 
     # MOVE BUDGET
     if base_count == 0:

@@ -34,18 +34,29 @@ B0_START = $(B0_DIR)/start.md5
 $(B0_START): FORCE
 	$(call STAMP,$(B0_UHD_LAYOUT)/final.def $(B0_UHD_LAYOUT)/final.odb $(B0_UHD_LAYOUT)/final.v)
 
+# COUNTING UNIT
+# The new unit's cells come from a synthesis of the unit alone (constraints/occ_uhd_b0_count.sdc).
+B0_UNIT_DIR = $(B0_DIR)/unit
+B0_UNIT_VARIABLES = UNIT_DIR=$(B0_UNIT_DIR) UNIT_TOP=occ_count UNIT_SDC=constraints/occ_uhd_b0_count.sdc \
+  UNIT_SOURCES="$(B0_COPY_DIR)/rtl/occ_pkg.sv $(B0_COPY_DIR)/rtl/occ_count.sv"
+B0_UNIT_PORTS = occ_valid=reg:u_out.occ_valid,occ_data=reg:u_out.occ_data,occ_ready=port:occ_ready,frame_start=reg:u_frame_ctrl.frame_start
+
+.PHONY: b0-unit
+b0-unit: $(B0_COPY_DIR)/patched
+	@$(MAKE) --no-print-directory $(B0_UNIT_VARIABLES) $(B0_UNIT_DIR)/unit.v
+
 # NETLIST CHANGE
 B0_LIBERTY = $(UHD_SLOW_LIBERTY)
 
-$(B0_CHANGE_DIR)/cells.tsv: $(B0_DIR)/synth.v $(B0_START) scripts/functional_eco.py scripts/netlist_cones.py
+$(B0_CHANGE_DIR)/cells.tsv: $(B0_DIR)/synth.v $(B0_UNIT_DIR)/unit.v $(B0_START) scripts/functional_eco.py scripts/netlist_cones.py
 	@mkdir -p $(@D)
 	python3 scripts/functional_eco.py --reference $(B0_DIR)/synth.v --routed $(B0_UHD_LAYOUT)/final.v \
-	  --liberty $(B0_LIBERTY) $(B0_GROUPS) $(B0_OR_IN) --out $(B0_CHANGE_DIR) > $(B0_CHANGE_DIR)/change.log \
+	  --liberty $(B0_LIBERTY) $(B0_GROUPS) $(B0_OR_IN) --unit u_occ_count $(B0_UNIT_DIR)/unit.v $(B0_UNIT_PORTS) --out $(B0_CHANGE_DIR) > $(B0_CHANGE_DIR)/change.log \
 	  || { cat $(B0_CHANGE_DIR)/change.log; rm -f $@; exit 1; }
 	@cat $(B0_CHANGE_DIR)/change.log
 
 # The netlist is brought up to date first, in a make of its own.
-b0-change: b0-synth
+b0-change: b0-synth b0-unit
 	@$(MAKE) --no-print-directory $(B0_CHANGE_DIR)/cells.tsv
 
 # CLOCK SLOTS
@@ -76,8 +87,8 @@ $(B0_ECO_DIR)/final.def: $(B0_START) $(B0_START_PARASITICS)/parasitics.md5 $(B0_
 	@mkdir -p $(@D)
 	@rm -f $@
 	@env BASE_DB=$(B0_UHD_LAYOUT)/final.odb BASE_SPEF_DIR=$(B0_START_PARASITICS)/parasitics ECO_DIR=$(B0_ECO_DIR) \
-	  CHANGE_DIR=$(B0_CHANGE_DIR) GROUP_ANCHORS="$(B0_ANCHORS)" CLOCK_FANOUT_LIMIT=8 CLOCK_REACH=40 DECAP_BIN=10 \
-	  MAX_WIRE_LENGTH=400 PROBE_NETS="u_occ_count.occluded\\[0\\] u_frame_ctrl.status\\[74\\]" \
+	  CHANGE_DIR=$(B0_CHANGE_DIR) GROUP_ANCHORS="$(B0_ANCHORS)" CLOCK_FANOUT_LIMIT=8 CLOCK_REACH=40 DECAP_BIN=5 \
+	  LONG_NET=60 PROBE_NETS="u_occ_count.occluded\\[0\\] u_frame_ctrl.status\\[74\\]" \
 	  CORNER_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) {$(call handoff_libs,$(corner))})" \
 	  ECO_MODE_SDC="$(foreach mode,$(CLOSING_MODES),$(mode) constraints/$(SDC_PREFIX)$(mode).sdc)" \
 	  SLEW_MARGIN=5 HOLD_MARGIN=0.02 SETUP_MARGIN=0.1 \
@@ -93,16 +104,33 @@ $(B0_ECO_DIR)/final.def: $(B0_START) $(B0_START_PARASITICS)/parasitics.md5 $(B0_
 b0-eco: b0-change
 	@$(MAKE) --no-print-directory $(B0_ECO_DIR)/final.def
 
+# POWER FEED POINTS
+# The chip's straps over the stepping's routed layout, which must equal the UHD level's.
+.PHONY: b0-power-sources
+b0-power-sources: b0-eco
+	tclsh scripts/power_sources.tcl $(B0_ECO_DIR)/final.def $(CHIP_STRAP_PITCH) $(CHIP_VDD_OFFSET) $(CHIP_VSS_OFFSET) \
+	  $(B0_DIR)/occ_sources.toml
+
 # ECO REPORT
-# Cells added, removed, resized and moved against the UHD level's closing layout, with the move budget of
-# 2% of its instances (standard cells and macros; fill and decap are counted apart).
+# Against the UHD level's closing layout: cells added by kind, removed, resized and moved with the move
+# budget of 2% of its instances (standard cells and macros), decap given way, then the stage's own lines
+# (clock leaves added by level, scan, nets rerouted, the worst new paths) and the scan chains' lengths
+# before and after.
 B0_REPORT = python3 scripts/eco_report.py --base $(B0_UHD_LAYOUT)/final.def --lefs $(LAYOUT_LEFS) \
-  --fill $(call FLOW_VALUE,FILL_CELLS) --budget 2
+  --fill $(call FLOW_VALUE,FILL_CELLS) --budget 2 --new-clock-cells --decap-loss $(B0_DECAP_LOSS)
+B0_DECAP_LOSS = 5
+B0_CHAIN_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(UHD_SRAMS:%=$(KIT_REF)/sg13g2_sram/verilog/%.v)
 
 .PHONY: b0-eco-report
 b0-eco-report: b0-eco
-	@$(B0_REPORT) --eco $(B0_ECO_DIR)/final.def > $(B0_ECO_DIR)/eco_report.txt; status=$$?; \
-	cat $(B0_ECO_DIR)/eco_report.txt; exit $$status
+	@{ $(B0_REPORT) --eco $(B0_ECO_DIR)/final.def; status=$$?; \
+	  echo "== stage"; grep -E '^ECO (netlist|clock|scan|resets|routing|summary|decap|hold:|transition:)' $(B0_ECO_DIR)/eco.log; \
+	  sed -n '/^max_delay\/setup group clk/,/^$$/p;/^min_delay\/hold group clk/,/^$$/p' $(B0_ECO_DIR)/eco.log | head -24; \
+	  echo "== scan chains, the UHD level"; python3 scripts/scan_chains.py $(B0_UHD_LAYOUT)/final.v --models $(B0_CHAIN_MODELS) \
+	    > $(B0_ECO_DIR)/chains_before.txt || status=1; grep '^chain\|^scan' $(B0_ECO_DIR)/chains_before.txt; \
+	  echo "== scan chains, stepping B0"; python3 scripts/scan_chains.py $(B0_ECO_DIR)/final.v --models $(B0_CHAIN_MODELS) \
+	    > $(B0_ECO_DIR)/chains_after.txt || status=1; grep '^chain\|^scan' $(B0_ECO_DIR)/chains_after.txt; \
+	  exit $$status; } > $(B0_ECO_DIR)/eco_report.txt; status=$$?; cat $(B0_ECO_DIR)/eco_report.txt; exit $$status
 
 # THE STEPPING'S OWN VARIABLES
 # 'make uhd-b0-level-TARGET' makes TARGET with the UHD level's variables pointed at the stepping: its
@@ -130,7 +158,7 @@ B0_CHECKS = check-floorplan-routed scan-shift xprop hold-share scan-transition c
 signoff-uhd-b0: FORCE
 	@status=0; \
 	$(MAKE) --no-print-directory uhd-b0-eco || exit 1; \
-	$(MAKE) --no-print-directory uhd-b0-level-power-sources uhd-b0-level-handoff uhd-b0-level-reports || exit 1; \
+	$(MAKE) --no-print-directory uhd-b0-power-sources uhd-b0-level-handoff uhd-b0-level-reports || exit 1; \
 	$(SIGNOFF) run $(B0_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/occ_uhd_b0 || status=1; \
 	$(MAKE) --no-print-directory uhd-b0-eco-report || status=1; \
 	for check in $(B0_CHECKS); do \

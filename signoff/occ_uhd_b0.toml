@@ -14,6 +14,11 @@ synth = "$b0/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# The ECO keeps the UHD level's power grid, so the feed points that its layout gives are the UHD level's.
+[[rebuilt]]
+committed = "signoff/occ_uhd_sources.toml"
+built = "$b0/occ_sources.toml"
+
 # CORNERS
 # The kit's own release of the standard-cell Liberty, which synthesis, the layout and the hand-off views read too.
 [[corner]]
