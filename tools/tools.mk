@@ -97,3 +97,19 @@ FLOW_SETTING = $(shell sed -n 's/^export $(1) = *//p' $(FLOW_CONFIG) flow/config
 CTS_MAX_SKEW ?= $(or $(call FLOW_SETTING,CTS_MAX_SKEW),0.15)
 export CTS_ARGS := -sink_clustering_size $(call FLOW_SETTING,CTS_CLUSTER_SIZE) \
                    -distance_between_buffers $(call FLOW_SETTING,CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
+
+# UNIT SYNTHESIS
+# A unit of a level synthesized alone with the level's script and a constraint file of its own, for a
+# functional ECO that takes the unit's cells from it (UNIT_TOP, UNIT_SOURCES, UNIT_SDC, UNIT_DIR).
+UNIT_DIR ?= $(BUILD_DIR)/unit
+UNIT_INPUTS = $(UNIT_SOURCES) $(UNIT_SDC) tools/synth.tcl tools/tools.mk
+
+$(UNIT_DIR)/unit.md5: FORCE
+	$(call STAMP,$(UNIT_INPUTS))
+
+$(UNIT_DIR)/unit.v: $(UNIT_DIR)/unit.md5
+	@rm -rf $(UNIT_DIR)/stages
+	SYNTH_TOP=$(UNIT_TOP) SYNTH_SOURCES="$(UNIT_SOURCES)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(UNIT_DIR)/reports \
+	SYNTH_STAGES=$(UNIT_DIR)/stages SYNTH_SDC=$(UNIT_SDC) TMPDIR=/tmp $(SYNTH) tools/synth.tcl > $(UNIT_DIR)/synth.log 2>&1 \
+	    || { tail -40 $(UNIT_DIR)/synth.log; exit 1; }
+	@cat $(UNIT_DIR)/reports/counts.txt
