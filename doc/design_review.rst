@@ -17,6 +17,8 @@ P       Power recovery review
 K       Compact derivative review
 A       Metal revision review
 F, U    UHD derivative review
+X       Stepping B0 review, with its
+        own B1 to B3
 ======  ==========================
 
 Each row gives the failing case, its severity, what was done, and the test
@@ -905,3 +907,63 @@ patched level is listed too (M). Rows marked open are not yet covered.
        projectors stand in ``IDLE`` from a frame's end to the next start.
      - Reasoning only (run 39). Open: no proof or test kills it or shows it
        equal.
+
+Stepping B0 of the UHD part
+---------------------------
+
+Release 1.6 was read as a hand-off (X, and M carried from the power
+recovery's part), and the plan's section on stepping B0 was reviewed once
+by reading, against the requirements, the plan and the implemented UHD
+level (B1 to B3, numbered within this part, apart from the plan review's
+B rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - X1
+     - Release 1.6 came from three invocations: a watcher script stopped
+       the release run by matching the text of its command.
+     - serious
+     - ``make signoff`` runs the levels as make steps with their
+       dependencies, up to ``SIGNOFF_JOBS`` side by side, each level's
+       output in build/release/LEVEL.log and the verdicts in the usual
+       order (scripts/release.mk). Processes are stopped by their own id.
+     - Open until release 1.7's clean-clone run of all seven levels.
+   * - M1
+     - Mutant 109 (``frame_start`` stuck at 0 in the logic of the
+       backward projector's ``clear_req``) survives on reasoning only.
+     - minor
+     - A proof that both projectors are idle whenever ``frame_start`` is
+       high (``make uhd-formal-idle``).
+     - See the row's status in the README.
+   * - B1
+     - The new registers can't be clocked under the tree's fanout limit
+       of 8 as the plan first put it: the leaves are nearly full.
+     - serious
+     - A census of every clock net's free load slots by level on the UHD
+       level's layout (``make uhd-b0-clock-slots``) before the script; the
+       ECO puts a new register on a leaf of its own branch with a free
+       slot within 40 um, and groups the rest by eight under new leaf
+       buffers driven from the nearest net of the level above with a free
+       slot, at the neighbour leaf's level.
+     - Run 41: the census, the ECO report's clock leaves by level, the
+       clock tree report at both corners and the sign-off's fanout and
+       timing checks.
+   * - B2
+     - The record is registered twice, so the change adds 192 registers:
+       48 counters, 96 gated record bits and 48 ``hclk`` registers.
+     - minor
+     - All 192 planned and placed; each gate's net takes six new leaves.
+     - Run 41's ECO report (registers by group and by chain).
+   * - B3
+     - New fields below DROPPED would rename 148 kept registers.
+     - minor
+     - The fields go above the existing ones (bits 74 to 121).
+     - Run 41's sign-off: equivalence and RTL checks on the ECO's
+       netlist.

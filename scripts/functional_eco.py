@@ -20,6 +20,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist_cones import Netlist, REGISTER, read_directions, structure  # noqa: E402
 
 PREFIX = 'b0_'
+# Nets get a prefix of their own, since a net may not share a cell's name.
+NET_PREFIX = 'b0_net_'
 
 
 def fail(text):
@@ -69,6 +71,10 @@ def main():
     parser.add_argument('--or-in', nargs=3, default=None, metavar=('PATTERN', 'ADDRESS', 'SOURCES'),
                         help='registers that may change: their new value is old | (read of ADDRESS & source), '
                              'for each "ADDRESS:REGISTER_PATTERN" pair in SOURCES (comma-separated)')
+    parser.add_argument('--unit', nargs=3, default=None, metavar=('INSTANCE', 'NETLIST', 'PORTS'),
+                        help='the new registers under INSTANCE take their data cones from NETLIST, a synthesis of '
+                             'that unit alone; PORTS maps each input port to reg:NAME (a register of the routed '
+                             'netlist, bit by bit for a bus) or port:NAME, comma-separated')
     parser.add_argument('--out', required=True)
     arguments = parser.parse_args()
 
@@ -116,7 +122,10 @@ def main():
     # DATA CONES OF THE NEW REGISTERS
     cone_cells = set()
     owner = {}
+    unit_prefix = arguments.unit[0] + '.' if arguments.unit else None
     for name in new_registers:
+        if unit_prefix and name.startswith(unit_prefix):
+            continue
         kind, pins = new.cells[name]
         for pin, net in pins.items():
             if directions[kind].get(pin) != 'input' or pin in ('CLK', 'RESET_B'):
@@ -157,11 +166,11 @@ def main():
         connections = []
         for pin, net in sorted(pins.items()):
             if directions[kind].get(pin) == 'output':
-                connections.append('%s=%s' % (pin, PREFIX + net))
+                connections.append('%s=%s' % (pin, NET_PREFIX + net))
                 continue
             outside = routed_net(net)
             if outside is None:
-                connections.append('%s=%s' % (pin, PREFIX + net))
+                connections.append('%s=%s' % (pin, NET_PREFIX + net))
             elif outside.startswith('TIE:'):
                 tie_count += 1
                 tie = '%stie_%d' % (PREFIX, tie_count)
@@ -173,6 +182,83 @@ def main():
             else:
                 connections.append('%s=%s' % (pin, outside))
         lines.append('\t'.join([PREFIX + cell, kind, owner[cell]] + connections))
+
+    # UNIT SYNTHESIZED ALONE
+    # Its registers are the new netlist's under the instance's name; its input ports are the registers
+    # and ports that PORTS names, and its combinational cells are copied whole.
+    unit_data = {}
+    if arguments.unit:
+        unit = Netlist(arguments.unit[1], directions)
+        mapping = dict(item.split('=') for item in arguments.unit[2].split(','))
+
+        def register_output(name, bit):
+            stem = name.replace('[', '\\[').replace(']', '\\]')
+            wanted = stem + ('\\[%d\\]' % bit if bit is not None else '')
+            found = [c for c in routed.cells if REGISTER.match(routed.cells[c][0]) and c.split('$')[0] == wanted]
+            if len(found) != 1:
+                fail('%d registers of the routed netlist are named %s' % (len(found), wanted))
+            return routed.cells[found[0]][1]['Q']
+
+        def unit_port(port):
+            found = re.match(r'^(\w+)(?:\[(\d+)\])?$', port)
+            base, bit = found.group(1), found.group(2)
+            if base not in mapping:
+                fail('unit input %s has no mapping' % port)
+            kind, target = mapping[base].split(':')
+            if kind == 'port':
+                return port_net(routed, target + ('[%s]' % bit if bit is not None else ''))
+            return register_output(target, int(bit) if bit is not None else None)
+
+        unit_registers = {}
+        for cell, (kind, pins) in unit.cells.items():
+            if REGISTER.match(kind):
+                # The unit's registers differ from the level's only in the suffix of their kind.
+                stem = unit_prefix + cell.split('$')[0]
+                found = [n for n in new_registers if n.split('$')[0] == stem]
+                if len(found) != 1:
+                    fail('unit register %s matches %d new registers of the new netlist' % (cell, len(found)))
+                unit_registers[cell] = found[0]
+        unit_q = {unit.cells[c][1]['Q']: n for c, n in unit_registers.items()}
+        missing = [n for n in new_registers if n.startswith(unit_prefix) and n not in unit_registers.values()]
+        if missing:
+            fail('%d new registers under %s are not in the unit, such as %s' % (len(missing), unit_prefix, missing[0]))
+
+        def unit_net(net):
+            if net in unit_q:
+                return new.cells[unit_q[net]][1]['Q']
+            driver = unit.drivers.get(net)
+            if driver is None:
+                fail('unit net %s has no driver' % net)
+            if driver[0] == 'PORT':
+                return unit_port(net)
+            if driver[0] == 'ASSIGN':
+                return unit_net(driver[1])
+            if unit.cells[driver[0]][0].startswith('sg13g2_tie'):
+                return 'TIE:' + unit.cells[driver[0]][0]
+            return NET_PREFIX + 'unit_' + net.lstrip('\\')
+
+        unit_cells = set()
+        for cell in unit_registers:
+            unit.cone(unit.cells[cell][1]['D'], unit_cells)
+            unit_data[unit_registers[cell]] = unit_net(unit.cells[cell][1]['D'])
+        for cell in sorted(unit_cells):
+            kind, pins = unit.cells[cell]
+            connections = []
+            for pin, net in sorted(pins.items()):
+                outside = unit_net(net)
+                if outside.startswith('TIE:'):
+                    tie_count += 1
+                    tie = '%stie_%d' % (PREFIX, tie_count)
+                    master = outside[4:]
+                    output = 'L_HI' if master == 'sg13g2_tiehi' else 'L_LO'
+                    lines.append('\t'.join([tie, master, groups[unit_registers[next(iter(unit_registers))]],
+                                            '%s=%s_net' % (output, tie)]))
+                    connections.append('%s=%s_net' % (pin, tie))
+                    ties[master] += 1
+                else:
+                    connections.append('%s=%s' % (pin, outside))
+            group = groups[next(iter(unit_registers.values()))]
+            lines.append('\t'.join([PREFIX + 'unit_' + cell.lstrip('\\'), kind, group] + connections))
 
     # Each new register's data input: a cone cell's output, a net of the routed netlist or a new Q.
     flops = []
@@ -186,8 +272,11 @@ def main():
         kind, pins = new.cells[name]
         if set(pins) != {'Q', 'CLK', 'D', 'RESET_B'}:
             fail('new register %s has pins %s, not Q, CLK, D and RESET_B' % (name, sorted(pins)))
-        data = routed_net(pins['D'])
-        data = PREFIX + pins['D'] if data is None else data
+        if unit_prefix and name.startswith(unit_prefix):
+            data = unit_data[name]
+        else:
+            data = routed_net(pins['D'])
+            data = NET_PREFIX + pins['D'] if data is None else data
         if data.startswith('TIE:'):
             fail('new register %s has a constant data input' % name)
         reset = structure(new, pins['RESET_B'], memo, True)
@@ -220,22 +309,22 @@ def main():
                 fail('%d new registers match %s at bit %d' % (len(found), pattern.pattern, bit))
             data = new.cells[found[0]][1]['D']
             outside = routed_net(data)
-            return PREFIX + data if outside is None else outside
+            return NET_PREFIX + data if outside is None else outside
 
         port = lambda name: port_net(routed, name)
         read = [port('hsel'), port('hready'), port('htrans[1]')]
         cells = [
-            ('read_write_n', 'sg13g2_inv_1', ['A=' + port('hwrite'), 'Y=%sread_write_n' % PREFIX]),
+            ('read_write_n', 'sg13g2_inv_1', ['A=' + port('hwrite'), 'Y=%sread_write_n' % NET_PREFIX]),
             ('read_enable', 'sg13g2_and4_1', ['A=' + read[0], 'B=' + read[1], 'C=' + read[2],
-                                              'D=%sread_write_n' % PREFIX, 'X=%sread_enable' % PREFIX]),
+                                              'D=%sread_write_n' % NET_PREFIX, 'X=%sread_enable' % NET_PREFIX]),
             ('read_high', 'sg13g2_nor4_1', ['A=' + port('haddr[11]'), 'B=' + port('haddr[10]'),
                                             'C=' + port('haddr[9]'), 'D=' + port('haddr[8]'),
-                                            'Y=%sread_high' % PREFIX]),
+                                            'Y=%sread_high' % NET_PREFIX]),
             ('read_middle', 'sg13g2_nor2_1', ['A=' + port('haddr[7]'), 'B=' + port('haddr[6]'),
-                                              'Y=%sread_middle' % PREFIX]),
-            ('read_page', 'sg13g2_and4_1', ['A=%sread_enable' % PREFIX, 'B=%sread_high' % PREFIX,
-                                            'C=%sread_middle' % PREFIX, 'D=' + port('haddr[5]'),
-                                            'X=%sread_page' % PREFIX]),
+                                              'Y=%sread_middle' % NET_PREFIX]),
+            ('read_page', 'sg13g2_and4_1', ['A=%sread_enable' % NET_PREFIX, 'B=%sread_high' % NET_PREFIX,
+                                            'C=%sread_middle' % NET_PREFIX, 'D=' + port('haddr[5]'),
+                                            'X=%sread_page' % NET_PREFIX]),
         ]
         selects = []
         for index, pattern in pairs:
@@ -249,30 +338,30 @@ def main():
                     continue
                 if not any(cell[0] == 'read_a%d_n' % bit for cell in cells):
                     cells.append(('read_a%d_n' % bit, 'sg13g2_inv_1',
-                                  ['A=' + port('haddr[%d]' % bit), 'Y=%sread_a%d_n' % (PREFIX, bit)]))
-                inverted.append('%sread_a%d_n' % (PREFIX, bit))
+                                  ['A=' + port('haddr[%d]' % bit), 'Y=%sread_a%d_n' % (NET_PREFIX, bit)]))
+                inverted.append('%sread_a%d_n' % (NET_PREFIX, bit))
             select = 'read_0x%02x' % index
-            cells.append((select, 'sg13g2_and4_1', ['A=%sread_page' % PREFIX, 'B=' + inverted[2],
+            cells.append((select, 'sg13g2_and4_1', ['A=%sread_page' % NET_PREFIX, 'B=' + inverted[2],
                                                     'C=' + inverted[1], 'D=' + inverted[0],
-                                                    'X=%s%s' % (PREFIX, select)]))
+                                                    'X=%s%s' % (NET_PREFIX, select)]))
             selects.append((select, pattern))
         registers = sorted(or_in, key=lambda n: int(re.search(r'\\\[(\d+)\\\]', n).group(1)))
         for group_start in range(0, len(registers), 8):
             for select, _ in selects:
                 cells.append(('%s_%d' % (select, group_start // 8), 'sg13g2_buf_2',
-                              ['A=%s%s' % (PREFIX, select), 'X=%s%s_%d' % (PREFIX, select, group_start // 8)]))
+                              ['A=%s%s' % (NET_PREFIX, select), 'X=%s%s_%d' % (NET_PREFIX, select, group_start // 8)]))
         for position, name in enumerate(registers):
             bit = int(re.search(r'\\\[(\d+)\\\]', name).group(1))
             (first, first_pattern), (second, second_pattern) = selects
             buffer = position // 8
             cells.append(('read_or_%d' % bit, 'sg13g2_a22oi_1',
-                          ['A1=%s%s_%d' % (PREFIX, first, buffer), 'A2=' + source_net(first_pattern, bit),
-                           'B1=%s%s_%d' % (PREFIX, second, buffer), 'B2=' + source_net(second_pattern, bit),
-                           'Y=%sread_or_%d' % (PREFIX, bit)]))
+                          ['A1=%s%s_%d' % (NET_PREFIX, first, buffer), 'A2=' + source_net(first_pattern, bit),
+                           'B1=%s%s_%d' % (NET_PREFIX, second, buffer), 'B2=' + source_net(second_pattern, bit),
+                           'Y=%sread_or_%d' % (NET_PREFIX, bit)]))
             cells.append(('read_word_%d' % bit, 'sg13g2_nand2b_1',
-                          ['A_N==%s/D' % name, 'B=%sread_or_%d' % (PREFIX, bit),
-                           'Y=%sread_word_%d' % (PREFIX, bit)]))
-            edits.append('\t'.join([name, 'D', '%sread_word_%d' % (PREFIX, bit)]))
+                          ['A_N==%s/D' % name, 'B=%sread_or_%d' % (NET_PREFIX, bit),
+                           'Y=%sread_word_%d' % (NET_PREFIX, bit)]))
+            edits.append('\t'.join([name, 'D', '%sread_word_%d' % (NET_PREFIX, bit)]))
         for cell, master, connections in cells:
             lines.append('\t'.join([PREFIX + cell, master, 'read'] + connections))
 

@@ -36,9 +36,12 @@ $(B0_START): FORCE
 
 # COUNTING UNIT
 # The new unit's cells come from a synthesis of the unit alone (constraints/occ_uhd_b0_count.sdc).
+# The unit's settings hold in every make of the stepping, since the layout's targets lead back to it.
 B0_UNIT_DIR = $(B0_DIR)/unit
-B0_UNIT_VARIABLES = UNIT_DIR=$(B0_UNIT_DIR) UNIT_TOP=occ_count UNIT_SDC=constraints/occ_uhd_b0_count.sdc \
-  UNIT_SOURCES="$(B0_COPY_DIR)/rtl/occ_pkg.sv $(B0_COPY_DIR)/rtl/occ_count.sv"
+UNIT_TOP ?= occ_count
+UNIT_SDC ?= constraints/occ_uhd_b0_count.sdc
+UNIT_SOURCES ?= $(B0_COPY_DIR)/rtl/occ_pkg.sv $(B0_COPY_DIR)/rtl/occ_count.sv
+B0_UNIT_VARIABLES = UNIT_DIR=$(B0_UNIT_DIR)
 B0_UNIT_PORTS = occ_valid=reg:u_out.occ_valid,occ_data=reg:u_out.occ_data,occ_ready=port:occ_ready,frame_start=reg:u_frame_ctrl.frame_start
 
 .PHONY: b0-unit
