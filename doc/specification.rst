@@ -1999,3 +1999,95 @@ Next frame pair starting in the cycle after an end     The end record is held, s
                                                        arrive unchanged.
 ``occ_ready`` low while ``occ_valid`` is high          Nothing is counted until the beat is accepted.
 =====================================================  ============================================================
+
+Netlist change of stepping B0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We synthesize the patched RTL with the UHD level's settings
+(``make uhd-b0-synth``): 59,645 cells, 8,492 registers, 192 more than the
+UHD level. That netlist is the reference of the sign-off's equivalence
+check. The routed netlist takes only what differs, found by register names
+(scripts/functional_eco.py, ``make uhd-b0-change``):
+
+- The 192 new registers, in four groups: the 48 counters of
+  ``u_occ_count``, 48 new bits of ``frame_ctrl``'s end record under
+  ``u_cg_status``, 48 new bits of the status sender's held word under
+  ``u_cg_held``, and 48 ``hclk`` registers (``occluded_q``,
+  ``unreliable_q``).
+- The data cones of the record bits and of the ``hclk`` registers, copied
+  from the reference down to registers and ports that the routed netlist
+  has (323 cells). The held word's bits need none.
+- The counting unit's cones from a synthesis of the unit alone
+  (constraints/occ_uhd_b0_count.sdc, 233 cells), against a 4 ns clock with
+  ``occ_ready`` allowed only the last nanosecond, because the cones copied
+  from the whole design's synthesis, a ripple carry, missed setup by 3.5 to
+  5 ns once placed into the free sites by the output unit.
+- The read multiplexer: every old ``hrdata`` cone returns 0 for 0x2C and
+  0x30, so each of the 24 changed ``hrdata`` registers takes
+  ``old | read of 0x2C & OCCLUDED | read of 0x30 & UNRELIABLE`` through a
+  decoder of ten gates, six select buffers and two gates a bit, and no
+  existing cell is removed.
+
+A register of the routed netlist whose new cone reads a new register and
+is not one of the ``hrdata`` registers, or a register that the reference
+lacks, stops the script.
+
+Physical change of stepping B0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (flow/functional_eco.tcl, ``make uhd-b0-eco``) runs on the
+UHD level's closing database with the sign-off's extraction of it. Fill
+is removed, every cell of the UHD level is locked, and the new cells go
+in by name:
+
+- Each group's registers stand in rows of eight by the registers that
+  they join: the counters by ``u_out.occ_data`` at the east edge, the
+  record and held bits by ``frame_ctrl``'s record and the held word, the
+  ``hclk`` registers by ``DROPPED`` at the south edge. Other new cells
+  start at the mean of the cells of their own group and the existing cells
+  that they connect to.
+- Decap gives way in bins of 5 um, twice the new area of each bin, whole
+  bins ring by ring. Finer choices left pieces of rows too short for a
+  register.
+- Clocks follow the census of free load slots (section Clock slots of
+  stepping B0): a register goes on a leaf of its own branch with a free
+  slot within 40 um, and the rest, grouped by eight, on new leaf buffers
+  of their neighbour leaf's kind, driven from the nearest net of the level
+  above with a free slot.
+- Resets and the scan enable reach the new registers through buffers of
+  their own, one for up to eight registers, from the nearest net of the
+  same reset with a free slot; the 48 held bits have no reset and get a
+  tie cell each, as the flow gives the others.
+- Each new register joins the scan chain of the nearest scan register of
+  its clock, ahead of it: chains 0 to 6 take the 144 ``clk`` registers and
+  chain 7 the 48 ``hclk`` ones.
+- New drivers of the smallest size on nets over 60 um take the next size,
+  then the transition repair and the hold repair run with the UHD level's
+  cells locked, and the changed nets are routed with the rest held.
+
+Clock slots of stepping B0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Free load slots under the fanout limit of 8 on the UHD level's closing
+layout (``make uhd-b0-clock-slots``), by level (cells from the clock
+port):
+
+=====  =====  ======  ======  ======  =====
+clock  level  nets    leaves  loads   free
+=====  =====  ======  ======  ======  =====
+clk    12     53      0       163     261
+clk    13     163     83      941     363
+clk    14     360     253     2,521   359
+clk    15     580     552     4,304   336
+clk    16     166     166     1,307   21
+hclk   3      10      0       37      43
+hclk   4      37      32      263     33
+hclk   5      10      10      80      0
+=====  =====  ======  ======  ======  =====
+
+The leaves average 0.45 free slots (472 on 1,055 ``clk`` leaves) and
+0.07 (3 on 42 ``hclk`` leaves), so most new registers need new leaves. Under ``u_cg_status`` the two nets at level 15
+had exactly six free slots for six new leaves; under ``u_cg_held`` three
+nets had 14. The counters' new leaves hang at level 16 from level-15 nets
+beside the output unit, as their neighbour leaves do, and the ``hclk``
+registers' at level 4 from level-3 nets.

@@ -678,7 +678,10 @@ foreach inst [new_cells] {
   incr upsized
 }
 puts "ECO long nets: $upsized new drivers took the next size"
+# The repairs run with the base's cells locked, since they may otherwise shift neighbours to make room.
+lock_base_cells
 repair_design -slew_margin $::env(SLEW_MARGIN)
+release_base_cells
 puts "ECO transition: [name_new_cells b0_repair_] buffers added"
 dict for {mode ports} $held {
   set_mode $mode
@@ -717,6 +720,7 @@ proc pin_slack {pin side} {
 
 set delays 0
 set short {}
+lock_base_cells
 for {set pass 1} {$pass <= 3} {incr pass} {
   set misses [hold_misses $hold_margin]
   puts "ECO hold pass $pass: [dict size $misses] endpoints under $hold_margin ns"
@@ -740,6 +744,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
   }
 }
+release_base_cells
 puts "ECO hold: $delays delay cells added"
 dict for {name text} $short { puts "ECO hold short: $name $text" }
 legalize hold
