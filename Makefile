@@ -13,6 +13,10 @@ include scripts/uhd_rtl.mk
 -include scripts/uhd_function.mk
 -include scripts/uhd_flow.mk
 include scripts/uhd_b0.mk
+include scripts/uhd_formal.mk
+include scripts/release.mk
+-include scripts/uhd_b0_flow.mk
+include scripts/uhd_b0_function.mk
 
 OPENROAD ?= openroad
 FLOW_VALUE = $(shell $(FLOW) print-$(1) | sed 's/^[A-Z_]*: //')
@@ -416,10 +420,13 @@ early: $(BUILD_DIR)/place.def
 	$(SIGNOFF) run $(EARLY_CONFIG) --early $< --out $(EARLY_OUT)
 
 # SIGN-OFF
-# All three revisions, each rebuilt where its inputs changed: the base to its GDS with its feed points,
-# hand-off views and reports, the ECO revision from the base's routed database, and the 135 MHz grade
-# from its own synthesis. Each gets the whole sign-off run and the project's own checks, and the target
-# fails if any fails.
+# Every level, each rebuilt where its inputs changed: the base to its GDS with its feed points, hand-off
+# views and reports, the ECO revision from the base's routed database, the 135 MHz grade from its own
+# synthesis, the compact derivative, its metal revision, the UHD level and its stepping B0. Each gets the
+# whole sign-off run and the project's own checks. 'make signoff SIGNOFF_JOBS=N' runs up to N levels side
+# by side, each once the levels that it reads have finished (scripts/release.mk). Each level's output
+# goes to build/release/LEVEL.log, and at SIGNOFF_JOBS=1 to the terminal as well. The verdicts and exit
+# codes come last, in the order above, and the target fails if any level fails.
 SIGNOFF_CONFIG ?= signoff/occ.toml
 ECO_SIGNOFF_CONFIG ?= signoff/occ_eco.toml
 SIGNOFF_FLAGS ?=
@@ -436,14 +443,10 @@ ECO_CHECKS = check-floorplan-routed scan-shift xprop hold-share scan-transition 
 
 .PHONY: signoff signoff-base signoff-eco
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-grade || status=1; \
-	$(MAKE) --no-print-directory signoff-compact || status=1; \
-	$(MAKE) --no-print-directory signoff-a1 || status=1; \
-	$(MAKE) --no-print-directory signoff-uhd || status=1; \
-	exit $$status
+	@rm -rf $(RELEASE_DIR)
+	@mkdir -p $(RELEASE_DIR)
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) release-levels; \
+	$(RELEASE_SUMMARY)
 
 signoff-base: final power-sources handoff reports
 	@status=0; \
@@ -937,7 +940,7 @@ CI_STEPS = model-test function grade-function formal-handshake place equiv-layou
   compact-place compact-equiv-layout compact-check-floorplan check-floorplan-level-selftest compact-check-floorplan-pin-selftest \
   compact-spare-census-placed a1-function a1-bench-released \
   uhd-function uhd-formal-fetch uhd-place uhd-equiv-layout uhd-early uhd-check-floorplan uhd-check-floorplan-outline-selftest \
-  uhd-check-floorplan-config-selftest
+  uhd-check-floorplan-config-selftest uhd-formal-idle b0-bench-released uhd-b0-level-equiv b0-function
 
 ci:
 	@for step in $(CI_STEPS); do \
