@@ -902,9 +902,9 @@ signoff-a1: FORCE
 	exit $$status
 
 # CHECKSUMS
-# Each level's final DEF (the five revisions and the UHD level), and its GDS with the date stamps of the
-# library and cell headers left out, so that a rebuild can be compared with a release.
-REVISION_DIRS = $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR) $(COMPACT_CLOSING_DIR) $(A1_ECO_DIR) $(UHD_CLOSING_DIR)
+# Each level's final DEF (the five revisions, the UHD level and its stepping B0), and its GDS with the
+# date stamps of the library and cell headers left out, so that a rebuild can be compared with a release.
+REVISION_DIRS = $(BUILD_DIR) $(ECO_DIR) $(GRADE_DIR) $(COMPACT_CLOSING_DIR) $(A1_ECO_DIR) $(UHD_CLOSING_DIR) $(B0_ECO_DIR)
 GDS_CHECKSUM = python3 scripts/gds_checksum.py
 
 .PHONY: checksums gds-checksum-selftest

@@ -325,6 +325,40 @@ of 22.
 own. The model check gives 4.3, 2.6 and 2.1 ps at most at the slow,
 typical and fast corners (run 39).
 
+Stepping B0 of the UHD part
+---------------------------
+
+The seventh level, ``occ_uhd_b0``, is the UHD part's next stepping. It is
+the UHD level with two read-only registers, OCCLUDED (0x2C) and UNRELIABLE
+(0x30), the last frame pair's counts of occluded and unreliable pixels
+(interface notes, Registers), made by an ECO on the UHD level's routed
+layout of release 1.6. Its figures are those of run 41.
+
+For chip integration it is the UHD level's block: the same outline, pins,
+pin shapes and order, macros and places, power grid and feed points
+(signoff/occ_uhd_sources.toml, which the stepping's layout gives again),
+the same ports, clocks, modes and constraints. What differs:
+
+- Firmware can read both counts after each frame pair's interrupt; every
+  other register, the streams and their throughput are the UHD level's.
+- Scan chains 0, 2, 3 and 4 grew by 96, 3, 33 and 12 flip-flops to 1,234,
+  1,141, 1,171 and 1,150, and chain 7 by 48 to 381; chains 1, 5 and 6
+  keep 1,138, 1,138 and 1,139. The scan patterns are the stepping's own.
+- The worst setup path is now the counters' (+0.726 ns at the slow
+  corner, from the output registers), and the mean ``clk`` latency to the
+  registers is 2.24 ns slow and 0.95 ns fast at the sign-off's arrival.
+  The SRAM lead is 0.859 ns slow and 0.360 ns fast, inside its window.
+- Register skew inside the block is 0.301 ns at the slow corner, over the
+  clock tree's aim of 0.2 ns (0.182 ns in the UHD level): the new leaves
+  load the level-15 nets beside the output unit, whose registers arrive
+  up to 0.14 ns later. Timing passes at every corner with it.
+- Power on the UHD workload is 71.5 mW at the typical corner (70.9 mW in
+  the UHD level); the static drop stays 0.063% (0.76 mV).
+
+``make uhd-b0-level-handoff`` writes its views into
+``build/occ_uhd_b0/functional/handoff``. The model check gives 4.3, 2.8
+and 2.3 ps at most at the slow, typical and fast corners (run 41).
+
 Hand-off views
 --------------
 
@@ -462,4 +496,17 @@ target                          what it does
                                 route, placed timing, region census and timing after the tree
 ``uhd-base-pins``               the base's routed DEF without macros, the UHD level's frozen start
 ``uhd-closing``                 the UHD level's closing ECO on its own sign-off parasitics
+``uhd-formal-idle``             the proof that mutant 109 equals the RTL in every reachable state
+``signoff-uhd-b0``              stepping B0's ECO, whole sign-off, ECO report and own checks
+``b0-rtl``                      stepping B0's patched copies of the RTL, testbench and model
+``b0-bench``, ``b0-function``   stepping B0's patched bench, and the sign-off's function checks
+``b0-bench-released``           stepping B0's bench on the UHD level's RTL, which must fail on the
+                                new registers alone
+``uhd-b0-clock-slots``          the free load slots of every clock net of the UHD level's layout
+``uhd-b0-change``               the netlist change that the ECO applies (build/occ_uhd_b0/change)
+``uhd-b0-eco``                  stepping B0's ECO stage on the UHD level's closing layout
+``uhd-b0-eco-report``           cells added, removed, resized and moved against the UHD level,
+                                the stage's lines and the scan chains before and after
+``uhd-b0-level-TARGET``         any target of the Makefile for stepping B0, such as
+                                ``uhd-b0-level-handoff``
 ==============================  ==================================================================

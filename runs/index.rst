@@ -47,6 +47,10 @@ run  date        commit    stage reached  WNS (ns)   TNS (ns)  hold (ns)  overfl
 35   2026-12-22  c004f3f   UHD sign-off   +0.638     0.000     +0.065     0         0    1,120,840
 36   2026-12-22  c80129a   UHD sign-off   +0.696     0.000     +0.052     0         0    1,118,080
 37   2026-12-22  6229a2b   release 1.5    as 09-36   0.000     as 09-36   0         0    as 09-36
+38   2026-12-22  808f2a5   UHD power      --         --        --         --        --   --
+39   2026-12-22  561dae0   UHD sign-off   +0.879     0.000     +0.070     0         0    1,105,957
+40   2026-12-22  db8f83e   release 1.6    as 09-39   0.000     as 09-39   0         0    as 09-39
+41   2026-12-23  8ebfcec   B0 ECO, sign.  +0.726     0.000     +0.053     0         0    1,126,822
 ===  ==========  ========  =============  =========  ========  =========  ========  ===  ==========
 
 From run 04 on, WNS, TNS and hold are the sign-off command's, with
@@ -74,7 +78,8 @@ r22_compact_closure.rst, r23_grade_without_recovery.rst, r24_release.rst,
 r25_estimate_gap.rst, r26_compact_power_split.rst, r27_metal_revision.rst,
 r28_release.rst, r29_uhd_first_netlist.rst, r30_uhd_first_pass.rst,
 r31_uhd_whole_runs.rst, r33_uhd_floorplan_buffers.rst, r34_uhd_closure.rst,
-r37_release.rst, r38_uhd_power.rst, r39_uhd_power_closure.rst, r40_release.rst.
+r37_release.rst, r38_uhd_power.rst, r39_uhd_power_closure.rst, r40_release.rst,
+r41_uhd_b0_eco.rst.
 
 Run 38 is the UHD level's power breakdown on release 1.5's layout and the
 first attempt at its 78.0 mW goal, judged by the power check alone: 70.95
@@ -85,6 +90,12 @@ attempt, two trim cells chosen by query, signed off whole at commit
 since commit db8f83e. Run 40 is release 1.6 (commit db8f83e), all six
 levels rebuilt and signed off from clean clones, the five earlier ones with
 release 1.5's checksums.
+
+Run 41 is stepping B0 of the UHD part (``occ_uhd_b0``), made by an ECO on
+the UHD level's closing layout in six tries judged by the stage's timing
+and the sign-off's slack and electrical checks, and then signed off whole
+with ``--record`` at commit 8ebfcec; runs/signoff.csv holds its figures
+since then. Its area is the routed standard cells.
 
 Run 15 splits run 13's sign-off power by group, unit, clock level and
 register group, with the enables counted in an RTL run. Runs 16 to 18 are

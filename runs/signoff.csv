@@ -84,3 +84,18 @@ occ_uhd,setup_slack_ns,0.878907
 occ_uhd,synth_cells,58913
 occ_uhd,timed_endpoints,55225
 occ_uhd,wire_length_um,3.38602e+06
+occ_uhd_b0,bench_frame_cycles,2.77583e+06
+occ_uhd_b0,bench_frame_cycles_1080p,703557
+occ_uhd_b0,cell_area_um2,1.12682e+06
+occ_uhd_b0,core_area_um2,5.62747e+06
+occ_uhd_b0,die_area_um2,5.75731e+06
+occ_uhd_b0,excepted_endpoints,1632
+occ_uhd_b0,exceptions,11
+occ_uhd_b0,hold_slack_ns,0.053481
+occ_uhd_b0,max_delays_ns,68.695
+occ_uhd_b0,period_ns,8.695
+occ_uhd_b0,power_mw,71.5273
+occ_uhd_b0,setup_slack_ns,0.726277
+occ_uhd_b0,synth_cells,59645
+occ_uhd_b0,timed_endpoints,56854
+occ_uhd_b0,wire_length_um,3.55998e+06

@@ -128,7 +128,7 @@ B0_CHAIN_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(UHD_SRAMS
 b0-eco-report: b0-eco
 	@{ $(B0_REPORT) --eco $(B0_ECO_DIR)/final.def; status=$$?; \
 	  echo "== stage"; grep -E '^ECO (netlist|clock|scan|resets|routing|summary|decap|hold:|transition:)' $(B0_ECO_DIR)/eco.log; \
-	  sed -n '/^max_delay\/setup group clk/,/^$$/p;/^min_delay\/hold group clk/,/^$$/p' $(B0_ECO_DIR)/eco.log | head -24; \
+	  awk '/^(max_delay\/setup|min_delay\/hold) group clk$$/ { left = 7 } left-- > 0' $(B0_ECO_DIR)/eco.log; \
 	  echo "== scan chains, the UHD level"; python3 scripts/scan_chains.py $(B0_UHD_LAYOUT)/final.v --models $(B0_CHAIN_MODELS) \
 	    > $(B0_ECO_DIR)/chains_before.txt || status=1; grep '^chain\|^scan' $(B0_ECO_DIR)/chains_before.txt; \
 	  echo "== scan chains, stepping B0"; python3 scripts/scan_chains.py $(B0_ECO_DIR)/final.v --models $(B0_CHAIN_MODELS) \
@@ -168,3 +168,15 @@ signoff-uhd-b0: FORCE
 	  $(MAKE) --no-print-directory uhd-b0-level-$$check || status=1; \
 	done; \
 	exit $$status
+
+# PICTURE
+# The routed layout with the stepping's new nets highlighted: the counters by the output unit, the long
+# record bits, and the record and bus registers by the register block.
+B0_PICTURE_NETS = b0_net_* b0_clock_leaf_* b0_reset_* b0_scan_enable_* u_occ_count.* u_frame_ctrl.status?7[4-9]?
+
+.PHONY: b0-picture
+b0-picture: b0-eco flow/picture_change.tcl
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(B0_ECO_DIR)/final.def IMAGE=$(abspath $(B0_ECO_DIR))/change.png \
+	  AREA="0 0 2841.6 2026.08" NETS="$(B0_PICTURE_NETS)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/picture_change.tcl > $(B0_ECO_DIR)/picture_change.log 2>&1 \
+	  || { tail -20 $(B0_ECO_DIR)/picture_change.log; exit 1; }
