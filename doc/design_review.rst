@@ -905,8 +905,8 @@ patched level is listed too (M). Rows marked open are not yet covered.
      - None. By reading the RTL it differs from the design only if a frame
        pair starts while the projector is in ``CLEAR``, and both
        projectors stand in ``IDLE`` from a frame's end to the next start.
-     - Reasoning only (run 39). Open: no proof or test kills it or shows it
-       equal.
+     - Reasoning only in run 39; since then the proof of the stepping B0
+       part's row M1.
 
 Stepping B0 of the UHD part
 ---------------------------
@@ -939,9 +939,15 @@ B rows).
      - Mutant 109 (``frame_start`` stuck at 0 in the logic of the
        backward projector's ``clear_req``) survives on reasoning only.
      - minor
-     - A proof that both projectors are idle whenever ``frame_start`` is
-       high (``make uhd-formal-idle``).
-     - See the row's status in the README.
+     - A proof that both projectors are idle with row limits of 0
+       whenever ``frame_start`` is high, and that the mutant's
+       ``clear_req`` equals the design's in every cycle
+       (formal/projector_idle).
+     - ``make uhd-formal-idle``, in CI: both k-induction tasks pass, and
+       four tasks with wrong changes fail. The checker row count that the
+       first task assumes is proven on the classifier, checker and output
+       buffer in the second; the first models that count by a register of
+       its own, matched to the output buffer's by reading.
    * - B1
      - The new registers can't be clocked under the tree's fanout limit
        of 8 as the plan first put it: the leaves are nearly full.
