@@ -7,6 +7,7 @@
 B0_DIR = build/occ_uhd_b0
 B0_UHD_LAYOUT = build/occ_uhd/closing
 B0_ECO_DIR = $(B0_DIR)/functional
+B0_ECO_SCRIPT ?= flow/functional_eco.tcl
 B0_CHANGE_DIR = $(B0_DIR)/change
 B0_SIGNOFF_CONFIG = signoff/occ_uhd_b0.toml
 B0_START_PARASITICS = $(SIGNOFF_OUT)/occ_uhd_b0_start
@@ -86,7 +87,7 @@ b0-start-parasitics: $(B0_START_PARASITICS)/parasitics.md5
 
 # ECO STAGE
 $(B0_ECO_DIR)/final.def: $(B0_START) $(B0_START_PARASITICS)/parasitics.md5 $(B0_CHANGE_DIR)/cells.tsv \
-    flow/functional_eco.tcl $(REVISION_SDC)
+    $(B0_ECO_SCRIPT) $(REVISION_SDC)
 	@mkdir -p $(@D)
 	@rm -f $@
 	@env BASE_DB=$(B0_UHD_LAYOUT)/final.odb BASE_SPEF_DIR=$(B0_START_PARASITICS)/parasitics ECO_DIR=$(B0_ECO_DIR) \
@@ -101,7 +102,7 @@ $(B0_ECO_DIR)/final.def: $(B0_START) $(B0_START_PARASITICS)/parasitics.md5 $(B0_
 	  KLAYOUT_TECH_FILE=$(call FLOW_VALUE,KLAYOUT_TECH_FILE) LEF_FILES="$(LAYOUT_LEFS)" \
 	  GDS_FILES="$(call FLOW_VALUE,GDS_FILES)" GDS_ALLOW_EMPTY='$(call FLOW_VALUE,GDS_ALLOW_EMPTY)' \
 	  PYTHON_EXE=$(or $(PYTHON_EXE),python3) \
-	  $(PNR_RUN) flow/functional_eco.tcl > $(B0_ECO_DIR)/eco.log 2>&1 || { tail -30 $(B0_ECO_DIR)/eco.log; rm -f $@; exit 1; }
+	  $(PNR_RUN) $(B0_ECO_SCRIPT) > $(B0_ECO_DIR)/eco.log 2>&1 || { tail -30 $(B0_ECO_DIR)/eco.log; rm -f $@; exit 1; }
 	@grep '^ECO' $(B0_ECO_DIR)/eco.log
 
 b0-eco: b0-change
