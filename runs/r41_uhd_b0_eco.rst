@@ -159,6 +159,9 @@ Bench counts in the workloads (bench runs, eco/occ_uhd_b0_bench.patch):
 UHD workload 64,621 occluded and 227,045 unreliable pixels, 1080p
 29,715 and 115,230.
 
+The kit's extra DRC rules on this GDS (signoff/occ_uhd_b0_drc.toml,
+``--only drc``): ``PASS  drc  3 of 3 items passed, 6464 s``, no marker.
+
 Checksums: final DEF d7c20406674267c3f52e27859150dd38, stamp-free GDS
 c159ccbc9c9b6e40d0caed3fa5593c97. The UHD level's closing DEF is still
 39506d03cf6f3d4a070fea1e8ceddc5b.
