@@ -22,6 +22,7 @@ module ahb_regs
   output logic        hresp,
   output logic        irq,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   // CORE SIDE
   input  logic        clk,
@@ -251,8 +252,23 @@ module ahb_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // A fabric reset clears the core's configuration flag, so that no frame pair starts until the
+  // transfer that follows the reset has brought the reset values (CTRL.EN 0). The copy of hresetn on clk
+  // is asserted at once and released through a synchronizer; test mode bypasses it as the core reset's.
+  logic fabric_rst_n;
+  logic cfg_valid_rst_n;
+
+  reset_sync u_fabric_reset_sync (
+    .clk(clk),
+    .rst_n(hresetn),
+    .test_mode(test_mode),
+    .rst_n_sync(fabric_rst_n)
+  );
+
+  assign cfg_valid_rst_n = rst_n && fabric_rst_n;
+
+  always_ff @(posedge clk or negedge cfg_valid_rst_n) begin
+    if (!cfg_valid_rst_n) begin
       cfg_valid <= 1'b0;
     end else if (config_take) begin
       cfg_valid <= 1'b1;

@@ -118,6 +118,7 @@ module occ_top
     .hresp       (hresp),
     .irq         (irq),
     .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .clk         (clk),
     .rst_n       (core_rst_n),
     .shadow      (shadow),

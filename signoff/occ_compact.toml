@@ -78,6 +78,12 @@ modes = ["func"]
 reason = "the core reset is asserted at once and released through the two-stage reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "the fabric reset reaches the core's configuration flag as a copy on clk, asserted at once and released through a two-stage reset synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.u_config_sender.req", "u_ahb_regs.u_config_receiver.ack", "u_ahb_regs.u_status_sender.req", "u_ahb_regs.u_status_receiver.ack", "u_ahb_regs.cfg_valid"]
 reason = "request and acknowledge levels of both handshakes, and the core's configuration flag"

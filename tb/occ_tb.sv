@@ -1448,6 +1448,30 @@ module occ_tb;
       fail("a frame pair started after hresetn, with CTRL.EN at its reset value");
     flush_streams();
 
+    // hresetn held across the end of a frame pair with CTRL.EN set: that frame
+    // pair finishes, and none starts while hresetn is low or after it rises
+    frame = new_frame("across a held fabric reset", 16, 8);
+    frame.fill_object(6, 0, -50, 14, 4, 2, 9, 5);
+    frame.set_config(20, 12, 3, 1000, 900);
+    program_config(frame);
+    queue_frame(frame);
+    reg_write(REG_CTRL, 32'h1);
+    while (expect_beat < frame.output_beats() / 2 && expected.size() > 0)
+      @(posedge clk);
+    fabric_reset_assert();
+    wait_output_drained(frame.name);
+    field_queue[0].push_back(frame.field_beat(0, 0));
+    field_queue[1].push_back(frame.field_beat(1, 0));
+    repeat (3000) @(posedge clk);
+    if (frame_running)
+      fail("a frame pair started while hresetn was low");
+    ops.delete();
+    fabric_reset_release(ops, 2);
+    repeat (3000) @(posedge clk);
+    if (frame_running)
+      fail("a frame pair started after a held hresetn, with CTRL.EN not written since");
+    flush_streams();
+
     // idle, with a write and a read in its first cycle
     fabric_reset_assert();
     ops.delete();
