@@ -30,8 +30,7 @@ SYNTH_EFFORT ?=
 
 $(BUILD_DIR)/synth.md5: $(SYNTH_PREREQUISITES) FORCE
 	@mkdir -p $(@D)
-	@md5sum $(SYNTH_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; md5sum $(SYNTH_INPUTS) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth.md5
 	@rm -rf $(SYNTH_STAGES)
