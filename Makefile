@@ -41,10 +41,11 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(BASE_SDC) tools/tools.mk tools/router_sett
                    flow/scan_swap.tcl flow/pdn.tcl flow/capture.tcl $(FLOORPLAN_EXTRA_INPUTS)
 PLACE_INPUTS = $(BUILD_DIR)/floorplan.md5 flow/scan_stitch.tcl flow/release.tcl flow/report_place.tcl
 
+# The checksums go to a temporary file of the writing shell's own, so that levels that share a stage may
+# stamp it at once.
 define STAMP
 	@mkdir -p $(@D)
-	@md5sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; md5sum $(1) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 define RUN_LOGGED

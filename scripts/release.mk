@@ -7,7 +7,7 @@
 # the longest of them took over half their time-out in a sequential sign-off (a rule-checker strip 17 of
 # 30 minutes).
 SIGNOFF_JOBS ?= 1
-SIGNOFF_LEVELS = base eco grade compact a1 uhd uhd-b0
+SIGNOFF_LEVELS = base uhd uhd-b0 compact a1 grade eco
 RELEASE_DIR = build/release
 RELEASE_STEPS = $(SIGNOFF_LEVELS:%=release-%)
 # The command of one level, which a stub can replace when the order of the steps is tried.
@@ -36,15 +36,10 @@ release-a1: release-compact
 release-uhd-b0: release-uhd
 
 # LEVELS THAT MAKE THE BASE
-# The ECO revision, the grade, the derivative and the UHD level each make base targets, whose stage
-# stamps are written again on every call through one temporary file each, so these four take turns. The
-# UHD level goes first and the derivative next, so that stepping B0 and the metal revision run beside
-# the other two, and at most three levels run at once.
-ifneq ($(SIGNOFF_JOBS),1)
-release-compact: | release-uhd
-release-grade: | release-compact
-release-eco: | release-grade
-endif
+# The ECO revision, the grade, the derivative and the UHD level each make base targets again, whose stage
+# stamps go through temporary files of their own (STAMP in the Makefile), so these may run side by side
+# once the base is built. The order of SIGNOFF_LEVELS puts the longest chain first: the UHD level and
+# stepping B0 take one job, and the derivative, the metal revision, the grade and the ECO revision the other.
 
 # SUMMARY
 # A level without a status did not finish, and fails.
