@@ -22,3 +22,9 @@ source $constraints_dir/occ_common.sdc
 # synchronizer are bounded to one core period and have no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# FABRIC RESET INTO THE CORE
+# hresetn reaches clk only at the reset synchronizer of the core's configuration flag, which it asserts at
+# once and which releases on clk. Its paths there are bounded to the port's bus budget and one core period;
+# the crossing rules above leave them without a hold check.
+set_max_delay [expr {$bus_delay + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]

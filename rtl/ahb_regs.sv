@@ -27,6 +27,7 @@ module ahb_regs
   // CORE SIDE
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_async,  // the core reset port, ahead of its synchronizer
   output cfg_t        shadow,
   output logic        cfg_valid,
   input  status_t     status,
@@ -253,19 +254,17 @@ module ahb_regs
   end
 
   // A fabric reset clears the core's configuration flag, so that no frame pair starts until the
-  // transfer that follows the reset has brought the reset values (CTRL.EN 0). The copy of hresetn on clk
-  // is asserted at once and released through a synchronizer; test mode bypasses it as the core reset's.
-  logic fabric_rst_n;
+  // transfer that follows the reset has brought the reset values (CTRL.EN 0). The flag's reset is
+  // asserted at once by either reset port and released through a synchronizer of its own on clk; test
+  // mode bypasses it, as the core reset's.
   logic cfg_valid_rst_n;
 
   reset_sync u_fabric_reset_sync (
     .clk(clk),
-    .rst_n(hresetn),
+    .rst_n(hresetn && rst_n_async),
     .test_mode(test_mode),
-    .rst_n_sync(fabric_rst_n)
+    .rst_n_sync(cfg_valid_rst_n)
   );
-
-  assign cfg_valid_rst_n = rst_n && fabric_rst_n;
 
   always_ff @(posedge clk or negedge cfg_valid_rst_n) begin
     if (!cfg_valid_rst_n) begin

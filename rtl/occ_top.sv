@@ -121,6 +121,7 @@ module occ_top
     .test_mode   (test_mode),
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .rst_n_async (rst_n),
     .shadow      (shadow),
     .cfg_valid   (cfg_valid),
     .status      (status),
