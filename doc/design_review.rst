@@ -179,8 +179,14 @@ second review of the fixed plan added five more cases (B13 to B17).
        ``rst_n``.
      - serious
      - The full configuration is sent again after either reset, and the core
-       starts no frame until it has one.
-     - Bench runs ``test=fabric_reset`` and ``test=core_reset``.
+       starts no frame until it has one. A fabric reset clears the core's
+       configuration flag through a copy of ``hresetn`` on ``clk`` (asserted
+       at once, released through a two-stage synchronizer), so after it no
+       frame pair starts until ``CTRL.EN`` is written again.
+     - Bench runs ``test=fabric_reset`` (with ``hresetn`` held low across a
+       frame pair's end) and ``test=core_reset``. No bench run drives an
+       ``hresetn`` pulse of one to three ``hclk`` cycles just before a frame
+       pair's end.
 
 Closure and ECO review
 ----------------------

@@ -83,6 +83,10 @@ registers with these latencies included. The SRAM clock pins are clocked
 ``rst_n`` may be asserted at any time. It is released inside the block
 through a two-stage synchronizer on ``clk``. ``hresetn`` must be released
 in step with ``hclk``, as AHB requires, and is timed as an ``hclk`` input.
+Inside the block ``hresetn`` also reaches ``clk``, at a two-stage reset
+synchronizer that keeps the core from starting a frame pair: after a fabric
+reset alone the frame pair in progress finishes and the next starts only
+once ``CTRL.EN`` is written with 1.
 
 Test
 ----

@@ -61,8 +61,9 @@ already set, ``fwd_ready`` and ``bwd_ready`` rise with the 336th rising edge
 of ``clk`` after ``rst_n`` rises (the 334th with ``test_mode`` set, which
 bypasses the reset synchronizer), because the configuration transfer ends
 within the 330-cycle clear. The UHD level clears 660 words a bank, so its
-ready outputs rise with the 666th edge (the 664th in test mode). ``rst_n`` acts asynchronously: in test mode even
-a pulse that no ``clk`` edge sees resets the core.
+ready outputs rise with the 666th edge (the 664th in test mode). ``rst_n``
+acts asynchronously: a pulse that no ``clk`` edge sees resets the core in
+either mode.
 
 Class rule by revision
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -118,9 +119,11 @@ offset   name          access  reset        fields
                                             a configuration transfer is due or running
 0x18     IRQ           RW1C    0            [0] DONE: a frame pair has ended
 0x1C     FRAMES        RO      0            [31:0] frame pairs ended since ``hresetn``
-0x20     CYCLES        RO      0            [23:0] cycles of the last frame pair
+0x20     CYCLES        RO      0            [23:0] cycles of the last frame pair; holds
+                                            0xFF_FFFF for 2^24 cycles or more
 0x24     DEGRADED      RO      0            [21:0] degraded pixels of the last frame pair
-0x28     DROPPED       RO      0            [21:0] hits dropped in the last frame pair
+0x28     DROPPED       RO      0            [21:0] hits dropped beyond the row budgets in the
+                                            last frame pair
 =======  ============  ======  ===========  ==============================================
 
 A write to FRAME_SIZE stores ``BW`` rounded down to a multiple of 4 and
@@ -141,15 +144,23 @@ offset   name          access  reset        fields
 There a write to FRAME_SIZE stores ``BW`` rounded down to a multiple of 4
 and limited to 8 to 480, and ``BH`` limited to 8 to 270. Its conflicts
 follow the four-lane rule of the specification (UHD derivative, Four-lane
-conflict rule). ``irq`` is ``IRQ.DONE and CTRL.IRQ_EN``, registered.
+conflict rule). ``irq`` is driven by a register and equals ``IRQ.DONE and
+CTRL.IRQ_EN`` in every ``hclk`` cycle.
 
 The core sends a status transfer when a frame pair starts and another when
-it ends. ``BUSY`` follows them, so it can lag the core by a few ``hclk``
-cycles. Only the transfer at the end updates CYCLES, DEGRADED and DROPPED,
-counts in FRAMES and sets ``IRQ.DONE``. ``CFG_PENDING`` reads 1 after
-``hresetn`` until the first configuration transfer has completed, and
-``BUSY`` reads 0 while the core holds no configuration, for example after a
-core reset alone.
+it ends. ``BUSY`` follows them. Only the transfer at the end updates CYCLES,
+DEGRADED and DROPPED, counts in FRAMES and sets ``IRQ.DONE``. Outside
+resets, a status transfer updates the registers within 3 ``clk`` and 4
+``hclk`` cycles of a frame pair's last beat, and within 8 ``clk`` and 12
+``hclk`` cycles of its start (a start in the cycle after an end waits for
+the end's handshake); a configuration transfer completes, and
+``CFG_PENDING`` reads 0, within 16 ``clk`` and 15 ``hclk`` cycles of the last
+write's data phase (8 and 8 when no transfer was running). At 115 and 50 MHz
+these are 6, 16 and 22 ``hclk`` cycles. ``CFG_PENDING`` reads 1 after ``hresetn`` until
+the first configuration transfer has completed, and ``BUSY`` reads 0 while
+the core holds no configuration, for example after a core reset alone.
+After ``hresetn`` alone ``BUSY`` reads 0 until the next frame pair starts,
+also while the frame pair that was running finishes.
 
 Stepping B0 of the UHD part (``occ_uhd_b0``) has the UHD level's map with two
 more read-only registers, the counts of the last frame pair:
@@ -180,17 +191,23 @@ case                                                   outcome
 Read of a register in the cycle after a write to it    The read returns the written value.
 (back-to-back transfers)
 Write to a configuration register during a frame pair  Stored at once; reaches the core by a new transfer; used from
-                                                       the next frame pair that starts.
+                                                       the first frame pair that starts after its transfer has
+                                                       completed (``CFG_PENDING`` reads 0); a frame pair never uses
+                                                       part of a transfer.
 Write during a configuration transfer                  Another transfer follows, so the core ends with the last value.
 ``CTRL.EN`` cleared during a frame pair                The frame pair finishes; no new one starts.
 Frame end and a write of 1 to ``IRQ.DONE`` in the      ``IRQ.DONE`` stays set: the new event wins.
 same cycle
 ``rst_n`` during a configuration transfer              The transfer completes after the core leaves reset, and the core
                                                        then asks for another.
-``hresetn`` during a configuration transfer            The core keeps its shadow; a new transfer brings the reset values.
+``hresetn`` during a configuration transfer            The core starts no frame pair until a new transfer has brought
+                                                       the reset values, and then none until ``CTRL.EN`` is written.
 ``rst_n`` during a status transfer                     The status of that frame pair may be lost; ``FRAMES`` counts only
                                                        what arrived.
-``hresetn`` during a status transfer                   The status is lost; later ones arrive normally.
+``hresetn`` during a status transfer                   The transfer in flight is lost. A frame pair that ends while
+                                                       ``hresetn`` is low is reported once the fabric side is out of
+                                                       reset and its handshake has recovered (about 20 ``hclk``
+                                                       cycles after the release).
 Two requesters of one field bank in one cycle          Served in the order writer, projector upconverter, checker
                                                        upconverter, opposite checker; the others wait.
 Lanes of one checker or projector cycle that need      A conflict: served in lane order, one extra cycle each, within the

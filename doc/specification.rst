@@ -137,7 +137,8 @@ beats.
 
 A frame pair's ``DEGRADED`` figure counts every degraded pixel once, whether
 one check, both, or a row mark degraded it. ``DROPPED`` counts the hits that
-both projectors dropped, including hits on a block already at 255.
+the projectors dropped beyond their row budgets. A hit on a block already at
+255 is not counted.
 
 Memories
 --------
@@ -332,7 +333,9 @@ after its release is served.
 A core reset alone:
 
 - ends the frame pair in progress. Pixels in flight are lost, and the output
-  stream starts again with the first beat of a new frame pair.
+  stream starts again with the first beat of a new frame pair. The block
+  takes the next beat of each field stream as the first of a new frame pair,
+  so the estimator restarts both fields with a new frame pair.
 - drops ``fwd_ready``, ``bwd_ready`` and ``occ_valid`` at once and keeps the
   ready outputs low until both hit maps are cleared (330 words a bank, 330
   cycles) and a configuration transfer has completed.
@@ -344,9 +347,15 @@ A core reset alone:
 A fabric reset alone:
 
 - returns the AHB registers to their reset values and clears the interrupt.
-- sends the reset values to the core in a new configuration transfer. A
-  frame pair in progress finishes with the configuration it started with,
-  and the next one uses the reset values (enable 0, so none starts).
+- clears the core's configuration flag through a copy of ``hresetn`` on
+  ``clk``, asserted at once and released through a two-stage synchronizer
+  (bypassed in test mode, as the core reset's). A frame pair in progress
+  finishes with the configuration it started with; no other starts while
+  ``hresetn`` is low.
+- sends the reset values to the core in a new configuration transfer, which
+  sets the flag again with ``CTRL.EN`` 0. So no frame pair starts after the
+  reset until ``CTRL.EN`` is written with 1, and that one uses the registers
+  as written after the reset.
 
 No stream transfers data while the core is in reset, and the AHB port
 answers only once ``hresetn`` is high.
@@ -360,7 +369,7 @@ acknowledge handshake with held data:
 
 1. On the fabric side a transfer is due after any write to a configuration
    register, after ``hresetn``, and while the core reports that it has no
-   configuration (after ``rst_n``).
+   configuration (after either reset).
 2. When it is due, the request is low and the synchronized acknowledge is
    low, the fabric side copies the registers into the held data and raises
    the request.
@@ -375,8 +384,9 @@ The acknowledge synchronizer on the fabric side resets to 1, so after
 Handshake levels rather than edges are used on both sides, so a reset of
 either side in mid-handshake neither loses nor repeats a copy.
 
-A frame pair uses the shadow as it was when it started. A write during a
-frame pair therefore applies from the next frame pair on.
+A frame pair uses the shadow as it was when it started. A write is used
+from the first frame pair that starts after its transfer has completed
+(``CFG_PENDING`` reads 0); a frame pair never uses part of a transfer.
 
 Status crosses the other way with the same handshake, when a frame pair
 starts and when it ends. It carries a busy flag, an end flag, and the frame
@@ -1993,8 +2003,11 @@ Write to OCCLUDED or UNRELIABLE                        Ignored; the registers ar
 ``rst_n`` during the end status transfer               The counts may be lost with the rest of the status; if the
                                                        transfer arrives, they arrive with it.
 ``hresetn`` during a frame pair                        Both read 0 at once; the frame pair's counts arrive at its end.
-``hresetn`` during the end status transfer             Both read 0 at once. The transfer may be lost; if it completes
-                                                       after the reset, the counts arrive with its other figures.
+``hresetn`` during the end status transfer             Both read 0 at once. The transfer in flight is lost; a frame
+                                                       pair that ends while ``hresetn`` is low is reported, counts
+                                                       included, once the fabric side is out of reset and its
+                                                       handshake has recovered (about 20 ``hclk`` cycles after the
+                                                       release).
 Next frame pair starting in the cycle after an end     The end record is held, so the ending frame pair's counts
                                                        arrive unchanged.
 ``occ_ready`` low while ``occ_valid`` is high          Nothing is counted until the beat is accepted.
