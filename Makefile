@@ -17,6 +17,7 @@ include scripts/uhd_formal.mk
 include scripts/release.mk
 -include scripts/uhd_b0_flow.mk
 include scripts/uhd_b0_function.mk
+include scripts/fabric_pulse.mk
 
 OPENROAD ?= openroad
 FLOW_VALUE = $(shell $(FLOW) print-$(1) | sed 's/^[A-Z_]*: //')
@@ -936,7 +937,7 @@ gds-checksum-selftest:
 # Each step stops the run on failure, so reaching the last line means that all passed. The grade's
 # macro places are compared with the base's placed layout, which is the only one built here.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS = model-test function grade-function formal-handshake place equiv-layout equiv-selftest early check-floorplan check-floorplan-selftest \
+CI_STEPS = model-test function fabric-pulse grade-function formal-handshake place equiv-layout equiv-selftest early check-floorplan check-floorplan-selftest \
   grade-place grade-equiv-layout grade-check-floorplan grade-check-floorplan-macro-selftest \
   compact-place compact-equiv-layout compact-check-floorplan check-floorplan-level-selftest compact-check-floorplan-pin-selftest \
   compact-spare-census-placed a1-function a1-bench-released \

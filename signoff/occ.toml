@@ -63,8 +63,16 @@ reason = "the core reset is asserted at once and released through the two-stage 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
+to = ["u_ahb_regs.u_fabric_reset_sync.u_sync.first_stage", "u_ahb_regs.u_fabric_reset_sync.u_sync.q"]
 modes = ["func"]
-reason = "the fabric reset reaches the core's configuration flag as a copy on clk, asserted at once and released through a two-stage reset synchronizer"
+reason = "the fabric reset reaches the core's configuration flag through a reset synchronizer of its own on clk, which it asserts at once and which releases on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_regs.cfg_valid", "u_ahb_regs.u_fabric_reset_sync.u_sync.first_stage", "u_ahb_regs.u_fabric_reset_sync.u_sync.q"]
+modes = ["capture"]
+reason = "in test mode the bypass takes the tester's hresetn straight to the configuration flag, as it takes rst_n to the core registers, and the tester holds both resets steady through capture"
 
 [[crossing]]
 scheme = "synchroniser"
