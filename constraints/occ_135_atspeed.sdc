@@ -10,6 +10,9 @@ set_case_analysis 0 [get_ports scan_en]
 # registers' reset pins straight, past the synchronizer, and a reset that moved between the two pulses
 # would clear what the launch pulse set; its paths are covered by the stuck-at patterns at 40 ns.
 set_case_analysis 1 [get_ports rst_n]
+# hresetn is held high the same way: with test_mode high it reaches the core's configuration flag past
+# its synchronizer, and the stuck-at patterns at 40 ns cover that path.
+set_case_analysis 1 [get_ports hresetn]
 
 # PERIODS AND BUDGETS
 # The function mode's clocks and port budgets: the chip's at-speed patterns drive and strobe the

@@ -15,6 +15,10 @@ export SDC_FILE = $(CONSTRAINTS_DIR)/occ_135_func.sdc
 # the sign-off parasitics keep a margin.
 export SETUP_SLACK_MARGIN = 0.15
 export SLEW_MARGIN = 10
+# Extraction read 0.811 ns against the 0.8 ns limit at a buffer and a read register's scan input where
+# the estimate after detailed placement was within the margin (run 42), so the global routes get the
+# wider margin of the derivative and the UHD level.
+export GRT_SLEW_MARGIN = 25
 
 # POWER RECOVERY
 # None. The grade built without it drew 54.35 mW against 54.40 mW with it (run 23), under its 0.3 mW

@@ -205,12 +205,17 @@ proc slew_misses {{net ""}} {
 }
 
 # Drivers are resized first, to the smallest size that keeps the margin. Clock buffers may only be resized.
+# Where ECO_KEEP_REGISTER_SIZES is 1, registers keep their size and their nets are buffered instead,
+# because a wider flip-flop among the packed read registers at a macro's pins finds no free site with its
+# neighbours locked.
+set keep_register_sizes [expr {[info exists ::env(ECO_KEEP_REGISTER_SIZES)] && $::env(ECO_KEEP_REGISTER_SIZES) eq "1"}]
 set resized 0
 dict for {net slew} [slew_misses] {
   set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
   if {[llength $driver] != 1} continue
   set inst [get_cells -of_objects $driver]
   set cell [get_lib_cells -of_objects $inst]
+  if {$keep_register_sizes && [regexp {^sg13g2_(s?df|dl)} [get_property $cell name]]} continue
   set area [get_property $cell area]
   set original [get_property $cell name]
   set sizes {}
