@@ -350,7 +350,7 @@ proc clear_decap {} {
     set name [$inst getName]
     if {[dict exists $::base_cells $name] && [lindex [dict get $::base_cells $name] 0] eq [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] eq "LOCKED" || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    if {[dict exists $::settled $name] && [dict get $::settled $name] eq [$inst getLocation]} continue
+    if {[dict exists $::settled $name] && [dict get $::settled $name] eq [settled_as $inst]} continue
     lassign [centre $inst] x y
     set box [$inst getBBox]
     dict set need [expr {$x / $bin}],[expr {$y / $bin}] \
@@ -381,13 +381,19 @@ proc clear_decap {} {
   return $cleared
 }
 
+# A cell counts as settled where it stands with the master it was placed with, so that one resized
+# since then gets room too.
+proc settled_as {inst} {
+  list [$inst getLocation] [[$inst getMaster] getName]
+}
+
 set settled {}
 proc legalize {step} {
   set cleared [clear_decap]
   lock_base_cells
   detailed_placement
   release_base_cells
-  foreach inst [new_cells] { dict set ::settled [$inst getName] [$inst getLocation] }
+  foreach inst [new_cells] { dict set ::settled [$inst getName] [settled_as $inst] }
   puts "ECO placement $step: $cleared decap cells gave way"
 }
 legalize cells
