@@ -295,7 +295,7 @@ $(ECO_DIR)/final.def: $(BUILD_DIR)/final.def flow/eco.tcl $(ECO_SDC) $(BASE_SDC)
 	@env BASE_DB=$(BUILD_DIR)/final.odb BASE_SPEF_DIR=$(ECO_SPEF_DIR) ECO_DIR=$(ECO_DIR) \
 	  CORNER_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) {$(call handoff_libs,$(corner))})" \
 	  ECO_MODE_SDC="$(foreach mode,$(ECO_MODES),$(mode) constraints/occ_eco_$(mode).sdc)" \
-	  SLEW_MARGIN=3 HOLD_MARGIN=0.02 SETUP_MARGIN=0.1 ECO_KEEP_REGISTER_SIZES=1 \
+	  SLEW_MARGIN=3 HOLD_MARGIN=0.02 SETUP_MARGIN=0.1 ECO_KEEP_REGISTER_SIZES=1 ECO_DECAP_WIDENING=1 \
 	  TECH_LEF=$(call FLOW_VALUE,TECH_LEF) SET_RC_TCL=$(call FLOW_VALUE,PLATFORM_DIR)/setRC.tcl \
 	  RCX_RULES=$(call FLOW_VALUE,RCX_RULES) FILL_CELLS="$(call FLOW_VALUE,FILL_CELLS)" ANTENNA_CELL=sg13g2_antennanp \
 	  PLATFORM_DIR=$(call FLOW_VALUE,PLATFORM_DIR) UTILS_DIR=$(call FLOW_VALUE,UTILS_DIR) \

@@ -320,23 +320,35 @@ foreach inst [$block getInsts] {
   if {[dict exists $base_cells $name] && [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName]} continue
   lappend placed_anew $inst
 }
+# Where ECO_DECAP_WIDENING is 1, each cell's window then widens by its width and its rows by one above
+# and below, step by step, until the decap cleared for it adds up to twice its area, because many
+# resizes side by side left no free strip within one width and the legalizer moved them hundreds of um.
+set widening [expr {[info exists ::env(ECO_DECAP_WIDENING)] && $::env(ECO_DECAP_WIDENING) eq "1"}]
 set cleared 0
 foreach inst $placed_anew {
   set box [$inst getBBox]
-  set reach [$box dx]
-  foreach y [dict keys $decap_at] {
-    if {$y < [$box yMin] - [$box dy] || $y > [$box yMax]} continue
-    set kept {}
-    foreach entry [dict get $decap_at $y] {
-      lassign $entry left right decap
-      if {$right > [$box xMin] - $reach && $left < [$box xMax] + $reach} {
-        odb::dbInst_destroy $decap
-        incr cleared
-      } else {
-        lappend kept $entry
+  set need [expr {2.0 * [$box dx] * [$box dy]}]
+  set freed 0.0
+  set steps [expr {$widening ? 8 : 1}]
+  for {set step 1} {$step <= $steps && ($step == 1 || $freed < $need)} {incr step} {
+    set reach [expr {$step * [$box dx]}]
+    set rows [expr {($step - 1) * [$box dy]}]
+    foreach y [dict keys $decap_at] {
+      if {$y < [$box yMin] - [$box dy] - $rows || $y > [$box yMax] + $rows} continue
+      set kept {}
+      foreach entry [dict get $decap_at $y] {
+        lassign $entry left right decap
+        if {$right > [$box xMin] - $reach && $left < [$box xMax] + $reach} {
+          set decap_box [$decap getBBox]
+          set freed [expr {$freed + [$decap_box dx] * [$decap_box dy]}]
+          odb::dbInst_destroy $decap
+          incr cleared
+        } else {
+          lappend kept $entry
+        }
       }
+      dict set decap_at $y $kept
     }
-    dict set decap_at $y $kept
   }
 }
 puts "ECO decap: $cleared decap cells give way to new and resized cells"
