@@ -320,19 +320,24 @@ foreach inst [$block getInsts] {
   if {[dict exists $base_cells $name] && [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName]} continue
   lappend placed_anew $inst
 }
-# Where ECO_DECAP_WIDENING is 1, each cell's window then widens by its width and its rows by one above
-# and below, step by step, until the decap cleared for it adds up to twice its area, because many
-# resizes side by side left no free strip within one width and the legalizer moved them hundreds of um.
+# Where ECO_DECAP_WIDENING is 1, each cell's window then widens by its width a step, and its rows by one
+# above and below every other step, until the decap cleared for it covers what it adds (its area, or its growth
+# when resized), because many resizes side by side left no free strip within one width and the
+# legalizer moved them hundreds of um.
 set widening [expr {[info exists ::env(ECO_DECAP_WIDENING)] && $::env(ECO_DECAP_WIDENING) eq "1"}]
 set cleared 0
 foreach inst $placed_anew {
   set box [$inst getBBox]
-  set need [expr {2.0 * [$box dx] * [$box dy]}]
+  set need [expr {double([$box dx]) * [$box dy]}]
+  if {[dict exists $base_cells [$inst getName]]} {
+    set before [[ord::get_db] findMaster [lindex [dict get $base_cells [$inst getName]] 0]]
+    set need [expr {$need - double([$before getWidth]) * [$before getHeight]}]
+  }
   set freed 0.0
   set steps [expr {$widening ? 8 : 1}]
   for {set step 1} {$step <= $steps && ($step == 1 || $freed < $need)} {incr step} {
     set reach [expr {$step * [$box dx]}]
-    set rows [expr {($step - 1) * [$box dy]}]
+    set rows [expr {($step - 1) / 2 * [$box dy]}]
     foreach y [dict keys $decap_at] {
       if {$y < [$box yMin] - [$box dy] - $rows || $y > [$box yMax] + $rows} continue
       set kept {}
