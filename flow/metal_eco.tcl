@@ -62,37 +62,16 @@ proc nearest_cluster {point} {
   return $best
 }
 
-proc cluster_place {cluster} {
-  set box [[find_instance spare_${cluster}_tiehi] getBBox]
-  return [list [$box xMin] [$box yMin]]
-}
-
-proc free_spares {cluster kind} {
-  set free {}
-  foreach instance [$::block getInsts] {
-    set name [$instance getName]
-    if {[string match "spare_${cluster}_${kind}_*" $name] && [lsearch $::used $name] < 0} { lappend free $name }
-  }
-  return [lsort $free]
-}
-
-# A cluster whose cells of a kind are taken passes the request on to the nearest cluster that still has
-# one, so that two lanes may share the cluster nearest to both.
 proc spare {cluster kind} {
-  set free [free_spares $cluster $kind]
-  if {![llength $free]} {
-    set place [cluster_place $cluster]
-    set others {}
-    foreach instance [$::block getInsts] {
-      if {![regexp {^spare_([0-9]+)_tiehi$} [$instance getName] -> other]} continue
-      if {$other eq $cluster || ![llength [free_spares $other $kind]]} continue
-      lappend others [list [distance $place [cluster_place $other]] $other]
-    }
-    if {![llength $others]} { error "metal eco: no free $kind in any cluster" }
-    set other [lindex [lsort -real -index 0 $others] 0 1]
-    puts "ECO spare: no free $kind in cluster $cluster, taken from cluster $other"
-    set free [free_spares $other $kind]
+  set found {}
+  foreach instance [$::block getInsts] {
+    if {[string match "spare_${cluster}_${kind}_*" [$instance getName]]} { lappend found [$instance getName] }
   }
+  set free {}
+  foreach name [lsort $found] {
+    if {[lsearch $::used $name] < 0} { lappend free $name }
+  }
+  if {![llength $free]} { error "metal eco: no free $kind in cluster $cluster" }
   set name [lindex $free 0]
   lappend ::used $name
   [find_instance $name] setDoNotTouch 0
