@@ -684,9 +684,13 @@ foreach inst [new_cells] {
   incr upsized
 }
 puts "ECO long nets: $upsized new drivers took the next size"
-# The repairs run with the base's cells locked, since they may otherwise shift neighbours to make room.
+# The repairs run with the base's cells locked, since they may otherwise shift neighbours to make room,
+# and with the new registers locked too, since the repair otherwise moved a register towards a far load
+# and off its clock leaf (a counter by 1,100 um).
 lock_base_cells
+foreach name [dict keys $new_flops] { [find_inst $name] setPlacementStatus LOCKED }
 repair_design -slew_margin $::env(SLEW_MARGIN)
+foreach name [dict keys $new_flops] { [find_inst $name] setPlacementStatus PLACED }
 release_base_cells
 puts "ECO transition: [name_new_cells b0_repair_] buffers added"
 dict for {mode ports} $held {
