@@ -793,10 +793,17 @@ A1_SPARES = spare_24_inv_1_0 spare_24_inv_1_1 spare_24_nand2_1_2 spare_24_nor2_1
 .PHONY: metal-eco
 metal-eco: $(A1_ECO_DIR)/final.def
 
+# The taps are automatic net names of the derivative's netlist, so random simulation of the class
+# registers' input cones (scripts/find_taps.py) confirms each before the change is made.
+A1_EXPECTED_TAPS = $(shell sed -n 's/^  \([0-9]\) {class {.*} fwd_failed \([^ ]*\) bwd_ok \([^ }]*\)}$$/--expect \1 fwd_failed \2 --expect \1 bwd_ok \3/p' flow/metal_eco.tcl)
+
 $(A1_ECO_DIR)/final.def: $(COMPACT_CLOSING_DIR)/final.def flow/metal_eco.tcl flow/metal_splice.py flow/metal_eco_route.tcl \
-    flow/metal_eco_finish.tcl
+    flow/metal_eco_finish.tcl scripts/find_taps.py
 	@mkdir -p $(@D)
 	@rm -f $@
+	python3 scripts/find_taps.py --netlist $(COMPACT_CLOSING_DIR)/final.v --liberty $(call handoff_libs,slow_1p08V_125C) \
+	  --lane 0 --lane 1 $(A1_EXPECTED_TAPS) > $(A1_ECO_DIR)/taps.log || { cat $(A1_ECO_DIR)/taps.log; exit 1; }
+	@cat $(A1_ECO_DIR)/taps.log
 	@env BASE_DB=$(COMPACT_CLOSING_DIR)/final.odb ECO_DIR=$(A1_ECO_DIR) $(PNR_RUN) flow/metal_eco.tcl > $(A1_ECO_DIR)/eco.log 2>&1 || { tail -30 $(A1_ECO_DIR)/eco.log; exit 1; }
 	python3 flow/metal_splice.py prepare --edited $(A1_ECO_DIR)/edited.def --plan $(A1_ECO_DIR)/plan.json \
 	  --lef $(call FLOW_VALUE,TECH_LEF) --routing $(A1_ECO_DIR)/routing.def --state $(A1_ECO_DIR)/splice.json \
@@ -850,8 +857,8 @@ a1-eco-report: $(A1_ECO_DIR)/final.def
 # Each driver of a tapped or reused net: its room for added wire from its own slow-corner table, less the
 # net's extraction in the derivative, at 1.5 times the router's estimate, against the wire the change
 # added (scripts/tap_bounds.py). Lane 1's old class bits are driven by their spares after the change.
-A1_TAPS = _02685_ sg13g2_o21ai_1 Y _02588_ sg13g2_nor2_1 Y _02830_ sg13g2_o21ai_1 Y _02810_ sg13g2_nor2_1 Y \
-  _02752_ sg13g2_nand3_1 Y _02754_ sg13g2_nand2_2 Y _02836_ sg13g2_a21o_1 X _02838_ sg13g2_mux2_1 X
+A1_TAPS = _02499_ sg13g2_o21ai_1 Y _02366_ sg13g2_nor2_1 Y _02651_ sg13g2_o21ai_1 Y _02630_ sg13g2_nor2_1 Y \
+  _02571_ sg13g2_a21o_1 X _02573_ sg13g2_nand2_1 Y _02658_ sg13g2_nand3_1 Y _02660_ sg13g2_nand2_1 Y
 
 A1_TAP_FACTOR ?= 1.5
 

@@ -39,18 +39,19 @@ proc pin_centre {iterm} {
 # Random simulation of the class registers' input cones named them, and the equivalence check of the
 # changed layout against the patched RTL's netlist proves them (specification, Metal revision).
 set lanes {
-  0 {class {u_classifier.pix_data[0]$_DFF_P_ u_classifier.pix_data[1]$_DFF_P_} fwd_failed _02685_ bwd_ok _02588_}
-  1 {class {u_classifier.pix_data[8]$_DFF_P_ u_classifier.pix_data[9]$_DFF_P_} fwd_failed _02830_ bwd_ok _02810_}
+  0 {class {u_classifier.pix_data[0]$_DFF_P_ u_classifier.pix_data[1]$_DFF_P_} fwd_failed _02499_ bwd_ok _02366_}
+  1 {class {u_classifier.pix_data[8]$_DFF_P_ u_classifier.pix_data[9]$_DFF_P_} fwd_failed _02651_ bwd_ok _02630_}
 }
 
 # SPARE CLUSTERS
 # A cluster is named by its tie-high cell, spare_N_tiehi, and its cells are spare_N_*.
-proc nearest_cluster {point} {
+proc nearest_cluster {point {kinds {}} {excluded {}}} {
   lassign $point x y
   set best ""
   set best_distance ""
   foreach instance [$::block getInsts] {
     if {![regexp {^spare_([0-9]+)_tiehi$} [$instance getName] -> cluster]} { continue }
+    if {[lsearch $excluded $cluster] >= 0 || ![has_free $cluster $kinds]} { continue }
     set box [$instance getBBox]
     set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -62,15 +63,24 @@ proc nearest_cluster {point} {
   return $best
 }
 
-proc spare {cluster kind} {
-  set found {}
-  foreach instance [$::block getInsts] {
-    if {[string match "spare_${cluster}_${kind}_*" [$instance getName]]} { lappend found [$instance getName] }
-  }
+proc free_spares {cluster kind} {
   set free {}
-  foreach name [lsort $found] {
-    if {[lsearch $::used $name] < 0} { lappend free $name }
+  foreach instance [$::block getInsts] {
+    set name [$instance getName]
+    if {[string match "spare_${cluster}_${kind}_*" $name] && [lsearch $::used $name] < 0} { lappend free $name }
   }
+  return [lsort $free]
+}
+
+proc has_free {cluster kinds} {
+  foreach kind $kinds {
+    if {![llength [free_spares $cluster $kind]]} { return 0 }
+  }
+  return 1
+}
+
+proc spare {cluster kind} {
+  set free [free_spares $cluster $kind]
   if {![llength $free]} { error "metal eco: no free $kind in cluster $cluster" }
   set name [lindex $free 0]
   lappend ::used $name
@@ -154,8 +164,14 @@ dict for {lane taps} $lanes {
   set fwd_failed [find_net [dict get $taps fwd_failed]]
   set bwd_ok [find_net [dict get $taps bwd_ok]]
   set class_pins [lmap register $registers { find_pin $register D }]
-  set logic_cluster [nearest_cluster [pin_centre [lindex $class_pins 0]]]
   set check_cluster [nearest_cluster [pin_centre [$fwd_failed getFirstOutput]]]
+  set logic_cluster [nearest_cluster [pin_centre [lindex $class_pins 0]] {inv_1 a21o_1 mux2_1}]
+
+  # A cluster that an earlier lane left without a NOR keeps the NAND side of the checks, and the class
+  # logic moves to the nearest other cluster with its spares free.
+  if {$logic_cluster eq $check_cluster && ![has_free $logic_cluster {inv_1 nor2_1 a21o_1 mux2_1}]} {
+    set logic_cluster [nearest_cluster [pin_centre [lindex $class_pins 0]] {inv_1 a21o_1 mux2_1} $check_cluster]
+  }
   puts "ECO lane $lane: class logic in cluster $logic_cluster, checks near cluster $check_cluster"
 
   # BOTH CHECKS FAILED
