@@ -184,9 +184,13 @@ second review of the fixed plan added five more cases (B13 to B17).
        at once, released through a two-stage synchronizer), so after it no
        frame pair starts until ``CTRL.EN`` is written again.
      - Bench runs ``test=fabric_reset`` (with ``hresetn`` held low across a
-       frame pair's end) and ``test=core_reset``. No bench run drives an
-       ``hresetn`` pulse of one to three ``hclk`` cycles just before a frame
-       pair's end.
+       frame pair's end) and ``test=core_reset``, and ``make fabric-pulse``
+       (in CI), which drives ``hresetn`` pulses of 1 to 3 ``hclk`` cycles
+       falling in each of the 26 cycles after a write of ``CTRL.EN``, of 40
+       cycles in every fourth and of 25,000 ``clk`` cycles, against the AHB
+       registers alone, and checks the core's configuration after each (91
+       trials). No run of the whole bench drives such a short
+       pulse just before a frame pair's end.
 
 Closure and ECO review
 ----------------------
