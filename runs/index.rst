@@ -51,6 +51,7 @@ run  date        commit    stage reached  WNS (ns)   TNS (ns)  hold (ns)  overfl
 39   2026-12-22  561dae0   UHD sign-off   +0.879     0.000     +0.070     0         0    1,105,957
 40   2026-12-22  db8f83e   release 1.6    as 09-39   0.000     as 09-39   0         0    as 09-39
 41   2026-12-23  8ebfcec   B0 ECO, sign.  +0.726     0.000     +0.053     0         0    1,126,822
+42   2026-12-23  0901ae4   rebuild, all   +0.476     0.000     +0.035     0         0    see r42
 ===  ==========  ========  =============  =========  ========  =========  ========  ===  ==========
 
 From run 04 on, WNS, TNS and hold are the sign-off command's, with
@@ -79,7 +80,7 @@ r25_estimate_gap.rst, r26_compact_power_split.rst, r27_metal_revision.rst,
 r28_release.rst, r29_uhd_first_netlist.rst, r30_uhd_first_pass.rst,
 r31_uhd_whole_runs.rst, r33_uhd_floorplan_buffers.rst, r34_uhd_closure.rst,
 r37_release.rst, r38_uhd_power.rst, r39_uhd_power_closure.rst, r40_release.rst,
-r41_uhd_b0_eco.rst.
+r41_uhd_b0_eco.rst, r42_fabric_reset_rebuild.rst.
 
 Run 38 is the UHD level's power breakdown on release 1.5's layout and the
 first attempt at its 78.0 mW goal, judged by the power check alone: 70.95
@@ -142,3 +143,12 @@ on the closing ECO's layout, passed with every own check. For
 ``occ_uhd``, runs/signoff.csv holds the rows that runs 36 and 37 were
 checked against: run 35's figures with the slack of run 36's layout. Run
 37 rebuilt and signed off all six levels for release 1.5.
+
+Run 42 rebuilt all seven levels with the mended fabric reset from an empty
+build folder and signed each off whole with ``--record`` and its own
+checks, at commit 0901ae4 (the metal revision at 3ccc5d3, after its taps
+were found again). Its row gives the worst setup (the grade's) and hold
+(the ECO revision's) over the seven levels, and runs/signoff.csv holds
+every level's figures from it since then. Its record,
+r42_fabric_reset_rebuild.rst, lists the failures of a first rebuild and
+their fixes, and what stays open: the UHD part's model check at 5.5 ps.
