@@ -51,34 +51,35 @@ for VDD straps at y = 37.5 + 150 k um and VSS straps at y = 112.5 + 150 k um
 3% per rail is all the block's, measured from those crossings. The drop in
 the chip's own grid above them belongs to the chip's budget.
 
-At the typical corner the workload draws about 59 mW, of which 16 mW in the
-SRAMs and 12 mW in the clock trees (run 09). The 135 MHz grade draws
-54.4 mW, of which 14.9 mW in the SRAMs and 13.5 mW in the clock trees
-(run 23); release 1.1's grade drew 71.7 mW (run 13).
+At the typical corner the workload draws 59.0 mW, of which 16.0 mW in the
+SRAMs and 12.2 mW in the clock trees (run 42). The 135 MHz grade draws
+55.1 mW, of which 14.9 mW in the SRAMs and 14.2 mW in the clock trees
+(run 42).
 
 Clocks and resets
 -----------------
 
 ``clk`` (8.695 ns, 7.407 ns in the 135 MHz grade) and ``hclk`` (20 ns) are
 asynchronous. The block's own trees give these mean latencies from the pins
-to the registers (the sign-off command's figures of runs 09 and 23), the
-same in the base and the ECO revision, since the ECO touched no clock cell:
+to the registers (the clock tree report on the sign-off parasitics, run
+42), the same in the base and the ECO revision, since the ECO touched no
+clock cell:
 
 =================  ========  ========  ========
 clock              slow      typical   fast
 =================  ========  ========  ========
-``clk``, base      1.86 ns   1.16 ns   0.76 ns
-``hclk``, base     0.63 ns   0.39 ns   0.26 ns
-``clk``, grade     1.97 ns   1.23 ns   0.82 ns
-``hclk``, grade    0.73 ns   0.46 ns   0.32 ns
+``clk``, base      1.85 ns   1.17 ns   0.79 ns
+``hclk``, base     0.69 ns   0.43 ns   0.29 ns
+``clk``, grade     2.12 ns   1.34 ns   0.91 ns
+``hclk``, grade    0.76 ns   0.48 ns   0.33 ns
 =================  ========  ========  ========
 
 The port budgets of the stream and AHB interfaces count from the mean
 clock arrival at the registers, so the chip's clock tree must balance the
 block's ``clk`` pin against the interpolator's and the estimator's
 registers with these latencies included. The SRAM clock pins are clocked
-0.88 ns (slow) and 0.34 ns (fast) ahead of the registers inside the block
-(0.84 and 0.35 ns in the grade), which the chip does not see.
+0.75 ns (slow) and 0.31 ns (fast) ahead of the registers inside the block
+(0.87 and 0.38 ns in the grade), which the chip does not see.
 
 ``rst_n`` may be asserted at any time. It is released inside the block
 through a two-stage synchronizer on ``clk``. ``hresetn`` must be released
@@ -94,17 +95,17 @@ Test
 Scan shift and capture run both clocks at 40 ns, with ``scan_en`` and
 ``test_mode`` from the tester. Chains 0 to 6 shift on ``clk`` and chain 7
 on ``hclk``. In function mode ``scan_en`` and ``test_mode`` must be tied to
-0. Chains 0 to 5 hold 848 flip-flops each, chain 6 holds 849 and chain 7
-holds 325.
+0. Chains 0, 1, 3 and 5 hold 848 flip-flops each, chains 2, 4 and 6 hold
+849 and chain 7 holds 325.
 
 The 135 MHz grade is screened at speed as well. Its ``atspeed`` mode
 (``occ_top_atspeed.sdc``) times every register path at the function
 mode's periods and port budgets with ``test_mode`` high and ``scan_en``
 low: the chains are loaded in shift mode, then the tester gives one launch
 and one capture pulse on ``clk`` at 7.407 ns and on ``hclk`` at 20 ns. The
-tester must hold ``rst_n`` high from the last shift cycle through the
-capture pulse, since with ``test_mode`` high it reaches the core
-registers directly.
+tester must hold ``rst_n`` and ``hresetn`` high from the last shift
+cycle through the capture pulse, since with ``test_mode`` high they reach
+the core registers and the core's configuration flag directly.
 
 Since release 1.2 the grade has 21 more clock gates (specification, Power
 at 135 MHz). Their test enable is ``scan_en``, as for the three gates
@@ -147,10 +148,11 @@ UHD level    the 3840 x 2160 part                 as the ECO revision, four lane
                                                   5,760,000 um2
 ===========  ===================================  ======================================
 
-The ECO revision is the base with 10 buffers added and 6 drivers resized
+The ECO revision is the base with 32 buffers added and 281 drivers resized
 for transition, and no hold cell, since the base already held hold at
-0.06 ns (``make eco-report``, run 10). Its cells and wires differ from the
-base only around those 16 cells. Both were timed and signed off with the
+0.06 ns (``make eco-report``, run 42). Its cells and wires differ from the
+base only around those 313 cells and the 181 cells (0.371%) that
+legalization moved to make room for them. Both were timed and signed off with the
 kit's standard-cell Liberty, revision 0.1.4, and the kit's SRAM Liberty,
 which the chip's timing must read too: the flow platform's older copy
 (0.1.3) reads fast-corner hold about 0.1 ns better.
@@ -185,15 +187,19 @@ The chip's TopMetal2 straps are as for the other revisions (at most
 150 um apart for each net), and the static drop was measured with feed
 points at their crossings with the block's straps, VDD at y = 37.5 + 150
 k um and VSS at y = 112.5 + 150 k um (signoff/occ_compact_sources.toml):
-0.045% on VDD. At the typical corner the workload draws 59.6 mW, of which
-16.0 mW in the SRAMs and 12.1 mW in the clock trees (run 22).
+0.040% (0.48 mV) on VDD. At the typical corner the workload draws
+59.2 mW, of which 16.0 mW in the SRAMs and 12.1 mW in the clock trees
+(run 42).
 
-The mean clock latencies are 1.81, 1.14 and 0.76 ns for ``clk`` and 0.63,
-0.39 and 0.26 ns for ``hclk`` at the slow, typical and fast corners, and
-the SRAM pins are clocked 0.83 ns (slow) and 0.34 ns (fast) ahead of the
-registers. The chains are those of the other revisions with the 56 spare
-flip-flops added by location: chains 0 to 5 hold 856 flip-flops, chain 6
-holds 857 and chain 7 holds 325. ``make compact-handoff`` writes the views
+The mean clock latencies are 1.80, 1.13 and 0.75 ns for ``clk`` and 0.64,
+0.40 and 0.27 ns for ``hclk`` at the slow, typical and fast corners, and
+the SRAM pins are clocked 0.70 ns (slow) and 0.28 ns (fast) ahead of the
+registers (run 42). The fast lead is under the 0.31 ns that the plan aims
+at for the SRAM input hold, which the sign-off's hold check meets with
++0.078 ns at the fast corner. The chains are those of the other
+revisions with the 56 spare flip-flops added by location: chains 0, 1, 3
+and 5 hold 856 flip-flops, chains 2, 4 and 6 hold 857 and chain 7 holds
+325. ``make compact-handoff`` writes the views
 of section Hand-off views from the closed layout into
 ``build/occ_compact/closing/handoff``.
 
@@ -221,12 +227,11 @@ The revision changes Metal1 to Metal3 and Via1 to Via2 of the derivative
 and nothing else: its outline, pins, keep-out, straps, cells, fill and
 clock tree are the derivative's, so it drops into the derivative's place
 with the same power feed. Its timing views differ from the derivative's
-only inside the block (the class registers' inputs, 0.36 ns less setup
-slack at worst); the ports' timing, the clock latencies and the SRAM
-lead are the derivative's, and the
-model check gives 2.2, 1.5 and 1.2 ps at the slow, typical and fast
-corners (run 27). Power at the typical corner is 59.6 mW, as the
-derivative's. ``make a1-handoff`` writes its views into
+only inside the block (the class registers' inputs, 0.79 ns less setup
+slack at worst, +1.804 ns); the ports' timing, the clock latencies and
+the SRAM lead are the derivative's, and the model check gives 2.4, 2.0
+and 1.4 ps at the slow, typical and fast corners (run 42). Power at the
+typical corner is 59.2 mW, as the derivative's. ``make a1-handoff`` writes its views into
 ``build/occ_compact_a1/metal/handoff``; its spares used are listed by the
 spare census (``make a1-spare-census``), so a later change knows which are
 left: 54 clusters untouched, cluster 24 with its delay cell and flip-flop
@@ -239,9 +244,8 @@ UHD level
 The sixth level, ``occ_uhd``, is the classifier of the converter's 3840 x
 2160 part. It has the metal revision's function and class rule at four
 pixels a cycle, the same ports, clocks, modes and pin order, and its own
-outline, macros and grid. Its figures below are those of run 39, the
-power recovery after release 1.5, whose layout release 1.6 (run 40)
-rebuilt. Positions are for the
+outline, macros and grid. Its figures below are those of run 42.
+Positions are for the
 block placed in R0, with the origin at the die's lower left corner.
 
 ==================  =============================================================
@@ -273,50 +277,53 @@ centres lie at x = 38.72 + 48.24 k um and VDD centres 8 um east of them
 (k = 0 to 57). Metal5 straps over the
 SRAMs and Metal1 rails under the rows carry the supply down. The chip joins
 them from TopMetal2 as for the base (section Power). The block's static
-drop is 0.063% (0.76 mV) with feed points at those crossings, for VDD
+drop is 0.058% (0.69 mV) with feed points at those crossings, for VDD
 straps at y = 37.5 + 150 k um and VSS straps at y = 112.5 + 150 k um
 (signoff/occ_uhd_sources.toml, made by ``make uhd-power-sources``).
 
 At the typical corner the UHD workload (2,775,830 cycles a frame pair)
-draws 70.9 mW, of which 20.1 mW in the SRAMs and 14.4 mW in the clock
-trees, and the 1080p workload (703,557 cycles) draws 70.4 mW
+draws 77.1 mW, of which 20.1 mW in the SRAMs and 20.3 mW in the clock
+trees, and the 1080p workload (703,557 cycles) draws 76.5 mW
 (signoff/occ_uhd_power_1080p.toml, a sign-off power run on the same
-layout), against 86.7 and 86.0 mW in release 1.5. The clock runs on in
-both, so power differs little, and a frame pair takes 1.71 mJ at UHD and
-0.43 mJ at 1080p. The saving comes from 15 clock gates on register groups
-that load in under 10% of cycles and from hit-map reads that the merge
-would discard, which are no longer issued to the macros (specification,
-Power recovery of the UHD level).
+layout), both within the level's goal of 78.0 mW. The clock runs on in
+both, so power differs little, and a frame pair takes 1.86 mJ at UHD and
+0.47 mJ at 1080p. The level's power recovery comes from 15 clock gates on
+register groups that load in under 10% of cycles and from hit-map reads
+that the merge would discard, which are not issued to the macros
+(specification, Power recovery of the UHD level). The clock trees draw
+5.9 mW more than on the layout of release 1.6: with about as many clock
+buffers, the tree built for the rebuilt layout has 1,176 ``sg13g2_buf_8``
+and 247 ``sg13g2_buf_16`` where that one had 805 ``sg13g2_buf_4``, 466
+``sg13g2_buf_8`` and 120 ``sg13g2_buf_16`` (run 42).
 
-Clock latencies from the pins to the registers (run 39's sign-off,
-means):
+Clock latencies from the pins to the registers (the clock tree report on
+run 42's sign-off parasitics, means):
 
 =================  ========  ========  ========
 clock              slow      typical   fast
 =================  ========  ========  ========
-``clk``            2.21 ns   1.40 ns   0.95 ns
-``hclk``           0.73 ns   0.46 ns   0.31 ns
+``clk``            2.14 ns   1.37 ns   0.95 ns
+``hclk``           0.76 ns   0.49 ns   0.33 ns
 =================  ========  ========  ========
 
-The SRAM clock pins are clocked 0.863 ns (slow) and 0.363 ns (fast) ahead
+The SRAM clock pins are clocked 0.900 ns (slow) and 0.409 ns (fast) ahead
 of the registers inside the block. That lead is a condition of the read
 paths: the 1024-deep macros' clock to ``DOUT`` is 7.27 to 7.71 ns at the
 slow corner, and their reads land in registers at the macros' pins with
-+0.87 ns at this lead. The block is designed for a lead of 0.80 to
++0.89 ns at this lead. The block is designed for a lead of 0.80 to
 0.90 ns at the slow corner and at least 0.31 ns at the fast one. The chip
 sees only the ``clk`` pin, so this needs nothing of it, but an ECO that
 touches the block's clock tree must keep the lead in that window. The
 lead is set by two trim cells ahead of the SRAM branch's root
-(``sram_clock_trim`` and ``sram_clock_trim2``, buf_1 and dlygate4sd2 in
-release 1.6), which the flow chooses by the lead it measures and the
+(``sram_clock_trim`` and ``sram_clock_trim2``, two buf_2 in run 42),
+which the flow chooses by the lead it measures and the
 closing ECO resizes in place if the routed lead leaves the window.
 
-Scan has seven ``clk`` chains of 1,138 or 1,139 flip-flops (chain 6 holds
-1,139) and chain 7 with the 333 ``hclk`` flip-flops, on the base's ports.
-For test, release 1.6 adds 15 clock gates, each with ``scan_en`` as its
-test enable, so that every gated flip-flop is clocked in shift as before;
-the chains, their lengths and the ports are release 1.5's, and scan shift
-passes through all eight chains on the final netlist.
+Scan has seven ``clk`` chains of 1,138 or 1,139 flip-flops (chains 2, 4
+and 6 hold 1,139) and chain 7 with the 333 ``hclk`` flip-flops, on the
+base's ports. Its 15 clock gates beyond the base's each have ``scan_en``
+as their test enable, so that every gated flip-flop is clocked in shift,
+and scan shift passes through all eight chains on the final netlist.
 
 The registers differ from the base's in four places (interface notes,
 Registers): ``FRAME_SIZE`` resets to 480 x 270 blocks (``0x010E_01E0``) and
@@ -326,8 +333,11 @@ of 22.
 
 ``make uhd-handoff`` writes its views into ``build/occ_uhd/closing/handoff``
 (the closing ECO's layout), each corner's timing model in a session of its
-own. The model check gives 4.3, 2.6 and 2.1 ps at most at the slow,
-typical and fast corners (run 39).
+own. The model check gives 5.5, 2.6 and 2.0 ps at most at the slow,
+typical and fast corners (run 42). The 5.5 ps, over the check's 5 ps, is
+``scan_out[5]``'s latest clock to output, which the slow model gives as
+5.382 ns against flat timing's 5.377 ns, so the model is late there by
+that much and early nowhere beyond 5 ps.
 
 Stepping B0 of the UHD part
 ---------------------------
@@ -336,7 +346,7 @@ The seventh level, ``occ_uhd_b0``, is the UHD part's next stepping. It is
 the UHD level with two read-only registers, OCCLUDED (0x2C) and UNRELIABLE
 (0x30), the last frame pair's counts of occluded and unreliable pixels
 (interface notes, Registers), made by an ECO on the UHD level's routed
-layout of release 1.6. Its figures are those of run 41.
+layout. Its figures are those of run 42.
 
 For chip integration it is the UHD level's block: the same outline, pins,
 pin shapes and order, macros and places, power grid and feed points
@@ -345,23 +355,25 @@ the same ports, clocks, modes and constraints. What differs:
 
 - Firmware can read both counts after each frame pair's interrupt; every
   other register, the streams and their throughput are the UHD level's.
-- Scan chains 0, 2, 3 and 4 grew by 96, 3, 33 and 12 flip-flops to 1,234,
-  1,141, 1,171 and 1,150, and chain 7 by 48 to 381; chains 1, 5 and 6
+- Scan chains 0, 2, 3 and 4 grew by 96, 6, 31 and 11 flip-flops to 1,234,
+  1,145, 1,169 and 1,150, and chain 7 by 48 to 381; chains 1, 5 and 6
   keep 1,138, 1,138 and 1,139. The scan patterns are the stepping's own.
-- The worst setup path is now the counters' (+0.726 ns at the slow
-  corner, from the output registers), and the mean ``clk`` latency to the
-  registers is 2.24 ns slow and 0.95 ns fast at the sign-off's arrival.
-  The SRAM lead is 0.859 ns slow and 0.360 ns fast, inside its window.
-- Register skew inside the block is 0.301 ns at the slow corner, over the
-  clock tree's aim of 0.2 ns (0.182 ns in the UHD level): the new leaves
-  load the level-15 nets beside the output unit, whose registers arrive
-  up to 0.14 ns later. Timing passes at every corner with it.
-- Power on the UHD workload is 71.5 mW at the typical corner (70.9 mW in
-  the UHD level); the static drop stays 0.063% (0.76 mV).
+- The worst setup path is +0.820 ns at the slow corner (+0.873 ns in the
+  UHD level), and the mean latency to the registers is 2.15, 1.38 and
+  0.96 ns for ``clk`` and 0.78, 0.50 and 0.34 ns for ``hclk`` at the slow,
+  typical and fast corners. The SRAM lead is 0.910 ns slow, 10 ps over
+  its window, and 0.413 ns fast; the reads keep +0.90 ns at the slow
+  corner.
+- Register skew inside the block is 0.225 ns at the slow corner, over the
+  clock tree's aim of 0.2 ns (0.134 ns in the UHD level), from the new
+  leaves. Timing passes at every corner with it.
+- Power on the UHD workload is 77.7 mW at the typical corner (77.1 mW in
+  the UHD level); the static drop stays 0.058% (0.69 mV).
 
 ``make uhd-b0-level-handoff`` writes its views into
-``build/occ_uhd_b0/functional/handoff``. The model check gives 4.3, 2.8
-and 2.3 ps at most at the slow, typical and fast corners (run 41).
+``build/occ_uhd_b0/functional/handoff``. The model check gives 5.5, 2.5
+and 2.0 ps at most at the slow, typical and fast corners (run 42), with
+the UHD level's 5.5 ps on ``scan_out[5]``.
 
 Hand-off views
 --------------
@@ -379,13 +391,14 @@ timing of its routed block at its corner (``make model-check``: input
 setup and hold and clock to output of every timed port within 5 ps, with
 each input timed in the context in which the model writer times it, the
 other inputs at the design's transition limit for setup and at 0 for
-hold). The largest differences are 2.4, 2.4, 2.1, 2.2, 2.2 and 4.3 ps at
-the slow corner in the base, the ECO revision, the grade, the derivative
-(release 1.3), the metal revision (run 27) and the UHD level (run 39). That context
-raises the models' setup requirements of the AHB address inputs by up to
-9.1 ps (``haddr[10]``, base) over a drive of ``sg13g2_buf_4``, since their
-decode shares gates, so for a sharper drive the models are up to
-9.1 ps pessimistic.
+hold). The largest differences at the slow corner are 2.0, 2.0, 2.3,
+2.4 and 2.4 ps in the base, the ECO revision, the grade, the derivative
+and the metal revision, and 5.5 ps in the UHD level and stepping B0, over
+the check's 5 ps (run 42). That context raises the models' setup
+requirements of the AHB address inputs by up to 6.6 ps (``haddr[9]``, UHD
+level; 4.4 ps in the base) over a drive of ``sg13g2_buf_4``, since their
+decode shares gates, so for a sharper drive the models are up to 6.6 ps
+pessimistic.
 
 ==============================  ==========================================================
 view                            contents

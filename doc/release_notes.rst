@@ -31,6 +31,49 @@ for its faster grade, the compact derivative for its cost-down part and
 the metal revision for that part's next stepping, and the UHD level for
 the 3840 x 2160 part (integration notes, section Revisions).
 
+Run 42: the mended fabric reset, not released
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every release above, and stepping B0 as signed off in run 41, starts a
+frame pair on the configuration from before a fabric reset alone: nothing
+of ``hresetn`` reached the core. The mended RTL clears the core's
+configuration flag through a copy of ``hresetn`` on ``clk``, so the frame
+pair in progress finishes and none starts until ``CTRL.EN`` is written
+again (specification, section Reset).
+
+Run 42 rebuilt all seven levels with it from an empty build folder, at
+commit 0901ae4 (the metal revision at 3ccc5d3), each with its whole
+sign-off, ``SIGNOFF_FLAGS=--record`` and its own checks::
+
+  SIGNOFF PASS occ: 30 passed
+  SIGNOFF PASS occ_eco: 30 passed
+  SIGNOFF PASS occ_135: 31 passed
+  SIGNOFF PASS occ_compact: 31 passed
+  SIGNOFF PASS occ_compact_a1: 31 passed
+  SIGNOFF PASS occ_uhd: 31 passed
+  SIGNOFF PASS occ_uhd_b0: 31 passed
+
+The record check was not applicable, since each run wrote its level's
+rows (runs/signoff.csv), and every goal passed. The own checks passed on
+the five levels of the 1080p part. On the UHD level and stepping B0 the
+model check failed at the slow corner alone (``scan_out[5]``, 5.5 ps
+against 5 ps, signoff/pending), and their other own checks passed. The
+run is not a release: no clean-clone ``make signoff
+SIGNOFF_FLAGS=--release`` has been made of this commit, and the kit's extra
+DRC rules have not run on every new GDS (section Extra DRC rules).
+
+==================  ================================  ================================
+level               final DEF (md5)                   GDS without date stamps (md5)
+==================  ================================  ================================
+base                121163b91301380b90c4907b620ddbac  931c5f96033c87e1950d2eb5794b12ec
+ECO revision        e1de15e9ed784a46c695df47b90402cd  e1d2ff3f025d9f87c77583e4dd803855
+135 MHz grade       2c3590cec0f203b6ee3a63f929310985  eb44ed4c46e7b242ec6beada0e6145c7
+compact derivative  085ecd4751bcb1e1a8385b9863154489  43853fb12043bc2837c93e2a9e5e1194
+metal revision      aa0b214d4de83a624a6e4fd2473f5c0f  b3e342826865a54113328bec78388e33
+UHD level           4097ebe47904bb408019e36df2d21ef5  90f8985a4770d7120394ebfe0c792f08
+stepping B0         8a3133916cc87b2cc9f7231f86992db6  51c154c30181d542b15d5fa907981043
+==================  ================================  ================================
+
 Release 1.6
 ~~~~~~~~~~~
 
@@ -139,45 +182,44 @@ the same final DEF.
 Revisions
 ---------
 
-All five revisions and the UHD level are signed off, each with the
-project's own checks passing. The figures in the README come from these
-runs:
+All five revisions, the UHD level and stepping B0 are signed off with the
+mended RTL, the project's own checks passing but for the UHD part's model
+check. The figures in the README come from these runs:
 
-==================  ==============  ===  ========  =======================
+==================  ==============  ===  ========  ==========================
 revision            level           run  commit    command
-==================  ==============  ===  ========  =======================
-base                occ             09   8113a8a   ``make signoff``
-ECO revision        occ_eco         10   bd61ed2   ``make signoff-eco``
-135 MHz grade       occ_135         23   f689a80   ``make signoff-grade``
-compact derivative  occ_compact     22   dce5523   ``make signoff-compact``
-metal revision      occ_compact_a1  27   2efe1ff   ``make signoff-a1``
-UHD level           occ_uhd         36   c80129a   ``make signoff-uhd``
-==================  ==============  ===  ========  =======================
+==================  ==============  ===  ========  ==========================
+base                occ             42   0901ae4   ``make signoff-base``
+ECO revision        occ_eco         42   0901ae4   ``make signoff-eco``
+135 MHz grade       occ_135         42   0901ae4   ``make signoff-grade``
+compact derivative  occ_compact     42   0901ae4   ``make signoff-compact``
+metal revision      occ_compact_a1  42   3ccc5d3   ``make signoff-a1``
+UHD level           occ_uhd         42   0901ae4   ``make signoff-uhd``
+stepping B0         occ_uhd_b0      42   0901ae4   ``make signoff-uhd-b0``
+==================  ==============  ===  ========  ==========================
 
-Each gave ``SIGNOFF PASS`` with its level's name. The 135 MHz grade meets
-its power goal of 64.5 mW at 54.4 mW, without power recovery since release
-1.3. The compact derivative meets its die area goal at 2,805,951 um2 (runs
-22 and 24). The metal revision classes a pixel whose round-trip checks
-both fail as unreliable, with Metal1 to Metal3 and Via1 to Via2 changed
-and ten spare cells used. Its record rows were added after run 27, and the
-record check was the only check that it failed there. Release 1.4 (commit
-6d1cc51, run 28) rebuilt all five from a clean clone with the same
-figures, in 91 minutes.
+Each gave ``SIGNOFF PASS`` with its level's name and wrote its record rows.
+The 135 MHz grade meets its power goal of 64.5 mW at 55.1 mW. The compact
+derivative and the metal revision meet their die area goal at 2,805,951
+um2. The metal revision classes a pixel whose round-trip checks both fail
+as unreliable, with Metal1 to Metal3 and Via1 to Via2 changed and ten
+spare cells used. The UHD level meets its power goal of 78.0 mW at 77.1 mW
+on the UHD workload (76.5 mW on the 1080p one), its workload cycles
+(2,775,830 against 3.2M) and its die area (5,757,309 um2), and stepping
+B0 its own at 77.7 mW.
 
-The UHD level's RTL is frozen with the patch of commit 4308e83 and its
+The UHD level's RTL was frozen with the patch of commit 4308e83 and its
 outline at 2,841.60 x 2,026.08 um since run 30, and its die area goal
-(5,660,000 to 5,760,000 um2) joined its limits after run 32. Run 33
-removed the buffer chains that set its placed figure before repair (design
-review, V1). Runs 34 to 36 closed it under the goal: run 34 failed only
-the record and read the SRAM lead outside its window, run 35 passed but
-its model check failed on a scan output without a port buffer, and run 36,
-on the closing ECO's layout, gave ``SIGNOFF PASS occ_uhd: 32 passed`` with
-every own check. Release 1.5 (run 37) rebuilt it with the same figures.
+(5,660,000 to 5,760,000 um2) joined its limits after run 32. Runs 33 to 39
+closed it and recovered its power, and run 41 made stepping B0 by an ECO on
+its layout.
 
 How each revision is built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 6f02e12 (specification, section RTL freeze).
+The RTL is frozen at commit 6f02e12 (specification, section RTL freeze)
+and changed since only by the fabric reset's mend (commits a87a579 and
+6fbfb66), which every patch below carries in its context.
 
 - The grade builds afresh from synthesis in its own folder (``make
   grade-final``), from a copy of that RTL with the power patch
@@ -197,22 +239,25 @@ The RTL is frozen at commit 6f02e12 (specification, section RTL freeze).
   in its own outline, with its closing ECO (``make uhd-final
   uhd-closing``, into ``build/occ_uhd/closing``; specification, section UHD
   derivative).
+- Stepping B0 is a functional ECO on the UHD level's closing database
+  (``make uhd-b0-eco``) in ``build/occ_uhd_b0/functional``, with its RTL,
+  testbench and model patches in eco/ applied to copies (specification,
+  section Stepping B0 of the UHD part).
 
 Results beyond the README's table
 ---------------------------------
 
-The clock tree (specification, section Clock tree) has 11 levels to every
-register in the base, with 1.86 ns of mean latency at the slow corner and
-0.76 ns at the fast one. The grade's gates put 13 levels into its tree
-(1.97 and 0.82 ns), and the derivative's smaller tree has 10 to 11 behind a
-buffer that sets its SRAM lead (1.81 and 0.76 ns). The ECO revision touched
-no clock cell.
+All figures here are run 42's. The clock tree (specification, section
+Clock tree) has 11 levels to every register in the base, with 1.85 ns of
+mean latency at the slow corner and 0.79 ns at the fast one. The grade's
+gates put 13 to 14 levels into its tree (2.12 and 0.91 ns), and the
+derivative's smaller tree has 10 to 11 behind a buffer that sets its SRAM
+lead (1.80 and 0.75 ns). The ECO revision touched no clock cell.
 
-The clock takes 12.0 mW of the base's 58.8 mW at the typical corner,
-13.5 mW of the grade's 54.4 mW and 12.1 mW of the derivative's 59.6 mW.
-The derivative's 59.6 mW is 0.8 mW over the ECO revision's. Decap fills the
-rows' free sites, with 71,048 cells and 2.44 nF at the typical corner in
-the base and 34,086 cells and 1.13 nF in the derivative.
+The clock takes 12.2 mW of the base's 59.0 mW at the typical corner,
+14.2 mW of the grade's 55.1 mW and 12.1 mW of the derivative's 59.2 mW.
+Decap fills the rows' free sites, with 71,072 cells and 2.44 nF at the
+typical corner in the base and 35,352 cells and 1.18 nF in the derivative.
 
 The derivative has 56 spare clusters, each with two ties, two inverters, a
 NAND, a NOR, an AND-OR, a multiplexer, a ``buf_8``, a delay cell and a scan
@@ -224,19 +269,21 @@ The metal revision uses ten of the spares, in clusters 24 and 25, and
 changes no cell, place, fill or layer outside Metal1 to Metal3 and Via1 to
 Via2, as its ECO report (``make a1-eco-report``), the layer comparison and
 the sign-off's frozen check show. Its figures equal the derivative's but
-for two. The class registers' inputs lose setup slack, from +2.500 to
-+2.137 ns, and the changed nets' worst transition is 0.747 ns.
+for two. The class registers' inputs lose setup slack, from +2.522 to
++1.804 ns, and the changed nets' worst transition is 0.504 ns.
 
-The UHD level's register tree has up to 16 levels since its power
-recovery, with 2.35 ns of mean latency at the slow corner and 1.01 ns at
-the fast one, and its SRAM branch leads it by 0.863 and 0.363 ns with two
-trim cells chosen by query (run 39). The clock takes 14.4 mW and the SRAMs
-20.1 mW of its 70.9 mW on the UHD workload, and it draws 70.4 mW on the
-1080p workload (the power check alone with that workload,
-signoff/occ_uhd_power_1080p.toml), against 86.7 and 86.0 mW in release
-1.5. Decap fills its rows with 162,922 cells and 5.65 nF at the typical
-corner. Its closing ECO found nothing to change in run 39; in release 1.5
-it resized one driver.
+The UHD level's register tree has 14 to 17 levels, with 2.14 ns of mean
+latency at the slow corner and 0.95 ns at the fast one, and its SRAM
+branch leads it by 0.900 and 0.409 ns with two trim cells chosen by query
+(two ``buf_2``). The clock takes 20.3 mW and the SRAMs 20.1 mW of its
+77.1 mW on the UHD workload, and it draws 76.5 mW on the 1080p workload
+(the power check alone with that workload,
+signoff/occ_uhd_power_1080p.toml). Its clock tree has about as many
+buffers as release 1.6's but larger ones (1,176 ``buf_8`` and 247
+``buf_16`` against 805 ``buf_4``, 466 ``buf_8`` and 120 ``buf_16``), which
+costs 5.9 mW. Decap fills its rows with 161,986 cells and 5.62 nF at the
+typical corner. Stepping B0 adds 1,040 cells (192 registers) and moves
+none; 6,340 decap cells give way, leaving 5.41 nF.
 
 The grade's settings and their reasons are in the specification, section
 Speed grade at 135 MHz. Its power breakdown and three attempts at the
@@ -252,8 +299,11 @@ Closed
 - The specification, the interface and integration notes and the design
   review.
 - The reference model.
-- The RTL at full size, frozen, and the grade's power patch to a copy of
-  it.
+- The RTL at full size, frozen but for the fabric reset's mend, and the
+  grade's power patch to a copy of it.
+- A fabric reset alone: the locked bench's ``test=fabric_reset`` run on
+  all five RTL sets, and ``make fabric-pulse`` against the configuration
+  crossing (91 trials, in CI).
 - The testbench and the handshake proof.
 - The flow from synthesis to GDS, with the clock tree, decap and one
   Liberty revision (the kit's 0.1.4) for every step.
@@ -269,27 +319,32 @@ Closed
 - The metal revision with its RTL, testbench and model patches, its
   directed case and expected outputs (``make a1-cases``), and the patched
   bench failing on the released RTL on exactly the changed pixels (in CI).
-  Its netlist points are proved by the sign-off's equivalence check. Its
-  ECO stage holds the upper layers, and it has the layer comparison with
-  its self-test, the tap bounds and the ECO report.
+  Its netlist points are found by random simulation, which the stage runs
+  again before it changes anything, and are proved by the sign-off's
+  equivalence check. Its ECO stage holds the upper layers, and it has the
+  layer comparison with its self-test, the tap bounds and the ECO report.
 - The UHD level at four lanes with 1024-deep macros, its patches, bench,
   function checks and fetch proof, its floorplan and outline, its closure
   under its die area goal with a closing ECO, and its release (runs 29 to
-  37). Its power recovery to 70.9 mW against a goal of 78.0 mW: clock
+  37). Its power recovery against a goal of 78.0 mW (70.9 mW in release
+  1.6, 77.1 mW in run 42): clock
   gates on its low-load register groups, unissued hit-map reads that the
   merge discards with the merge checks in every RTL simulation, and the
   SRAM lead set by two trim cells chosen by query (runs 38 to 40). Its placed figure before repair is no longer set by buffer chains
   (run 33, design review V1).
-- The hand-off views of all five revisions (``make handoff``). The ECO
+- Stepping B0, its patches, bench and model, its functional ECO and its
+  sign-off (runs 41 and 42).
+- The hand-off views of all seven levels (``make handoff``). The ECO
   revision's are under ``build/occ/eco/handoff``, the grade's under
   ``build/occ_135/handoff``, the derivative's under
   ``build/occ_compact/closing/handoff`` and the metal revision's under
   ``build/occ_compact_a1/metal/handoff``, and the UHD level's under
-  ``build/occ_uhd/closing/handoff``. Each timing model is compared
+  ``build/occ_uhd/closing/handoff`` and stepping B0's under
+  ``build/occ_uhd_b0/functional/handoff``. Each timing model is compared
   with flat timing within 5 ps, with its inputs in the model writer's
   context (``make model-check``).
 - The reports of the routed blocks (``make reports``).
-- The six whole sign-off runs.
+- The seven whole sign-off runs of run 42.
 - The project's own checks on every revision. These are the floorplan and
   scan targets, with the grade's macro places against the base's and the
   derivative's pins clear of the hit-map banks, scan shift through all
@@ -336,9 +391,30 @@ time), and release 1.6 rebuilt that GDS with the same checksum.
 Open
 ----
 
-- The base's register skew is 0.212 ns, over the clock tree's aim of
-  0.2 ns, which no limit holds (run 09 gives the cause). The grade
-  (0.150 ns) and the derivative (0.170 ns) meet it.
+- The model check fails on the UHD level and on stepping B0 at the slow
+  corner: the timing model gives ``scan_out[5]``'s latest clock to output
+  as 5.382 ns against flat timing's 5.377 ns (5.388 and 5.383 ns in
+  stepping B0), 5.5 ps apart against the check's 5 ps (signoff/pending).
+  The output hangs at the end of an 11-buffer tree from the last register
+  of chain 5. The model is late there, so the chip's timing of that
+  output is pessimistic. The cause is not traced; the port buffer's size
+  (``buf_1``, ``buf_2``, ``buf_4``) moved the difference to 5.5, 7.2 and
+  6.1 ps.
+- Run 42's levels are not released. Release 1.7, one clean-clone ``make
+  signoff SIGNOFF_FLAGS=--release`` of all seven with the record check
+  against run 42's rows, has not been run.
+- The UHD level draws 77.1 mW against its goal of 78.0 mW, 6.1 mW more
+  than in release 1.6, from its rebuilt clock tree's larger buffers; the
+  flow leaves the tree's buffer choice to the tree synthesis.
+- The fast-corner SRAM lead is 0.309 ns in the base and the ECO revision
+  and 0.283 ns in the derivative and the metal revision, under the plan's
+  aim of 0.31 ns for the SRAM input hold (design review, K9), and stepping
+  B0's slow lead is 0.910 ns, over its window's 0.90 ns. The sign-off's
+  hold and setup pass at every corner with them.
+- The register skew is 0.222 ns in the derivative and the metal revision
+  and 0.225 ns in stepping B0, over the clock tree's aim of 0.2 ns, which
+  no limit holds. The base (0.171 ns), the ECO revision (0.176 ns), the
+  grade (0.126 ns) and the UHD level (0.134 ns) meet it.
 - One mutant survives the sign-off command's mutant check, which passes its
   bars. It is proved harmless by the handshake proof (testbench notes,
   section Mutants), which the sign-off check does not read.
@@ -346,22 +422,25 @@ Open
   fetch address loaded on every cycle but the fetch's, issues the same
   reads as the RTL in every reachable state, which ``make
   uhd-formal-fetch`` proves (testbench notes, section Mutants). Its RTL
-  check leaves 859 of 27,534 compare points to random simulation (run 39).
+  check leaves 856 of 27,540 compare points to random simulation (run 42).
 - Since the UHD level's power patch the mutant check's draw holds a third
   survivor, mutant 109: ``frame_start`` stuck at 0 in the logic of the
   backward projector's ``clear_req``. Read from the RTL it changes the
   design only if a frame pair starts while that projector is in ``CLEAR``,
   and both projectors stand in ``IDLE`` from a frame's end to the next
-  start, but no proof or test covers it (design review, M1).
+  start. A k-induction proof (``make uhd-formal-idle``, in CI) shows the
+  mutant's clear request equal to the design's in every reachable state;
+  it models the checker's done-row count by a register of its own,
+  matched to the output buffer's by reading (design review, M1).
 - The UHD level's checkers' two upconverters stay ungated (7.8 mW of
   registers), so that the hit-word fetch proof stays single-clock; the
   ``hclk`` groups, the upconverters' launch and row setup and the hit-map
   clear counters stay ungated too (specification, Power recovery of the
   UHD level).
-- The sign-off's RTL check leaves 419 of the grade's, 425 of the
-  derivative's and 422 of the metal revision's 21,316 compare points (the
-  backward checker's upconverter) to random simulation (runs 23, 22 and
-  27). The equivalence checker proves the grade's and the derivative's
+- The sign-off's RTL check leaves 425 of the grade's, 424 of the
+  derivative's and 427 of the metal revision's 21,322 compare points (the
+  backward checker's upconverter) to random simulation (run 42). The
+  equivalence checker proves the grade's and the derivative's
   placed netlists equal to their RTL in full (in CI). The routed netlists
   are compared by the sign-off's equivalence check only, since the
   equivalence checker's layout job ends inconclusive on them (run 27).
@@ -384,20 +463,20 @@ Open
   above the south-east field bank is beyond the spare clusters' derived
   reach (212.76 um against 204.53 um), where a metal-only change has no
   cluster in reach.
-- The metal revision moved three neighbouring nets on Metal2 to open pin
-  access to the spares. Every other net not beside a routed pin was held.
-  Its changed net nearest to the transition limit is lane 0's old class
-  bit at 0.747 ns (0.630 ns before), a ``nand3_1`` with 226 um of Metal5
-  and a 47 um branch. No drawn mutant fell on the new class term. The
-  directed case and the released-RTL run show that the term is needed.
+- The metal revision rerouted two neighbouring nets (``_02470_``,
+  ``_02570_``) to open pin access to the spares. Every other net not
+  beside a routed pin was held. Its changed net nearest to the transition
+  limit is lane 1's old class bit 0 at 0.504 ns (0.142 ns before), a
+  ``nand3_1`` that now reaches the AND-OR in cluster 25. No drawn mutant
+  fell on the new class term. The directed case and the released-RTL run
+  show that the term is needed.
 - The opposite checker reads a field word that the bank's read register
   still holds in about two thirds of its reads, and the upconverters and
   the classifier read the same words on every pixel line (run 15). Both
   are used reads and were left alone.
 - The rows at both east-west macro edges of the base, the ECO revision and
-  the grade end on rails that the grid feeds from one side. The grade's
-  worst drop is on one of them (0.091%). The derivative's grid feeds every
-  rail end from both sides.
+  the grade end on rails that the grid feeds from one side. The
+  derivative's grid feeds every rail end from both sides.
 - The kit's extraction rules are nominal only, so the hand-off SPEF is one
   nominal file and the reports read it at every corner.
 - The power netlists have not been through LVS.

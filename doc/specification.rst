@@ -545,18 +545,25 @@ resized, and no clock cell is added, removed or moved.
   kept, and counted before and after.
 - The transition repair runs with ``scan_en`` and ``test_mode`` free,
   since every mode holds them constant. It resizes drivers first and
-  buffers where resizing can't mend a net.
+  buffers where resizing can't mend a net. Registers keep their size and
+  their nets are buffered instead, since a widened register finds no
+  site among the packed read registers.
 - Hold is repaired with delay cells at the capturing pins, in every mode
   and corner, keeping 0.1 ns of setup.
 - Every unchanged cell is locked through placement, so only new and
-  resized cells move. Decap cells within a cell's width of a new or
-  resized cell give way to it.
+  resized cells move. Decap gives way around each new or resized cell in
+  a window that widens by the cell's width, and by a row every other
+  step, until the decap it frees covers the cell's area or growth, so
+  that legalization finds room near the cell.
 - The wires of the changed nets are destroyed and routed again
   incrementally, antennas are repaired, and the rows are filled again.
 
-At most 2% of the base's instances may move. The base (run 09) has 48,579
+At most 2% of the base's instances may move. The base (run 09) had 48,579
 standard cells and macros, fill and decap left out, so the budget is 971
 instances, which signoff/occ_eco.toml holds as a goal on ``cells_moved``.
+On run 42's base (48,748 instances) the ECO added 32 buffers, resized 281
+drivers and moved 181 instances (0.371%), and 541 decap cells (0.76%)
+gave way.
 
 Speed grade at 135 MHz
 ----------------------
@@ -652,9 +659,11 @@ on ``clk`` at 7.407 ns and on ``hclk`` at 20 ns. ``test_mode`` stays high,
 so the core reset comes from its port past the synchronizer. The clock
 gates' test enable is ``scan_en``, which is low during both pulses, so
 every gate follows its own enable as in function mode, and the enable
-paths are tested at speed with the rest. No gate takes ``test_mode``. The tester holds ``rst_n`` high through both pulses: a
-reset that moved between them would clear what the launch set, and the
-reset paths are covered by the stuck-at patterns. The ports keep the
+paths are tested at speed with the rest. No gate takes ``test_mode``. The tester holds ``rst_n`` and ``hresetn`` high through
+both pulses: a reset that moved between them would clear what the launch
+set (in test mode ``hresetn`` reaches the core's configuration flag past
+its synchronizer), and the reset paths are covered by the stuck-at
+patterns. The ports keep the
 function mode's budgets. The mode is signed off like the others and its
 SDC is part of the hand-off.
 
@@ -1025,11 +1034,10 @@ Metal revision of the compact derivative
 ----------------------------------------
 
 The derivative's first metal revision, sign-off level ``occ_compact_a1``,
-changes the class rule, made on release 1.3's routed database of
-``occ_compact`` in metal and via layers only, with the spare cells that it
-carries. Every cell, its place and master, fill and decap, and every layer
-below Metal1 stay those of release 1.3. The base, the ECO revision, the
-grade and the derivative keep their function and their release 1.3
+changes the class rule, made on the routed database of ``occ_compact``
+in metal and via layers only, with the spare cells that it carries. Every
+cell, its place and master, fill and decap, and every layer below Metal1
+stay the derivative's. The other levels keep their function and their
 layouts.
 
 Class rule of the revision
@@ -1080,65 +1088,74 @@ The patched RTL is synthesized as the reference of the equivalence check
 (``make a1-synth``). In the derivative's routed netlist the class
 registers keep their names (``u_classifier.pix_data[0]``, ``[1]`` for lane
 0 and ``[8]``, ``[9]`` for lane 1). Random simulation of their input cones
-named one net per check result and lane, and the sign-off's equivalence
-check of the changed layout against the patched RTL's netlist proves the
-choice (run 27):
+named one net per check result and lane (scripts/find_taps.py, 4,000
+vectors on the round-trip results and thresholds). The names are the
+derivative's synthesis's own, so the stage runs the same simulation first
+and stops if a named net no longer carries its result, and the sign-off's
+equivalence check of the changed layout against the patched RTL's netlist
+proves the choice:
 
 ======  ============  =======================  ==================  =====================
-lane    net           carries                  driver              layers in release 1.3
+lane    net           carries                  driver              layers in the
+                                                                   derivative
 ======  ============  =======================  ==================  =====================
-0       ``_02685_``   ``not fwd_ok``           ``sg13g2_o21ai_1``  Metal1 to Metal3
-0       ``_02588_``   ``bwd_ok``               ``sg13g2_nor2_1``   Metal1 to Metal3
-1       ``_02830_``   ``not fwd_ok``           ``sg13g2_o21ai_1``  Metal1 to Metal4
-1       ``_02810_``   ``bwd_ok``               ``sg13g2_nor2_1``   Metal1 to Metal4
+0       ``_02499_``   ``not fwd_ok``           ``sg13g2_o21ai_1``  Metal1 to Metal3
+0       ``_02366_``   ``bwd_ok``               ``sg13g2_nor2_1``   Metal1 and Metal2
+1       ``_02651_``   ``not fwd_ok``           ``sg13g2_o21ai_1``  Metal1 and Metal2
+1       ``_02630_``   ``bwd_ok``               ``sg13g2_nor2_1``   Metal1 to Metal4
 ======  ============  =======================  ==================  =====================
 
-Both lanes' checks sit beside cluster 24 in the band. Lane 1's class
-registers are there too, but lane 0's stand 220 um east, beside cluster
-25, and their old class bits reach them on Metal5. Each class bit becomes
-the old bit OR both checks failed:
+Both lanes' checks and class registers sit in the band beside cluster 24,
+which is the nearest cluster to all of them (about 100 um west), and
+cluster 25 lies about 100 um east of the registers. Each class bit
+becomes the old bit OR both checks failed:
 
-- Lane 1, cluster 24: an inverter gives ``fwd_ok``, the NOR gives both
+- Lane 0, cluster 24: an inverter gives ``fwd_ok``, the NOR gives both
   failed, the AND-OR (A2 on the tie-high) gives bit 0 and the multiplexer
   (A1 on the tie-high) bit 1.
-- Lane 0: an inverter of ``bwd_ok`` and the NAND in cluster 24 give
-  "one check passed", so the weak check drivers get only short wires. The
-  cluster's ``sg13g2_buf_8`` drives it 180 um east to cluster 25, whose
-  inverter, AND-OR and multiplexer sit beside the class registers.
+- Lane 1: cluster 24 has no second NOR, AND-OR or multiplexer, so an
+  inverter of ``bwd_ok`` and the NAND there give "one check passed", so
+  the weak check drivers reach no farther than cluster 24. The cluster's
+  ``sg13g2_buf_8`` drives it 175 um east to cluster 25, whose inverter,
+  AND-OR and multiplexer give the class bits. The stage picks the cluster
+  of each lane's class logic by query: the nearest to the class registers
+  with those spares free.
 
 A class bit's spare takes the old bit at the end of the old net nearer to
-it. Beside the register (lane 0) the register's D pin moves to the spare's
-output and the old net feeds the spare. Beside the old driver (lane 1) the
-driver moves to a short new net into the spare, and the spare drives the
-old net, whose wire to the register stays. Ten spares are used: both
-inverters, the NAND, the NOR, the AND-OR, the multiplexer and the
-``sg13g2_buf_8`` of cluster 24, and an inverter, the AND-OR and the
-multiplexer of cluster 25. No register is added, so no spare flip-flop is
-used and the scan chains and the clock tree are unchanged.
+it. Beside the register (lane 0's bit 1, both of lane 1's) the register's
+D pin moves to the spare's output and the old net feeds the spare.
+Beside the old driver (lane 0's bit 0) the driver moves to a short new net
+into the spare, and the spare drives the old net, whose wire to the
+register stays. Ten spares are used: both inverters, the NAND, the NOR,
+the AND-OR, the multiplexer and the ``sg13g2_buf_8`` of cluster 24, and an
+inverter, the AND-OR and the multiplexer of cluster 25. No register is
+added, so no spare flip-flop is used and the scan chains and the clock
+tree are unchanged.
 
 Each driver of a tapped or reused net was bounded from its own slow-corner
 table (input transition 0.2 ns, output 0.8 ns), less the net's extracted
-capacitance in release 1.3, at 1.5 times the router's estimate of 0.176
-fF/um, against the wire that the change added (``make a1-tap-bounds``):
+capacitance in the derivative, at 1.5 times the router's estimate of
+0.176 fF/um, against the wire that the change added (``make
+a1-tap-bounds``):
 
 ======================  ============  =========  ==========  ========
 net (driver)            load at       now        bound       added
                         0.8 ns
 ======================  ============  =========  ==========  ========
-``_02685_`` (o21ai_1)   51.1 fF       7.4 fF     166 um      +20 um
-``_02588_`` (nor2_1)    61.8 fF       2.4 fF     225 um      +18 um
-``_02830_`` (o21ai_1)   51.1 fF       10.0 fF    156 um      +23 um
-``_02810_`` (nor2_1)    61.8 fF       2.5 fF     225 um      +20 um
-``_02752_`` (nand3_1)   58.1 fF       41.3 fF    64 um       +47 um
-``_02754_`` (nand2_2)   166.7 fF      24.0 fF    540 um      +12 um
-``_02836_`` (a21o_1)    125.6 fF      6.8 fF     450 um      -18 um
-``_02838_`` (mux2_1)    125.6 fF      9.7 fF     439 um      +12 um
+``_02499_`` (o21ai_1)   51.1 fF       2.0 fF     186 um      +102 um
+``_02366_`` (nor2_1)    61.8 fF       3.7 fF     220 um      +55 um
+``_02651_`` (o21ai_1)   51.1 fF       0.3 fF     193 um      +103 um
+``_02630_`` (nor2_1)    61.8 fF       7.3 fF     206 um      +58 um
+``_02571_`` (a21o_1)    125.6 fF      0.8 fF     473 um      +90 um
+``_02573_`` (nand2_1)   86.6 fF       2.6 fF     318 um      +53 um
+``_02658_`` (nand3_1)   58.1 fF       3.0 fF     209 um      +153 um
+``_02660_`` (nand2_1)   86.6 fF       4.6 fF     311 um      +148 um
 ======================  ============  =========  ==========  ========
 
-The only new long wire is lane 0's 180 um, driven by the ``sg13g2_buf_8``.
-The nearest bound is that of lane 0's bit 0 (``_02752_``), whose
-``sg13g2_nand3_1`` already drives 226 um of Metal5 to the register and
-now 47 um more back to the AND-OR.
+The only new long wire is lane 1's 175 um, driven by the ``sg13g2_buf_8``.
+The nearest bound is that of lane 1's bit 0 (``_02658_``), whose
+``sg13g2_nand3_1`` now drives 153 um more, to the AND-OR in cluster 25,
+against a bound of 209 um.
 
 ECO stage and masks
 ~~~~~~~~~~~~~~~~~~~
@@ -1151,7 +1168,7 @@ routed database:
    joins it to the signal, gives each open spare output its net, and
    moves the register or driver pins. It places, removes, resizes and
    moves no cell and touches no fill or decap. It then reads each touched
-   net's layers in release 1.3.
+   net's layers in the derivative.
 2. flow/metal_splice.py and flow/metal_eco_route.tcl route the change. A
    touched net that stays below Metal4 loses its wires and is routed anew
    on Metal2 and Metal3. One that reaches above Metal3 keeps every wire
@@ -1188,28 +1205,27 @@ the aim (run 27):
 
 With the split route the change alters Metal1 to Metal3 and Via1 to Via2
 only, and every layer from Via3 up and below Metal1 is the derivative's.
-Three neighbouring nets (``_02803_``, ``u_fwd_checker.c4_vec[4]``,
-``u_bwd_checker.res_error[11]``) moved on Metal2 to give the spares' pins
-access.
+Two neighbouring nets (``_02470_``, ``_02570_``) were rerouted to give the
+spares' pins access.
 
 Results of the metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The revision's whole sign-off (run 27) against the derivative's (run 22),
-at the slow corner unless named otherwise:
+The revision's whole sign-off against the derivative's, both run 42, at
+the slow corner unless named otherwise:
 
 ==================================  ====================  ====================
-figure                              derivative, run 22    metal revision,
-                                                          run 27
+figure                              derivative            metal revision
 ==================================  ====================  ====================
-setup, function                     +1.034 ns             +1.034 ns
+setup, function                     +1.535 ns             +1.535 ns
 setup, shift and capture            +25.3 ns              +25.3 ns
-hold, fast / slow, every mode       +0.075 / +0.157 ns    +0.075 / +0.157 ns
-worst transition (0.8 ns)           0.687 ns              0.687 ns
-class registers' worst setup        +2.500 ns             +2.137 ns
-changed nets' worst transition      0.630 ns              0.747 ns
-workload power, typical             59.61 mW              59.61 mW
-static drop, VDD                    0.045%                0.045%
+hold, fast / slow, function         +0.078 / +0.214 ns    +0.078 / +0.214 ns
+hold, fast, shift and capture       +0.073 ns             +0.071 ns
+worst transition (0.8 ns)           0.751 ns              0.751 ns
+class registers' worst setup        +2.522 ns             +1.804 ns
+changed nets' worst transition      0.201 ns              0.504 ns
+workload power, typical             59.19 mW              59.19 mW
+static drop, VDD                    0.040%                0.040%
 changed layers                      --                    Metal1 to Metal3,
                                                           Via1, Via2
 spares used                         none                  10, clusters 24, 25
@@ -1219,10 +1235,11 @@ moved
 
 The class registers' slack and the changed nets' transitions are the ECO
 report's (``make a1-eco-report``) on each layout's sign-off extraction,
-the other figures the sign-off command's. The worst changed net is lane
-0's old bit 0 (``sg13g2_nand3_1``, 226 um of Metal5 and now a 47 um
-branch). The workload has 628 pixels whose class the rule changes, all
-from class 1 or 2 to 3.
+the other figures the sign-off command's. The worst changed net and the
+worst class register are lane 1's bit 0 (``_02658_``, a
+``sg13g2_nand3_1`` that now reaches the AND-OR in cluster 25). The
+workload has 628 pixels whose class the rule changes, all from class 1
+or 2 to 3.
 
 
 Units
@@ -1886,8 +1903,8 @@ motion-compensated interpolation and repeating a frame, and for that it
 reads the frame pair's count of occluded and unreliable pixels. Stepping B0
 of the part, sign-off level ``occ_uhd_b0`` (build folder
 ``build/occ_uhd_b0``), adds two read-only registers that hold them. It is
-made by an ECO on the routed database of the UHD level of release 1.6 (its
-closing layout), with new cells in the base layers and every other cell
+made by an ECO on the UHD level's routed database (its closing layout),
+with new cells in the base layers and every other cell
 where it stands; the UHD level itself is not changed. Its RTL is the UHD
 level's with one more patch (eco/occ_uhd_b0_rtl.patch), applied after the
 UHD level's power patch; its testbench and model are the UHD level's with
@@ -2075,8 +2092,11 @@ in by name:
   its clock, ahead of it: chains 0 to 6 take the 144 ``clk`` registers and
   chain 7 the 48 ``hclk`` ones.
 - New drivers of the smallest size on nets over 60 um take the next size,
-  then the transition repair and the hold repair run with the UHD level's
-  cells locked, and the changed nets are routed with the rest held.
+  and decap gives way again around each cell that grew. The transition
+  repair and the hold repair then run with the UHD level's cells and the
+  new registers locked, since the repair otherwise moves counters towards
+  far loads and off their clock leaves, and the changed nets are routed
+  with the rest held.
 
 Clock slots of stepping B0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2088,19 +2108,21 @@ port):
 =====  =====  ======  ======  ======  =====
 clock  level  nets    leaves  loads   free
 =====  =====  ======  ======  ======  =====
-clk    12     53      0       163     261
-clk    13     163     83      941     363
-clk    14     360     253     2,521   359
-clk    15     580     552     4,304   336
-clk    16     166     166     1,307   21
-hclk   3      10      0       37      43
-hclk   4      37      32      263     33
-hclk   5      10      10      80      0
+clk    13     58      0       158     306
+clk    14     158     12      780     484
+clk    15     702     643     5,229   387
+clk    16     365     361     2,881   39
+clk    17     22      22      168     8
+hclk   3      4       0       11      21
+hclk   4      11      0       44      44
+hclk   5      44      44      333     19
 =====  =====  ======  ======  ======  =====
 
-The leaves average 0.45 free slots (472 on 1,055 ``clk`` leaves) and
-0.07 (3 on 42 ``hclk`` leaves), so most new registers need new leaves. Under ``u_cg_status`` the two nets at level 15
-had exactly six free slots for six new leaves; under ``u_cg_held`` three
-nets had 14. The counters' new leaves hang at level 16 from level-15 nets
-beside the output unit, as their neighbour leaves do, and the ``hclk``
-registers' at level 4 from level-3 nets.
+The leaves average 0.36 free slots (371 on 1,044 ``clk`` leaves) and
+0.43 (19 on 44 ``hclk`` leaves), so most new registers need new leaves.
+Under ``u_cg_status`` the three nets at level 14 had 11 free slots for
+six new leaves, and under ``u_cg_held`` three nets had 12 for five. The
+counters' six new leaves hang at level 16 from level-15 nets beside the
+output unit, as their neighbour leaves do, and the ``hclk`` registers'
+six at level 5 from level-4 nets. Sixteen registers found a free slot on
+an existing leaf within 40 um (run 42).
