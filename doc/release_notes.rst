@@ -60,7 +60,7 @@ model check failed at the slow corner alone (``scan_out[5]``, 5.5 ps
 against 5 ps, signoff/pending), and their other own checks passed. The
 run is not a release: no clean-clone ``make signoff
 SIGNOFF_FLAGS=--release`` has been made of this commit, and the kit's extra
-DRC rules have not run on every new GDS (section Extra DRC rules).
+DRC rules ran on two of the seven new GDS (section Extra DRC rules).
 
 ==================  ================================  ================================
 level               final DEF (md5)                   GDS without date stamps (md5)
@@ -352,7 +352,8 @@ Closed
   enable and test mode transitions, the clock tree report, the grade's
   clock gate enables at both corners, and the spare-cell census of the
   derivative and of the metal revision with its used spares.
-- The kit's extra DRC rules on each revision's GDS, below.
+- The kit's extra DRC rules on each released GDS and on run 42's base and
+  derivative, below.
 
 Extra DRC rules
 ~~~~~~~~~~~~~~~
@@ -377,6 +378,8 @@ metal revision      1.4      run 28  ``build/occ_compact_a1/metal``      1,284 s
 UHD level           --       run 31  signoff/occ_uhd_drc.toml            2,642 s
 UHD level           1.5      run 36  signoff/occ_uhd_drc.toml            2,582 s
 UHD level           1.6      run 39  signoff/occ_uhd_drc.toml            6,076 s
+base                --       run 42  (none)                              2,986 s
+compact derivative  --       run 42  ``build/occ_compact/closing``       2,891 s
 ==================  =======  ======  ==================================  ========
 
 The UHD level's runs use its own configuration (signoff/occ_uhd_drc.toml,
@@ -387,6 +390,11 @@ the same checksum, so it stands for the released GDS. The third ran on
 run 39's GDS (stamp-free md5 bd2c5c96428c73bc2805cc0f03886224), with
 862 rules and no marker, while other runs shared the machine (hence its
 time), and release 1.6 rebuilt that GDS with the same checksum.
+
+On run 42's GDS the rules ran on the base and the derivative (862 rules,
+no marker, side by side with a clean-clone CI). They have not run on the
+ECO revision's, the grade's, the metal revision's, the UHD level's or
+stepping B0's new GDS.
 
 Open
 ----

@@ -172,6 +172,7 @@ What failed, and what was not run
 - Register skew over the aim of 0.2 ns: 0.222 ns in the derivative and
   the metal revision, 0.225 ns in stepping B0.
 - Not run: a clean-clone ``make signoff SIGNOFF_FLAGS=--release``, and
-  the kit's extra DRC rules on most of the new GDS (release notes, Extra
-  DRC rules).
+  the kit's extra DRC rules on five of the seven new GDS. On the base's
+  and the derivative's they found no marker (862 rules, 2,986 and 2,891
+  s).
 
