@@ -91,6 +91,14 @@ endif
 # the base's density holds.
 export PLACE_DENSITY = 0.60
 
+# SCAN CHAIN ENDS
+# Each chain ends on a flop that drives at most seven cell inputs, so that its scan output's port buffer
+# and those loads stay within the kit's fan-out limit of eight on one net. Run 42's chain 5 ended on an
+# upconverter weight register whose fan-out placement's repair had built as a tree: the scan output
+# stood eleven buffers deep, 5.38 ns from the clock at the slow corner against 2.9 to 3.6 ns for the
+# other chains, and its timing model came out 5.5 ps later than flat timing (flow/scan_stitch.tcl).
+export SCAN_TAIL_MAX_FANOUT = 7
+
 # REPAIR
 # The production limit of 0.8 ns of transition, repaired 10% under it up to the tree and 25% under it
 # on the global routes, as in the compact derivative, whose extraction read slews above the estimate.

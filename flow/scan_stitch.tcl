@@ -73,12 +73,56 @@ proc by_location {flops} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# TAIL FAN-OUT
+# Where SCAN_TAIL_MAX_FANOUT is set, the flop at a chain's end must also drive no more than that many
+# cell inputs, counted through buffers. A flop of wide fan-out puts the scan output behind the tree that
+# placement's repair builds for that fan-out, and the scan output's clock-to-output time with it.
+# Unset, the rule is off and the chains are those of the levels stitched before it.
+set ::tail_max_fanout [expr {[info exists ::env(SCAN_TAIL_MAX_FANOUT)] ? [string trim $::env(SCAN_TAIL_MAX_FANOUT)] : ""}]
+if {$::tail_max_fanout ne "" && (![string is integer -strict $::tail_max_fanout] || $::tail_max_fanout < 1)} {
+  error "scan stitch: SCAN_TAIL_MAX_FANOUT '$::tail_max_fanout' is no count of loads"
+}
+
+proc is_buffer {inst} {
+  get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer
+}
+
+proc fanout {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { incr count [fanout [$output getNet]] }
+      }
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc tail_fanout_ok {inst} {
+  if {$::tail_max_fanout eq ""} { return 1 }
+  set net [[$inst findITerm Q] getNet]
+  expr {$net eq "NULL" || [fanout $net] <= $::tail_max_fanout}
+}
+
 proc settle_tail {flops domain} {
   for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-    if {![is_first_stage [lindex $flops $index] $domain]} {
-      set tail [lindex $flops $index]
-      return [concat [lreplace $flops $index $index] [list $tail]]
+    set inst [lindex $flops $index]
+    if {![is_first_stage $inst $domain] && [tail_fanout_ok $inst]} {
+      if {$::tail_max_fanout ne ""} {
+        set net [[$inst findITerm Q] getNet]
+        puts "Scan stitch: chain end [$inst getName], [expr {[llength $flops] - 1 - $index}] flops from\
+          the end, drives [expr {$net eq "NULL" ? 0 : [fanout $net]}] loads"
+      }
+      return [concat [lreplace $flops $index $index] [list $inst]]
     }
+  }
+  if {$::tail_max_fanout ne ""} {
+    error "scan stitch: no flop of a chain both settles and drives at most $::tail_max_fanout loads"
   }
   error "scan stitch: every flop of a chain is a synchronizer's first stage"
 }
@@ -102,10 +146,6 @@ proc find_port {name} {
     error "scan stitch: the port $name is missing"
   }
   return $bterm
-}
-
-proc is_buffer {inst} {
-  get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer
 }
 
 proc remove_dead_driver {net} {
