@@ -649,20 +649,24 @@ CLOSING_TRIM_CELLS ?= $(call FLOW_SETTING,SRAM_CLOCK_TRIM_CELLS)
 .PHONY: closing
 closing: $(CLOSING_DIR)/final.def
 
-$(CLOSING_PARASITICS)/parasitics.md5: $(BUILD_DIR)/final.def $(CLOSING_SIGNOFF_CONFIG)
-	@test -n "$(CLOSING_SIGNOFF_CONFIG)" || { echo "closing: CLOSING_SIGNOFF_CONFIG is not set"; exit 1; }
+# $(1) sign-off configuration, $(2) the routed layout's folder, $(3) the parasitics run's folder; the
+# recipe's target is the checksum file of its SPEF.
+define CLOSING_PARASITICS_RUN
+	@test -n "$(1)" || { echo "closing: no sign-off configuration is set"; exit 1; }
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $@
-	$(SIGNOFF) run $(CLOSING_SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --only parasitics --out $(CLOSING_PARASITICS) \
-	  > $(CLOSING_PARASITICS).log 2>&1 || { tail -20 $(CLOSING_PARASITICS).log; exit 1; }
-	@grep -q '^PASS  parasitics' $(CLOSING_PARASITICS).log || { tail -20 $(CLOSING_PARASITICS).log; exit 1; }
-	cd $(CLOSING_PARASITICS)/parasitics && md5sum $(HANDOFF_CORNERS:%=%.spef) > $(abspath $@)
+	$(SIGNOFF) run $(1) -D layout=$(2) --only parasitics --out $(3) \
+	  > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+	@grep -q '^PASS  parasitics' $(3).log || { tail -20 $(3).log; exit 1; }
+	cd $(3)/parasitics && md5sum $(HANDOFF_CORNERS:%=%.spef) > $(abspath $@)
+endef
 
-$(CLOSING_DIR)/final.def: $(BUILD_DIR)/final.def $(CLOSING_PARASITICS)/parasitics.md5 flow/eco.tcl flow/sram_lead.tcl \
-    $(REVISION_SDC)
-	@mkdir -p $(@D)
+# $(1) the routed layout's folder, $(2) the parasitics run's folder, $(3) the ECO's folder; the recipe's
+# target is the ECO's DEF.
+define CLOSING_ECO_RUN
+	@mkdir -p $(3)
 	@rm -f $@
-	@env BASE_DB=$(BUILD_DIR)/final.odb BASE_SPEF_DIR=$(CLOSING_PARASITICS)/parasitics ECO_DIR=$(CLOSING_DIR) \
+	@env BASE_DB=$(1)/final.odb BASE_SPEF_DIR=$(2)/parasitics ECO_DIR=$(3) \
 	  CORNER_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) {$(call handoff_libs,$(corner))})" \
 	  ECO_MODE_SDC="$(foreach mode,$(CLOSING_MODES),$(mode) constraints/$(SDC_PREFIX)$(mode).sdc)" \
 	  SLEW_MARGIN=5 HOLD_MARGIN=0.02 SETUP_MARGIN=0.1 \
@@ -673,8 +677,16 @@ $(CLOSING_DIR)/final.def: $(BUILD_DIR)/final.def $(CLOSING_PARASITICS)/parasitic
 	  KLAYOUT_TECH_FILE=$(call FLOW_VALUE,KLAYOUT_TECH_FILE) LEF_FILES="$(LAYOUT_LEFS)" \
 	  GDS_FILES="$(call FLOW_VALUE,GDS_FILES)" GDS_ALLOW_EMPTY='$(call FLOW_VALUE,GDS_ALLOW_EMPTY)' \
 	  PYTHON_EXE=$(or $(PYTHON_EXE),python3) \
-	  $(PNR_RUN) flow/eco.tcl > $(CLOSING_DIR)/eco.log 2>&1 || { tail -30 $(CLOSING_DIR)/eco.log; rm -f $@; exit 1; }
-	@grep '^ECO' $(CLOSING_DIR)/eco.log
+	  $(PNR_RUN) flow/eco.tcl > $(3)/eco.log 2>&1 || { tail -30 $(3)/eco.log; rm -f $@; exit 1; }
+	@grep '^ECO' $(3)/eco.log
+endef
+
+$(CLOSING_PARASITICS)/parasitics.md5: $(BUILD_DIR)/final.def $(CLOSING_SIGNOFF_CONFIG)
+	$(call CLOSING_PARASITICS_RUN,$(CLOSING_SIGNOFF_CONFIG),$(BUILD_DIR),$(CLOSING_PARASITICS))
+
+$(CLOSING_DIR)/final.def: $(BUILD_DIR)/final.def $(CLOSING_PARASITICS)/parasitics.md5 flow/eco.tcl flow/sram_lead.tcl \
+    $(REVISION_SDC)
+	$(call CLOSING_ECO_RUN,$(BUILD_DIR),$(CLOSING_PARASITICS),$(CLOSING_DIR))
 
 # REGION CENSUS
 # Cell area by unit and region, and routed wires across each region, of a layout (scripts/region_census.py):

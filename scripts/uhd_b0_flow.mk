@@ -6,7 +6,8 @@
 # runs as 'make uhd-TARGET', so that the UHD level's flow settings apply.
 B0_DIR = build/occ_uhd_b0
 B0_UHD_LAYOUT = build/occ_uhd/closing
-B0_ECO_DIR = $(B0_DIR)/functional
+B0_FUNCTIONAL_DIR = $(B0_DIR)/functional
+B0_ECO_DIR = $(B0_DIR)/closing_eco
 B0_ECO_SCRIPT ?= flow/functional_eco.tcl
 B0_CHANGE_DIR = $(B0_DIR)/change
 B0_SIGNOFF_CONFIG = signoff/occ_uhd_b0.toml
@@ -86,11 +87,11 @@ $(B0_START_PARASITICS)/parasitics.md5: $(B0_START)
 b0-start-parasitics: $(B0_START_PARASITICS)/parasitics.md5
 
 # ECO STAGE
-$(B0_ECO_DIR)/final.def: $(B0_START) $(B0_START_PARASITICS)/parasitics.md5 $(B0_CHANGE_DIR)/cells.tsv \
+$(B0_FUNCTIONAL_DIR)/final.def: $(B0_START) $(B0_START_PARASITICS)/parasitics.md5 $(B0_CHANGE_DIR)/cells.tsv \
     $(B0_ECO_SCRIPT) $(REVISION_SDC)
 	@mkdir -p $(@D)
 	@rm -f $@
-	@env BASE_DB=$(B0_UHD_LAYOUT)/final.odb BASE_SPEF_DIR=$(B0_START_PARASITICS)/parasitics ECO_DIR=$(B0_ECO_DIR) \
+	@env BASE_DB=$(B0_UHD_LAYOUT)/final.odb BASE_SPEF_DIR=$(B0_START_PARASITICS)/parasitics ECO_DIR=$(B0_FUNCTIONAL_DIR) \
 	  CHANGE_DIR=$(B0_CHANGE_DIR) GROUP_ANCHORS="$(B0_ANCHORS)" CLOCK_FANOUT_LIMIT=8 CLOCK_REACH=40 DECAP_BIN=5 \
 	  LONG_NET=60 PROBE_NETS="u_occ_count.occluded\\[0\\] u_frame_ctrl.status\\[74\\]" \
 	  CORNER_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) {$(call handoff_libs,$(corner))})" \
@@ -102,8 +103,23 @@ $(B0_ECO_DIR)/final.def: $(B0_START) $(B0_START_PARASITICS)/parasitics.md5 $(B0_
 	  KLAYOUT_TECH_FILE=$(call FLOW_VALUE,KLAYOUT_TECH_FILE) LEF_FILES="$(LAYOUT_LEFS)" \
 	  GDS_FILES="$(call FLOW_VALUE,GDS_FILES)" GDS_ALLOW_EMPTY='$(call FLOW_VALUE,GDS_ALLOW_EMPTY)' \
 	  PYTHON_EXE=$(or $(PYTHON_EXE),python3) \
-	  $(PNR_RUN) $(B0_ECO_SCRIPT) > $(B0_ECO_DIR)/eco.log 2>&1 || { tail -30 $(B0_ECO_DIR)/eco.log; rm -f $@; exit 1; }
-	@grep '^ECO' $(B0_ECO_DIR)/eco.log
+	  $(PNR_RUN) $(B0_ECO_SCRIPT) > $(B0_FUNCTIONAL_DIR)/eco.log 2>&1 || { tail -30 $(B0_FUNCTIONAL_DIR)/eco.log; rm -f $@; exit 1; }
+	@grep '^ECO' $(B0_FUNCTIONAL_DIR)/eco.log
+
+# CLOSING ECO
+# Extraction reads some of the new nets far above the estimate that the change's repair works on: on the
+# UHD level's layout of run 43, an o21ai_1 driving a counter 263 um away at 1.01 ns against the limit of
+# 0.8, estimated at 0.61 ns on the global routes, and a second pin at 0.81 ns. As in the UHD level and
+# the compact derivative, the changed layout gets a closing ECO (flow/eco.tcl, CLOSING ECO in the
+# Makefile) on its own sign-off parasitics, and the stepping's layout is the closing ECO's.
+B0_CLOSING_PARASITICS = $(SIGNOFF_OUT)/occ_uhd_b0_before_closing_eco
+
+$(B0_CLOSING_PARASITICS)/parasitics.md5: $(B0_FUNCTIONAL_DIR)/final.def $(B0_SIGNOFF_CONFIG)
+	$(call CLOSING_PARASITICS_RUN,$(B0_SIGNOFF_CONFIG),$(B0_FUNCTIONAL_DIR),$(B0_CLOSING_PARASITICS))
+
+$(B0_ECO_DIR)/final.def: $(B0_FUNCTIONAL_DIR)/final.def $(B0_CLOSING_PARASITICS)/parasitics.md5 flow/eco.tcl \
+    flow/sram_lead.tcl $(REVISION_SDC)
+	$(call CLOSING_ECO_RUN,$(B0_FUNCTIONAL_DIR),$(B0_CLOSING_PARASITICS),$(B0_ECO_DIR))
 
 b0-eco: b0-change
 	@$(MAKE) --no-print-directory $(B0_ECO_DIR)/final.def
@@ -128,8 +144,9 @@ B0_CHAIN_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(UHD_SRAMS
 .PHONY: b0-eco-report
 b0-eco-report: b0-eco
 	@{ $(B0_REPORT) --eco $(B0_ECO_DIR)/final.def; status=$$?; \
-	  echo "== stage"; grep -E '^ECO (netlist|clock|scan|resets|routing|summary|decap|hold:|transition:)' $(B0_ECO_DIR)/eco.log; \
-	  awk '/^(max_delay\/setup|min_delay\/hold) group clk$$/ { left = 7 } left-- > 0' $(B0_ECO_DIR)/eco.log; \
+	  echo "== stage"; grep -E '^ECO (netlist|clock|scan|resets|routing|summary|decap|hold:|transition:)' $(B0_FUNCTIONAL_DIR)/eco.log; \
+	  awk '/^(max_delay\/setup|min_delay\/hold) group clk$$/ { left = 7 } left-- > 0' $(B0_FUNCTIONAL_DIR)/eco.log; \
+	  echo "== closing ECO"; grep '^ECO' $(B0_ECO_DIR)/eco.log; \
 	  echo "== scan chains, the UHD level"; python3 scripts/scan_chains.py $(B0_UHD_LAYOUT)/final.v --models $(B0_CHAIN_MODELS) \
 	    > $(B0_ECO_DIR)/chains_before.txt || status=1; grep '^chain\|^scan' $(B0_ECO_DIR)/chains_before.txt; \
 	  echo "== scan chains, stepping B0"; python3 scripts/scan_chains.py $(B0_ECO_DIR)/final.v --models $(B0_CHAIN_MODELS) \

@@ -7,7 +7,7 @@ design = "designs/occ_uhd_b0.json"
 [vars]
 uhd = "build/occ_uhd"
 b0 = "build/occ_uhd_b0"
-layout = "build/occ_uhd_b0/functional"
+layout = "build/occ_uhd_b0/closing_eco"
 
 [files]
 synth = "$b0/synth.v"

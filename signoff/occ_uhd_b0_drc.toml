@@ -4,7 +4,7 @@ include = ["signoff/occ_uhd_b0.limits.toml"]
 design = "designs/occ_uhd_b0.json"
 
 [vars]
-layout = "build/occ_uhd_b0/functional"
+layout = "build/occ_uhd_b0/closing_eco"
 
 [files]
 synth = "build/occ_uhd_b0/synth.v"
