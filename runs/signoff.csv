@@ -71,19 +71,19 @@ occ_eco,timed_endpoints,42746
 occ_eco,wire_length_um,2.88445e+06
 occ_uhd,bench_frame_cycles,2.77583e+06
 occ_uhd,bench_frame_cycles_1080p,703557
-occ_uhd,cell_area_um2,1.11798e+06
+occ_uhd,cell_area_um2,1.11212e+06
 occ_uhd,core_area_um2,5.62747e+06
 occ_uhd,die_area_um2,5.75731e+06
 occ_uhd,excepted_endpoints,1368
 occ_uhd,exceptions,12
-occ_uhd,hold_slack_ns,0.042242
+occ_uhd,hold_slack_ns,0.021331
 occ_uhd,max_delays_ns,87.39
 occ_uhd,period_ns,8.695
-occ_uhd,power_mw,77.0683
-occ_uhd,setup_slack_ns,0.872972
+occ_uhd,power_mw,74.3098
+occ_uhd,setup_slack_ns,0.790068
 occ_uhd,synth_cells,58796
 occ_uhd,timed_endpoints,55286
-occ_uhd,wire_length_um,3.32123e+06
+occ_uhd,wire_length_um,3.31644e+06
 occ_uhd_b0,bench_frame_cycles,2.77583e+06
 occ_uhd_b0,bench_frame_cycles_1080p,703557
 occ_uhd_b0,cell_area_um2,1.13884e+06
