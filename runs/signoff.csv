@@ -86,16 +86,16 @@ occ_uhd,timed_endpoints,55286
 occ_uhd,wire_length_um,3.31644e+06
 occ_uhd_b0,bench_frame_cycles,2.77583e+06
 occ_uhd_b0,bench_frame_cycles_1080p,703557
-occ_uhd_b0,cell_area_um2,1.13884e+06
+occ_uhd_b0,cell_area_um2,1.13292e+06
 occ_uhd_b0,core_area_um2,5.62747e+06
 occ_uhd_b0,die_area_um2,5.75731e+06
 occ_uhd_b0,excepted_endpoints,1656
 occ_uhd_b0,exceptions,12
-occ_uhd_b0,hold_slack_ns,0.04516
+occ_uhd_b0,hold_slack_ns,0.022862
 occ_uhd_b0,max_delays_ns,87.39
 occ_uhd_b0,period_ns,8.695
-occ_uhd_b0,power_mw,77.6559
-occ_uhd_b0,setup_slack_ns,0.82029
+occ_uhd_b0,power_mw,74.8651
+occ_uhd_b0,setup_slack_ns,0.733844
 occ_uhd_b0,synth_cells,59672
 occ_uhd_b0,timed_endpoints,56870
-occ_uhd_b0,wire_length_um,3.52534e+06
+occ_uhd_b0,wire_length_um,3.5185e+06
