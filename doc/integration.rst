@@ -244,7 +244,7 @@ UHD level
 The sixth level, ``occ_uhd``, is the classifier of the converter's 3840 x
 2160 part. It has the metal revision's function and class rule at four
 pixels a cycle, the same ports, clocks, modes and pin order, and its own
-outline, macros and grid. Its figures below are those of run 42.
+outline, macros and grid. Its figures below are those of run 43.
 Positions are for the
 block placed in R0, with the origin at the die's lower left corner.
 
@@ -277,45 +277,46 @@ centres lie at x = 38.72 + 48.24 k um and VDD centres 8 um east of them
 (k = 0 to 57). Metal5 straps over the
 SRAMs and Metal1 rails under the rows carry the supply down. The chip joins
 them from TopMetal2 as for the base (section Power). The block's static
-drop is 0.058% (0.69 mV) with feed points at those crossings, for VDD
+drop is 0.047% (0.57 mV) with feed points at those crossings, for VDD
 straps at y = 37.5 + 150 k um and VSS straps at y = 112.5 + 150 k um
 (signoff/occ_uhd_sources.toml, made by ``make uhd-power-sources``).
 
 At the typical corner the UHD workload (2,775,830 cycles a frame pair)
-draws 77.1 mW, of which 20.1 mW in the SRAMs and 20.3 mW in the clock
-trees, and the 1080p workload (703,557 cycles) draws 76.5 mW
+draws 74.3 mW, of which 20.1 mW in the SRAMs and 17.7 mW in the clock
+trees, and the 1080p workload (703,557 cycles) draws 73.7 mW
 (signoff/occ_uhd_power_1080p.toml, a sign-off power run on the same
 layout), both within the level's goal of 78.0 mW. The clock runs on in
-both, so power differs little, and a frame pair takes 1.86 mJ at UHD and
-0.47 mJ at 1080p. The level's power recovery comes from 15 clock gates on
+both, so power differs little, and a frame pair takes 1.79 mJ at UHD and
+0.45 mJ at 1080p. The level's power recovery comes from 15 clock gates on
 register groups that load in under 10% of cycles and from hit-map reads
 that the merge would discard, which are not issued to the macros
-(specification, Power recovery of the UHD level). The clock trees draw
-5.9 mW more than on the layout of release 1.6: with about as many clock
-buffers, the tree built for the rebuilt layout has 1,176 ``sg13g2_buf_8``
-and 247 ``sg13g2_buf_16`` where that one had 805 ``sg13g2_buf_4``, 466
-``sg13g2_buf_8`` and 120 ``sg13g2_buf_16`` (run 42).
+(specification, Power recovery of the UHD level). The clock trees have
+451 ``sg13g2_buf_4``, 846 ``sg13g2_buf_8`` and 186 ``sg13g2_buf_16``
+(run 43); the flow leaves the choice of buffers to the tree synthesis,
+and they draw 3.3 mW more than on the layout of release 1.6, whose trees
+drew 14.4 mW.
 
 Clock latencies from the pins to the registers (the clock tree report on
-run 42's sign-off parasitics, means):
+run 43's sign-off parasitics, means):
 
 =================  ========  ========  ========
 clock              slow      typical   fast
 =================  ========  ========  ========
-``clk``            2.14 ns   1.37 ns   0.95 ns
-``hclk``           0.76 ns   0.49 ns   0.33 ns
+``clk``            2.40 ns   1.52 ns   1.03 ns
+``hclk``           0.75 ns   0.48 ns   0.32 ns
 =================  ========  ========  ========
 
-The SRAM clock pins are clocked 0.900 ns (slow) and 0.409 ns (fast) ahead
+The SRAM clock pins are clocked 0.873 ns (slow) and 0.366 ns (fast) ahead
 of the registers inside the block. That lead is a condition of the read
 paths: the 1024-deep macros' clock to ``DOUT`` is 7.27 to 7.71 ns at the
 slow corner, and their reads land in registers at the macros' pins with
-+0.89 ns at this lead. The block is designed for a lead of 0.80 to
++0.80 ns at this lead. The block is designed for a lead of 0.80 to
 0.90 ns at the slow corner and at least 0.31 ns at the fast one. The chip
 sees only the ``clk`` pin, so this needs nothing of it, but an ECO that
 touches the block's clock tree must keep the lead in that window. The
 lead is set by two trim cells ahead of the SRAM branch's root
-(``sram_clock_trim`` and ``sram_clock_trim2``, two buf_2 in run 42),
+(``sram_clock_trim`` and ``sram_clock_trim2``, a ``buf_4`` and a
+``dlygate4sd2_1`` in run 43),
 which the flow chooses by the lead it measures and the
 closing ECO resizes in place if the routed lead leaves the window.
 
@@ -324,6 +325,10 @@ and 6 hold 1,139) and chain 7 with the 333 ``hclk`` flip-flops, on the
 base's ports. Its 15 clock gates beyond the base's each have ``scan_en``
 as their test enable, so that every gated flip-flop is clocked in shift,
 and scan shift passes through all eight chains on the final netlist.
+Each chain ends on a flip-flop that drives at most seven cell inputs, so
+that no scan output stands behind a fan-out tree: the latest clock to
+output at the slow corner is 3.30 to 3.67 ns on the ``clk`` chains and
+1.69 ns on chain 7 (the model check's flat timing, run 43).
 
 The registers differ from the base's in four places (interface notes,
 Registers): ``FRAME_SIZE`` resets to 480 x 270 blocks (``0x010E_01E0``) and
@@ -333,11 +338,9 @@ of 22.
 
 ``make uhd-handoff`` writes its views into ``build/occ_uhd/closing/handoff``
 (the closing ECO's layout), each corner's timing model in a session of its
-own. The model check gives 5.5, 2.6 and 2.0 ps at most at the slow,
-typical and fast corners (run 42). The 5.5 ps, over the check's 5 ps, is
-``scan_out[5]``'s latest clock to output, which the slow model gives as
-5.382 ns against flat timing's 5.377 ns, so the model is late there by
-that much and early nowhere beyond 5 ps.
+own. The model check gives 4.4, 2.8 and 2.1 ps at most at the slow,
+typical and fast corners (run 43), each on ``occ_data[31]``'s clock to
+output.
 
 Stepping B0 of the UHD part
 ---------------------------
@@ -346,7 +349,8 @@ The seventh level, ``occ_uhd_b0``, is the UHD part's next stepping. It is
 the UHD level with two read-only registers, OCCLUDED (0x2C) and UNRELIABLE
 (0x30), the last frame pair's counts of occluded and unreliable pixels
 (interface notes, Registers), made by an ECO on the UHD level's routed
-layout. Its figures are those of run 42.
+layout and a closing ECO on its own extraction. Its figures are those of
+run 43.
 
 For chip integration it is the UHD level's block: the same outline, pins,
 pin shapes and order, macros and places, power grid and feed points
@@ -355,25 +359,25 @@ the same ports, clocks, modes and constraints. What differs:
 
 - Firmware can read both counts after each frame pair's interrupt; every
   other register, the streams and their throughput are the UHD level's.
-- Scan chains 0, 2, 3 and 4 grew by 96, 6, 31 and 11 flip-flops to 1,234,
-  1,145, 1,169 and 1,150, and chain 7 by 48 to 381; chains 1, 5 and 6
-  keep 1,138, 1,138 and 1,139. The scan patterns are the stepping's own.
-- The worst setup path is +0.820 ns at the slow corner (+0.873 ns in the
-  UHD level), and the mean latency to the registers is 2.15, 1.38 and
-  0.96 ns for ``clk`` and 0.78, 0.50 and 0.34 ns for ``hclk`` at the slow,
-  typical and fast corners. The SRAM lead is 0.910 ns slow, 10 ps over
-  its window, and 0.413 ns fast; the reads keep +0.90 ns at the slow
-  corner.
-- Register skew inside the block is 0.225 ns at the slow corner, over the
-  clock tree's aim of 0.2 ns (0.134 ns in the UHD level), from the new
+- Scan chains 0, 2, 3 and 4 grew by 96, 1, 37 and 10 flip-flops to 1,234,
+  1,140, 1,175 and 1,149, and chain 7 by 48 to 381; chains 1, 5 and 6
+  keep 1,138, 1,138 and 1,139, and every chain keeps its last flip-flop.
+  The scan patterns are the stepping's own.
+- The worst setup path is +0.734 ns at the slow corner (+0.790 ns in the
+  UHD level), and the mean latency to the registers is 2.41, 1.53 and
+  1.03 ns for ``clk`` and 0.77, 0.49 and 0.33 ns for ``hclk`` at the slow,
+  typical and fast corners. The SRAM lead is 0.883 ns slow and 0.368 ns
+  fast; the reads keep +0.81 ns at the slow corner.
+- Register skew inside the block is 0.206 ns at the slow corner, over the
+  clock tree's aim of 0.2 ns (0.147 ns in the UHD level), from the new
   leaves. Timing passes at every corner with it.
-- Power on the UHD workload is 77.7 mW at the typical corner (77.1 mW in
-  the UHD level); the static drop stays 0.058% (0.69 mV).
+- Power on the UHD workload is 74.9 mW at the typical corner (74.3 mW in
+  the UHD level); the static drop stays 0.047% (0.57 mV).
 
 ``make uhd-b0-level-handoff`` writes its views into
-``build/occ_uhd_b0/functional/handoff``. The model check gives 5.5, 2.5
-and 2.0 ps at most at the slow, typical and fast corners (run 42), with
-the UHD level's 5.5 ps on ``scan_out[5]``.
+``build/occ_uhd_b0/closing_eco/handoff``. The model check gives 4.4, 2.9
+and 2.2 ps at most at the slow, typical and fast corners (run 43), each
+on ``occ_data[31]``.
 
 Hand-off views
 --------------
@@ -393,12 +397,12 @@ each input timed in the context in which the model writer times it, the
 other inputs at the design's transition limit for setup and at 0 for
 hold). The largest differences at the slow corner are 2.0, 2.0, 2.3,
 2.4 and 2.4 ps in the base, the ECO revision, the grade, the derivative
-and the metal revision, and 5.5 ps in the UHD level and stepping B0, over
-the check's 5 ps (run 42). That context raises the models' setup
-requirements of the AHB address inputs by up to 6.6 ps (``haddr[9]``, UHD
-level; 4.4 ps in the base) over a drive of ``sg13g2_buf_4``, since their
-decode shares gates, so for a sharper drive the models are up to 6.6 ps
-pessimistic.
+and the metal revision (run 42), and 4.4 ps in the UHD level and stepping
+B0 (run 43). That context raises the models' setup
+requirements of the AHB address inputs by up to 6.4 ps (``haddr[11]``,
+the grade; 6.0 ps in the UHD level and 4.4 ps in the base) over a drive of
+``sg13g2_buf_4``, since their decode shares gates, so for a sharper drive
+the models are up to 6.4 ps pessimistic.
 
 ==============================  ==========================================================
 view                            contents
@@ -521,7 +525,8 @@ target                          what it does
                                 new registers alone
 ``uhd-b0-clock-slots``          the free load slots of every clock net of the UHD level's layout
 ``uhd-b0-change``               the netlist change that the ECO applies (build/occ_uhd_b0/change)
-``uhd-b0-eco``                  stepping B0's ECO stage on the UHD level's closing layout
+``uhd-b0-eco``                  stepping B0's ECO stage on the UHD level's closing layout, then
+                                its closing ECO on its own sign-off parasitics
 ``uhd-b0-eco-report``           cells added, removed, resized and moved against the UHD level,
                                 the stage's lines and the scan chains before and after
 ``uhd-b0-level-TARGET``         any target of the Makefile for stepping B0, such as

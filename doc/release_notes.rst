@@ -31,6 +31,30 @@ for its faster grade, the compact derivative for its cost-down part and
 the metal revision for that part's next stepping, and the UHD level for
 the 3840 x 2160 part (integration notes, section Revisions).
 
+Run 43: the UHD part rebuilt, not released
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 43 rebuilt the UHD level with its scan chains ending on flip-flops of
+at most seven loads, so that no scan output stands behind a fan-out tree
+(specification, section Outline and floorplan at four lanes), and
+stepping B0 on it with a closing ECO on its own sign-off parasitics. Both signed off whole at
+commit b289e64 with ``SIGNOFF_FLAGS=--record`` and their own checks::
+
+  SIGNOFF PASS occ_uhd: 31 passed
+  SIGNOFF PASS occ_uhd_b0: 31 passed
+
+The record check was not applicable, since each run wrote its level's
+rows, and every goal and every own check passed, the model check at
+4.4 ps at most. These two layouts replace run 42's for both levels; the
+1080p part's five keep run 42's. The run is not a release.
+
+==================  ================================  ================================
+level               final DEF (md5)                   GDS without date stamps (md5)
+==================  ================================  ================================
+UHD level           efece4c6def7652035d2e179f2c1b9a5  467d40e951eb1b431f0f0a37f943a0e4
+stepping B0         3a46bb38cca4fe23b3f3b85b06296c10  f3c697dc342c3962a3a060008aeec47e
+==================  ================================  ================================
+
 Run 42: the mended fabric reset, not released
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -57,10 +81,12 @@ The record check was not applicable, since each run wrote its level's
 rows (runs/signoff.csv), and every goal passed. The own checks passed on
 the five levels of the 1080p part. On the UHD level and stepping B0 the
 model check failed at the slow corner alone (``scan_out[5]``, 5.5 ps
-against 5 ps, signoff/pending), and their other own checks passed. The
-run is not a release: no clean-clone ``make signoff
+against 5 ps), and their other own checks passed; run 43 replaced both
+layouts. The run is not a release: no clean-clone ``make signoff
 SIGNOFF_FLAGS=--release`` has been made of this commit, and the kit's extra
-DRC rules ran on two of the seven new GDS (section Extra DRC rules).
+DRC rules ran on three of the seven new GDS (section Extra DRC rules). The
+UHD level's and stepping B0's rows below are run 42's layouts, which run
+43 replaced.
 
 ==================  ================================  ================================
 level               final DEF (md5)                   GDS without date stamps (md5)
@@ -183,8 +209,8 @@ Revisions
 ---------
 
 All five revisions, the UHD level and stepping B0 are signed off with the
-mended RTL, the project's own checks passing but for the UHD part's model
-check. The figures in the README come from these runs:
+mended RTL, the project's own checks passing on every level. The figures
+in the README come from these runs:
 
 ==================  ==============  ===  ========  ==========================
 revision            level           run  commit    command
@@ -194,8 +220,8 @@ ECO revision        occ_eco         42   0901ae4   ``make signoff-eco``
 135 MHz grade       occ_135         42   0901ae4   ``make signoff-grade``
 compact derivative  occ_compact     42   0901ae4   ``make signoff-compact``
 metal revision      occ_compact_a1  42   3ccc5d3   ``make signoff-a1``
-UHD level           occ_uhd         42   0901ae4   ``make signoff-uhd``
-stepping B0         occ_uhd_b0      42   0901ae4   ``make signoff-uhd-b0``
+UHD level           occ_uhd         43   b289e64   ``make signoff-uhd``
+stepping B0         occ_uhd_b0      43   b289e64   ``make signoff-uhd-b0``
 ==================  ==============  ===  ========  ==========================
 
 Each gave ``SIGNOFF PASS`` with its level's name and wrote its record rows.
@@ -203,10 +229,10 @@ The 135 MHz grade meets its power goal of 64.5 mW at 55.1 mW. The compact
 derivative and the metal revision meet their die area goal at 2,805,951
 um2. The metal revision classes a pixel whose round-trip checks both fail
 as unreliable, with Metal1 to Metal3 and Via1 to Via2 changed and ten
-spare cells used. The UHD level meets its power goal of 78.0 mW at 77.1 mW
-on the UHD workload (76.5 mW on the 1080p one), its workload cycles
+spare cells used. The UHD level meets its power goal of 78.0 mW at 74.3 mW
+on the UHD workload (73.7 mW on the 1080p one), its workload cycles
 (2,775,830 against 3.2M) and its die area (5,757,309 um2), and stepping
-B0 its own at 77.7 mW.
+B0 its own at 74.9 mW.
 
 The UHD level's RTL was frozen with the patch of commit 4308e83 and its
 outline at 2,841.60 x 2,026.08 um since run 30, and its die area goal
@@ -240,16 +266,19 @@ and changed since only by the fabric reset's mend (commits a87a579 and
   uhd-closing``, into ``build/occ_uhd/closing``; specification, section UHD
   derivative).
 - Stepping B0 is a functional ECO on the UHD level's closing database
-  (``make uhd-b0-eco``) in ``build/occ_uhd_b0/functional``, with its RTL,
+  in ``build/occ_uhd_b0/functional`` and a closing ECO on its own sign-off
+  parasitics in ``build/occ_uhd_b0/closing_eco`` (both ``make
+  uhd-b0-eco``), with its RTL,
   testbench and model patches in eco/ applied to copies (specification,
   section Stepping B0 of the UHD part).
 
 Results beyond the README's table
 ---------------------------------
 
-All figures here are run 42's. The clock tree (specification, section
-Clock tree) has 11 levels to every register in the base, with 1.85 ns of
-mean latency at the slow corner and 0.79 ns at the fast one. The grade's
+All figures here are run 42's, and the UHD part's run 43's. The clock
+tree (specification, section Clock tree) has 11 levels to every
+register in the base, with 1.85 ns of mean latency at the slow corner and
+0.79 ns at the fast one. The grade's
 gates put 13 to 14 levels into its tree (2.12 and 0.91 ns), and the
 derivative's smaller tree has 10 to 11 behind a buffer that sets its SRAM
 lead (1.80 and 0.75 ns). The ECO revision touched no clock cell.
@@ -272,18 +301,17 @@ the sign-off's frozen check show. Its figures equal the derivative's but
 for two. The class registers' inputs lose setup slack, from +2.522 to
 +1.804 ns, and the changed nets' worst transition is 0.504 ns.
 
-The UHD level's register tree has 14 to 17 levels, with 2.14 ns of mean
-latency at the slow corner and 0.95 ns at the fast one, and its SRAM
-branch leads it by 0.900 and 0.409 ns with two trim cells chosen by query
-(two ``buf_2``). The clock takes 20.3 mW and the SRAMs 20.1 mW of its
-77.1 mW on the UHD workload, and it draws 76.5 mW on the 1080p workload
-(the power check alone with that workload,
-signoff/occ_uhd_power_1080p.toml). Its clock tree has about as many
-buffers as release 1.6's but larger ones (1,176 ``buf_8`` and 247
-``buf_16`` against 805 ``buf_4``, 466 ``buf_8`` and 120 ``buf_16``), which
-costs 5.9 mW. Decap fills its rows with 161,986 cells and 5.62 nF at the
-typical corner. Stepping B0 adds 1,040 cells (192 registers) and moves
-none; 6,340 decap cells give way, leaving 5.41 nF.
+The UHD level's register tree has 14 to 16 levels, with 2.40 ns of mean
+latency at the slow corner and 1.03 ns at the fast one, and its SRAM
+branch leads it by 0.873 and 0.366 ns with two trim cells chosen by query
+(a ``buf_4`` and a ``dlygate4sd2_1``). The clock takes 17.7 mW and the
+SRAMs 20.1 mW of its 74.3 mW on the UHD workload, and it draws 73.7 mW on
+the 1080p workload (the power check alone with that workload,
+signoff/occ_uhd_power_1080p.toml). Its clock trees have 451 ``buf_4``,
+846 ``buf_8`` and 186 ``buf_16``; release 1.6's drew 14.4 mW. Decap fills
+its rows with 162,583 cells and 5.64 nF at the typical corner. Stepping B0
+adds 1,041 cells (192 registers) and moves none; 6,191 decap cells give
+way, leaving 5.43 nF.
 
 The grade's settings and their reasons are in the specification, section
 Speed grade at 135 MHz. Its power breakdown and three attempts at the
@@ -327,24 +355,27 @@ Closed
   function checks and fetch proof, its floorplan and outline, its closure
   under its die area goal with a closing ECO, and its release (runs 29 to
   37). Its power recovery against a goal of 78.0 mW (70.9 mW in release
-  1.6, 77.1 mW in run 42): clock
+  1.6, 74.3 mW in run 43): clock
   gates on its low-load register groups, unissued hit-map reads that the
   merge discards with the merge checks in every RTL simulation, and the
   SRAM lead set by two trim cells chosen by query (runs 38 to 40). Its placed figure before repair is no longer set by buffer chains
   (run 33, design review V1).
-- Stepping B0, its patches, bench and model, its functional ECO and its
-  sign-off (runs 41 and 42).
+- The UHD level's scan chains ending on flip-flops of at most seven
+  loads, so that its timing models meet the model check (run 43).
+- Stepping B0, its patches, bench and model, its functional ECO, its
+  closing ECO and its sign-off (runs 41 to 43).
 - The hand-off views of all seven levels (``make handoff``). The ECO
   revision's are under ``build/occ/eco/handoff``, the grade's under
   ``build/occ_135/handoff``, the derivative's under
   ``build/occ_compact/closing/handoff`` and the metal revision's under
   ``build/occ_compact_a1/metal/handoff``, and the UHD level's under
   ``build/occ_uhd/closing/handoff`` and stepping B0's under
-  ``build/occ_uhd_b0/functional/handoff``. Each timing model is compared
+  ``build/occ_uhd_b0/closing_eco/handoff``. Each timing model is compared
   with flat timing within 5 ps, with its inputs in the model writer's
   context (``make model-check``).
 - The reports of the routed blocks (``make reports``).
-- The seven whole sign-off runs of run 42.
+- The whole sign-off runs of the 1080p part's five levels in run 42 and
+  of the UHD level and stepping B0 in run 43.
 - The project's own checks on every revision. These are the floorplan and
   scan targets, with the grade's macro places against the base's and the
   derivative's pins clear of the hit-map banks, scan shift through all
@@ -352,8 +383,8 @@ Closed
   enable and test mode transitions, the clock tree report, the grade's
   clock gate enables at both corners, and the spare-cell census of the
   derivative and of the metal revision with its used spares.
-- The kit's extra DRC rules on each released GDS and on run 42's base and
-  derivative, below.
+- The kit's extra DRC rules on each released GDS and on run 42's base,
+  ECO revision and derivative, below.
 
 Extra DRC rules
 ~~~~~~~~~~~~~~~
@@ -380,6 +411,7 @@ UHD level           1.5      run 36  signoff/occ_uhd_drc.toml            2,582 s
 UHD level           1.6      run 39  signoff/occ_uhd_drc.toml            6,076 s
 base                --       run 42  (none)                              2,986 s
 compact derivative  --       run 42  ``build/occ_compact/closing``       2,891 s
+ECO revision        --       run 42  ``build/occ/eco``                   3,497 s
 ==================  =======  ======  ==================================  ========
 
 The UHD level's runs use its own configuration (signoff/occ_uhd_drc.toml,
@@ -392,37 +424,34 @@ run 39's GDS (stamp-free md5 bd2c5c96428c73bc2805cc0f03886224), with
 time), and release 1.6 rebuilt that GDS with the same checksum.
 
 On run 42's GDS the rules ran on the base and the derivative (862 rules,
-no marker, side by side with a clean-clone CI). They have not run on the
-ECO revision's, the grade's, the metal revision's, the UHD level's or
-stepping B0's new GDS.
+no marker, side by side with a clean-clone CI) and on the ECO revision
+(862 rules, no marker, beside run 43's sign-offs). They have not run on
+the grade's or the metal revision's run 42 GDS, or on run 43's UHD level
+and stepping B0 GDS.
 
 Open
 ----
 
-- The model check fails on the UHD level and on stepping B0 at the slow
-  corner: the timing model gives ``scan_out[5]``'s latest clock to output
-  as 5.382 ns against flat timing's 5.377 ns (5.388 and 5.383 ns in
-  stepping B0), 5.5 ps apart against the check's 5 ps (signoff/pending).
-  The output hangs at the end of an 11-buffer tree from the last register
-  of chain 5. The model is late there, so the chip's timing of that
-  output is pessimistic. The cause is not traced; the port buffer's size
-  (``buf_1``, ``buf_2``, ``buf_4``) moved the difference to 5.5, 7.2 and
-  6.1 ps.
-- Run 42's levels are not released. Release 1.7, one clean-clone ``make
-  signoff SIGNOFF_FLAGS=--release`` of all seven with the record check
-  against run 42's rows, has not been run.
-- The UHD level draws 77.1 mW against its goal of 78.0 mW, 6.1 mW more
-  than in release 1.6, from its rebuilt clock tree's larger buffers; the
-  flow leaves the tree's buffer choice to the tree synthesis.
+- Run 42's and run 43's levels are not released. Release 1.7, one
+  clean-clone ``make signoff SIGNOFF_FLAGS=--release`` of all seven with
+  the record check against their rows, has not been run.
+- The UHD level draws 74.3 mW against its goal of 78.0 mW, 3.4 mW more
+  than in release 1.6, with its clock trees at 17.7 mW against 14.4 mW;
+  the flow leaves the trees' buffer choice to the tree synthesis.
 - The fast-corner SRAM lead is 0.309 ns in the base and the ECO revision
   and 0.283 ns in the derivative and the metal revision, under the plan's
-  aim of 0.31 ns for the SRAM input hold (design review, K9), and stepping
-  B0's slow lead is 0.910 ns, over its window's 0.90 ns. The sign-off's
-  hold and setup pass at every corner with them.
+  aim of 0.31 ns for the SRAM input hold (design review, K9). The
+  sign-off's hold and setup pass at every corner with them.
 - The register skew is 0.222 ns in the derivative and the metal revision
-  and 0.225 ns in stepping B0, over the clock tree's aim of 0.2 ns, which
+  and 0.206 ns in stepping B0, over the clock tree's aim of 0.2 ns, which
   no limit holds. The base (0.171 ns), the ECO revision (0.176 ns), the
-  grade (0.126 ns) and the UHD level (0.134 ns) meet it.
+  grade (0.126 ns) and the UHD level (0.147 ns) meet it.
+- The UHD level's fast-corner hold is +0.021 ns and stepping B0's
+  +0.023 ns on top of the 0.06 ns of hold uncertainty, down from +0.042
+  and +0.045 ns in run 42.
+- Two UHD-sized sign-offs side by side ran the machine out of memory when
+  a DRC run or CI ran beside them (run 43); ``make signoff
+  SIGNOFF_JOBS=2`` should run alone.
 - One mutant survives the sign-off command's mutant check, which passes its
   bars. It is proved harmless by the handshake proof (testbench notes,
   section Mutants), which the sign-off check does not read.
@@ -430,7 +459,8 @@ Open
   fetch address loaded on every cycle but the fetch's, issues the same
   reads as the RTL in every reachable state, which ``make
   uhd-formal-fetch`` proves (testbench notes, section Mutants). Its RTL
-  check leaves 856 of 27,540 compare points to random simulation (run 42).
+  check leaves 857 of 27,540 compare points to random simulation (run 43;
+  stepping B0's 856 of 28,116).
 - Since the UHD level's power patch the mutant check's draw holds a third
   survivor, mutant 109: ``frame_start`` stuck at 0 in the logic of the
   backward projector's ``clear_req``. Read from the RTL it changes the

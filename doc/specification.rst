@@ -1714,7 +1714,12 @@ power recovery the trim is two cells chosen by query (section Power
 recovery of the UHD level).
 Scan has seven ``clk`` chains of 1,138 or 1,139 flip-flops and chain 7
 with the 333 ``hclk`` flip-flops, so the scan targets are those figures
-(design review, U2).
+(design review, U2). Each chain ends on a flip-flop that drives at most
+seven cell inputs (``SCAN_TAIL_MAX_FANOUT``), so that its scan output has
+no fan-out tree ahead of it: a chain that ended on an upconverter weight
+register put ``scan_out[5]`` eleven buffers deep, 5.38 ns from the clock
+at the slow corner, where the other chains take 2.9 to 3.6 ns, and its
+timing model came out 5.5 ps later than flat timing (run 42).
 
 RTL freeze at four lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2097,6 +2102,12 @@ in by name:
   new registers locked, since the repair otherwise moves counters towards
   far loads and off their clock leaves, and the changed nets are routed
   with the rest held.
+- The changed layout is then extracted by the sign-off command and gets
+  the closing ECO that the UHD level's layout has (flow/eco.tcl), since
+  extraction can read a new net far above the estimate that the repair
+  worked on: it mends transitions within 5% of the limit, holds the SRAM
+  lead in its window and keeps 0.02 ns of hold. The stepping's layout is
+  the closing ECO's (``build/occ_uhd_b0/closing_eco``).
 
 Clock slots of stepping B0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2108,21 +2119,20 @@ port):
 =====  =====  ======  ======  ======  =====
 clock  level  nets    leaves  loads   free
 =====  =====  ======  ======  ======  =====
-clk    13     58      0       158     306
-clk    14     158     12      780     484
-clk    15     702     643     5,229   387
-clk    16     365     361     2,881   39
-clk    17     22      22      168     8
-hclk   3      4       0       11      21
-hclk   4      11      0       44      44
-hclk   5      44      44      333     19
+clk    13     148     0       760     424
+clk    14     760     701     5,719   361
+clk    15     324     322     2,520   72
+clk    16     10      10      64      16
+hclk   3      7       0       35      21
+hclk   4      35      32      265     15
+hclk   5      12      12      80      16
 =====  =====  ======  ======  ======  =====
 
-The leaves average 0.36 free slots (371 on 1,044 ``clk`` leaves) and
+The leaves average 0.29 free slots (302 on 1,034 ``clk`` leaves) and
 0.43 (19 on 44 ``hclk`` leaves), so most new registers need new leaves.
-Under ``u_cg_status`` the three nets at level 14 had 11 free slots for
-six new leaves, and under ``u_cg_held`` three nets had 12 for five. The
-counters' six new leaves hang at level 16 from level-15 nets beside the
+Under ``u_cg_status`` the three nets at level 14 had 13 free slots for
+six new leaves, and under ``u_cg_held`` three nets had 14 for six. The
+counters' six new leaves hang at level 15 from level-14 nets beside the
 output unit, as their neighbour leaves do, and the ``hclk`` registers'
-six at level 5 from level-4 nets. Sixteen registers found a free slot on
-an existing leaf within 40 um (run 42).
+six at level 4 from level-3 nets. Nine registers found a free slot on
+an existing leaf within 40 um (run 43).

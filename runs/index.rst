@@ -52,6 +52,7 @@ run  date        commit    stage reached  WNS (ns)   TNS (ns)  hold (ns)  overfl
 40   2026-12-22  db8f83e   release 1.6    as 09-39   0.000     as 09-39   0         0    as 09-39
 41   2026-12-23  8ebfcec   B0 ECO, sign.  +0.726     0.000     +0.053     0         0    1,126,822
 42   2026-12-23  0901ae4   rebuild, all   +0.476     0.000     +0.035     0         0    see r42
+43   2026-12-24  b289e64   UHD, B0 sign.  +0.734     0.000     +0.021     0         0    1,112,117
 ===  ==========  ========  =============  =========  ========  =========  ========  ===  ==========
 
 From run 04 on, WNS, TNS and hold are the sign-off command's, with
@@ -80,7 +81,7 @@ r25_estimate_gap.rst, r26_compact_power_split.rst, r27_metal_revision.rst,
 r28_release.rst, r29_uhd_first_netlist.rst, r30_uhd_first_pass.rst,
 r31_uhd_whole_runs.rst, r33_uhd_floorplan_buffers.rst, r34_uhd_closure.rst,
 r37_release.rst, r38_uhd_power.rst, r39_uhd_power_closure.rst, r40_release.rst,
-r41_uhd_b0_eco.rst, r42_fabric_reset_rebuild.rst.
+r41_uhd_b0_eco.rst, r42_fabric_reset_rebuild.rst, r43_scan_chain_ends.rst.
 
 Run 38 is the UHD level's power breakdown on release 1.5's layout and the
 first attempt at its 78.0 mW goal, judged by the power check alone: 70.95
@@ -152,3 +153,14 @@ were found again). Its row gives the worst setup (the grade's) and hold
 every level's figures from it since then. Its record,
 r42_fabric_reset_rebuild.rst, lists the failures of a first rebuild and
 their fixes, and what stays open: the UHD part's model check at 5.5 ps.
+
+Run 43 traced that model check to chain 5's scan output, which stood
+eleven buffers deep behind an upconverter register's fan-out tree, ended
+the UHD level's chains on flip-flops of at most seven loads, and rebuilt
+the UHD level and stepping B0 (commit b289e64). Stepping B0 gained a
+closing ECO on its own sign-off parasitics, after its first run failed two
+new nets' transitions that the router's estimate had put far under
+extraction. Both signed off whole with ``--record`` and every own check
+passing, the model check at 4.4 ps; its row gives stepping B0's setup and
+the UHD level's hold, and the UHD level's cell area. Its record is
+r43_scan_chain_ends.rst.

@@ -5,7 +5,8 @@
 # ones on a base-sized layout, so a level takes some 13 GB. Two levels leave room for the rule checker,
 # DRC and LVS, which were not measured, and three may not. Two levels also slow each other's tools, and
 # the longest of them took over half their time-out in a sequential sign-off (a rule-checker strip 17 of
-# 30 minutes).
+# 30 minutes). The UHD level and stepping B0 side by side ran out of memory when a DRC run or CI ran
+# beside them (run 43), so nothing else should.
 SIGNOFF_JOBS ?= 1
 SIGNOFF_LEVELS = base uhd uhd-b0 compact a1 grade eco
 RELEASE_DIR = build/release
