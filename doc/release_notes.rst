@@ -37,8 +37,9 @@ Run 43: the UHD part rebuilt, not released
 Run 43 rebuilt the UHD level with its scan chains ending on flip-flops of
 at most seven loads, so that no scan output stands behind a fan-out tree
 (specification, section Outline and floorplan at four lanes), and
-stepping B0 on it with a closing ECO on its own sign-off parasitics. Both signed off whole at
-commit b289e64 with ``SIGNOFF_FLAGS=--record`` and their own checks::
+stepping B0 on it with a closing ECO on its own sign-off parasitics.
+Both signed off whole at commit b289e64 with ``SIGNOFF_FLAGS=--record``
+and their own checks::
 
   SIGNOFF PASS occ_uhd: 31 passed
   SIGNOFF PASS occ_uhd_b0: 31 passed
@@ -490,7 +491,7 @@ Open
   their extraction, so the derivative needs its closing ECO on sign-off
   parasitics and its enables a chain of repeaters placed by script. The
   UHD level needs the same, and its gate copies' scan enables too (runs 34
-  and 36). The
+  and 36), and stepping B0 a closing ECO of its own (run 43). The
   cause is the platform's Metal5 capacitance, a lone wire's 0.086 fF/um
   against 0.175 on average and 0.26 in full channels (run 25). The flow
   keeps the platform's values, and no released layout changed.
