@@ -94,7 +94,8 @@ inside the window (run 42: 0.910 ns slow, over it), and its register skew
 
 The UHD level's clock trees came out with 451 ``buf_4``, 846 ``buf_8`` and
 186 ``buf_16`` (``clk`` and ``hclk`` together, from the clock tree
-report), where run 42's record gives 1,176 ``buf_8`` and 247 ``buf_16``, and takes 17.7 mW of the 74.3 mW (run 42: 20.3 of 77.1 mW).
+report), where run 42's record gives 1,176 ``buf_8`` and 247 ``buf_16``,
+and they take 17.7 mW of the 74.3 mW (run 42: 20.3 of 77.1 mW).
 Its register skew is 0.147 ns and the mean latency to the ``clk``
 registers 2.40, 1.52 and 1.03 ns at the slow, typical and fast corners
 (run 42: 2.14, 1.37 and 0.95 ns). Hold at the fast corner fell from
