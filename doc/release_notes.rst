@@ -85,7 +85,7 @@ model check failed at the slow corner alone (``scan_out[5]``, 5.5 ps
 against 5 ps), and their other own checks passed; run 43 replaced both
 layouts. The run is not a release: no clean-clone ``make signoff
 SIGNOFF_FLAGS=--release`` has been made of this commit, and the kit's extra
-DRC rules ran on three of the seven new GDS (section Extra DRC rules). The
+DRC rules ran on three of its seven new GDS (section Extra DRC rules). The
 UHD level's and stepping B0's rows below are run 42's layouts, which run
 43 replaced.
 
@@ -384,8 +384,8 @@ Closed
   enable and test mode transitions, the clock tree report, the grade's
   clock gate enables at both corners, and the spare-cell census of the
   derivative and of the metal revision with its used spares.
-- The kit's extra DRC rules on each released GDS and on run 42's base,
-  ECO revision and derivative, below.
+- The kit's extra DRC rules on each released GDS, on run 42's base, ECO
+  revision and derivative and on run 43's UHD level, below.
 
 Extra DRC rules
 ~~~~~~~~~~~~~~~
@@ -413,6 +413,7 @@ UHD level           1.6      run 39  signoff/occ_uhd_drc.toml            6,076 s
 base                --       run 42  (none)                              2,986 s
 compact derivative  --       run 42  ``build/occ_compact/closing``       2,891 s
 ECO revision        --       run 42  ``build/occ/eco``                   3,497 s
+UHD level           --       run 43  signoff/occ_uhd_drc.toml            6,232 s
 ==================  =======  ======  ==================================  ========
 
 The UHD level's runs use its own configuration (signoff/occ_uhd_drc.toml,
@@ -426,9 +427,11 @@ time), and release 1.6 rebuilt that GDS with the same checksum.
 
 On run 42's GDS the rules ran on the base and the derivative (862 rules,
 no marker, side by side with a clean-clone CI) and on the ECO revision
-(862 rules, no marker, beside run 43's sign-offs). They have not run on
-the grade's or the metal revision's run 42 GDS, or on run 43's UHD level
-and stepping B0 GDS.
+(862 rules, no marker, beside run 43's sign-offs), and on run 43's UHD
+level GDS (stamp-free md5 467d40e951eb1b431f0f0a37f943a0e4; 862 rules, no
+marker, beside other runs, hence its time). They have not run on the
+grade's or the metal revision's run 42 GDS, or on run 43's stepping B0
+GDS.
 
 Open
 ----

@@ -115,5 +115,9 @@ Extra DRC rules
 
 The kit's extra rules ran on run 42's ECO revision GDS (``signoff run
 signoff/occ_drc.toml -D layout=build/occ/eco --only drc``): 862 rules, no
-marker, 3,497 s beside the sign-offs. They were not run on the grade's,
-the metal revision's, or this run's UHD and stepping B0 GDS.
+marker, 3,497 s beside the sign-offs; and on this run's UHD level GDS
+(signoff/occ_uhd_drc.toml, stamp-free md5
+467d40e951eb1b431f0f0a37f943a0e4): 862 rules, no marker, 6,232 s beside
+other runs. They were not run on the grade's or the metal revision's run
+42 GDS, and the run on stepping B0's GDS had not ended when this record
+was written.
