@@ -159,8 +159,10 @@ write's data phase (8 and 8 when no transfer was running). At 115 and 50 MHz
 these are 6, 16 and 22 ``hclk`` cycles. ``CFG_PENDING`` reads 1 after ``hresetn`` until
 the first configuration transfer has completed, and ``BUSY`` reads 0 while
 the core holds no configuration, for example after a core reset alone.
-After ``hresetn`` alone ``BUSY`` reads 0 until the next frame pair starts,
-also while the frame pair that was running finishes.
+After ``hresetn`` alone ``BUSY`` reads 0 until a start transfer arrives,
+also while the frame pair that was running finishes, unless that frame
+pair's start transfer had not left when ``hresetn`` fell. That transfer then
+arrives once the handshake has recovered.
 
 Stepping B0 of the UHD part (``occ_uhd_b0``) has the UHD level's map with two
 more read-only registers, the counts of the last frame pair:
@@ -204,9 +206,10 @@ same cycle
                                                        the reset values, and then none until ``CTRL.EN`` is written.
 ``rst_n`` during a status transfer                     The status of that frame pair may be lost; ``FRAMES`` counts only
                                                        what arrived.
-``hresetn`` during a status transfer                   The transfer in flight is lost. A frame pair that ends while
-                                                       ``hresetn`` is low is reported once the fabric side is out of
-                                                       reset and its handshake has recovered (about 20 ``hclk``
+``hresetn`` during a status transfer                   The transfer in flight is lost. A transfer that has not yet
+                                                       left, such as the end of a frame pair that ends while
+                                                       ``hresetn`` is low, is delivered once the fabric side is out
+                                                       of reset and its handshake has recovered (about 20 ``hclk``
                                                        cycles after the release).
 Two requesters of one field bank in one cycle          Served in the order writer, projector upconverter, checker
                                                        upconverter, opposite checker; the others wait.
